@@ -1,0 +1,395 @@
+==========================
+Oleander-REGEN specification
+==========================
+
+Oleander-REGEN sits between an ISDB-T demodulator and a modulator in a regenerative gap
+filler. It takes the equalized data carriers of each received symbol, undoes frequency
+and time interleaving, decodes up to three hierarchical layers (Viterbi, then
+RS(204,188)), and encodes the corrected packets again, so that the modulator sends the
+broadcaster's own signal, corrected and delayed by a programmed whole number of symbols.
+The external demodulator and modulator handle OFDM, pilots and the FFT. A 16-bit SDR
+SDRAM holds the time-interleave delay lines of both directions.
+
+The chip is one level, ``oleander_regen``, built flat in IHP SG13G2: 92 pads, about
+31,000 standard cells and 14 SRAM macros, with a 120 MHz core clock. The ports and the
+SPI registers are specified in the interface document. The reference model in
+``model/`` is the executable form of this document and gives the testbench its expected
+values.
+
+Signal structure
+================
+
+Terms
+-----
+
+Every symbol carries 13 segments. A segment has ``Nc`` data carriers (96, 192 or 384 in
+modes 1, 2 and 3) and ``Nt`` TMCC carriers (1, 2 or 4). The segments are shared out
+between up to three layers (A, B, C), in that order, and each layer has a modulation
+(QPSK, 16QAM or 64QAM, ``b`` = 2, 4 or 6 coded bits a carrier), a code rate ``R``
+(1/2, 2/3, 3/4, 5/6, 7/8) and a time-interleave length ``I``. A frame is 204 symbols.
+
+For a layer with ``n`` segments we use:
+
+============ ============================== ======================================
+Name         Value                          Example, mode 1, 13 segments 64QAM 7/8
+============ ============================== ======================================
+``Ncar``     ``n * Nc``                     1,248 carriers a symbol
+``Bsym``     ``Ncar * b * R / 8``           819 bytes a symbol
+``Ibits``    ``8 * Bsym``                   6,552 information bits a symbol
+``Ntsp``     ``204 * Bsym / 204``           819 packets a frame
+============ ============================== ======================================
+
+``Bsym`` is a whole number for every allowed setting, and every symbol boundary is both
+a byte boundary and a puncture-period boundary of the layer's code. Every count below
+that is called a position is taken from the start of the frame.
+
+Transmitted signal
+------------------
+
+The broadcaster builds each layer as follows, and the chip rebuilds exactly this chain.
+
+1. Packets of 204 bytes are RS(204,188) codewords (sync byte 0x47 first).
+2. Energy dispersal: every byte except the sync byte is XORed with a PRBS
+   ``1 + x^14 + x^15``, loaded with ``100101010000000`` (stages 1 to 15) at the start of
+   each frame of packets. Output bit is stage 14 XOR stage 15, fed back into stage 1.
+   The generator does not advance over sync bytes. Bytes are sent MSB first.
+3. Byte interleave: a convolutional interleaver of 12 branches. Byte ``m`` of the packet
+   stream goes to branch ``m mod 12`` and leaves ``204 * (m mod 12)`` bytes later, so the
+   interleaved stream is ``X[n] = T[n - 204 * (n mod 12)]``. A sync byte always takes
+   branch 0. The frame of ``X`` starts at the same byte index as the frame of ``T``.
+4. Convolutional code, K = 7, G1 = 171 (output X) and G2 = 133 (output Y), octal. The
+   encoder register ``r[6:0]`` holds the newest bit in ``r[6]``, so
+   ``X = ^(r & 7'b1111001)`` and ``Y = ^(r & 7'b1011011)``. The register runs on across
+   frames.
+5. Puncturing, with the period restarted at the first bit of each frame. Sent order
+   within one period:
+
+   ====== ===============================
+   Rate   Sent bits
+   ====== ===============================
+   1/2    X1 Y1
+   2/3    X1 Y1 Y2
+   3/4    X1 Y1 Y2 X3
+   5/6    X1 Y1 Y2 X3 Y4 X5
+   7/8    X1 Y1 Y2 Y3 Y4 X5 Y6 X7
+   ====== ===============================
+
+6. Bit interleave: coded bits are grouped ``b`` at a time into points (bit ``k`` of the
+   group is lane ``k``). Lane ``k`` is delayed by ``k * Dstep`` points of the same layer,
+   with ``Dstep`` = 120, 40 and 24 for QPSK, 16QAM and 64QAM, so lane ``b-1`` is
+   always 120 points late. Point ``p`` therefore carries lane ``k`` of group
+   ``p - k * Dstep``. The delay lines run on across symbols and frames.
+7. Mapping: the point label is the lane bits, lane ``k`` in label bit ``k``. The I axis
+   takes the even lanes and Q the odd lanes. On each axis, with ``s = 1 - 2 * bit``,
+   the level is ``32 * s0`` (QPSK), ``s0 * (32 + 16 * s2)`` (16QAM) or
+   ``s0 * (32 + s2 * (16 + 8 * s4))`` (64QAM), where ``s0`` comes from the axis's first
+   lane. These levels are the demodulator's 7-bit output scale.
+8. Time interleave: the points of each symbol fill the layer's carriers in order.
+   Carrier ``i`` of a segment (0 to ``Nc - 1``) is delayed by ``m_i * I`` symbols, with
+   ``m_i = (5 * i) mod 96``.
+9. Frequency interleave over the whole symbol. The data carriers of all layers form the
+   sequence ``j = 0 .. 13*Nc - 1`` (layer A first). Carrier ``j`` is sent at position
+   ``a(j) = s * Nc + (13 * (k + s)) mod Nc`` with ``s = j mod 13`` and ``k = j div 13``.
+   The sum of segment spreading, rotation by the segment number and a fixed
+   randomization is kept in this one rule.
+
+Note that the randomization table of ARIB STD-B31 (intra-segment frequency interleaving)
+is not used here: the multiplier 13 stands in for it. A chip that must relay a real
+broadcast needs the standard's table in place of this rule.
+
+Differential modulation (DQPSK) and partial reception are not supported. The layers must
+take whole segments and their segment counts must add to 13.
+
+TMCC
+----
+
+Each symbol carries one TMCC bit, repeated on every TMCC carrier as DBPSK. Bit ``B0``
+of a frame is the phase reference. ``B1`` to ``B16`` hold the sync word, ``w0 =
+0011010111101110`` and its inverse ``w1``, which alternate from frame to frame. ``B20``
+to ``B121`` hold the 102 information bits and ``B122`` to ``B203`` their 82 parity bits,
+from the shortened (273,191) difference-set cyclic code with generator
+
+``g(x) = x^82 + x^77 + x^76 + x^71 + x^67 + x^66 + x^56 + x^52 + x^48 + x^40 + x^36 +
+x^34 + x^24 + x^22 + x^18 + x^10 + x^4 + 1``
+
+The parity is the remainder of ``x^82 * u(x)`` by ``g(x)``, where ``u(x)`` has ``B20`` as
+its highest term. This generator was typed from ARIB STD-B31 (TMCC error correction)
+and was not checked against a second source here.
+
+Receive path
+============
+
+Carrier input
+-------------
+
+The demodulator delivers each symbol's carriers in order of position, segment 0 first,
+with the TMCC carriers among them flagged by ``car_in_tmcc``. ``car_in_sym`` marks the
+first carrier of a symbol. ``carrier_in`` registers the pads on ``car_clk`` and passes the
+carriers through a 16-entry Gray-pointer FIFO into ``core_clk``. Each ``car_in_sym`` that
+arrives in core_clk is a symbol strobe and advances the chip's symbol number ``n``. A
+symbol with fewer data carriers than ``13 * Nc`` leaves the missing carriers undefined,
+a longer one is cut, and either counts one carrier error.
+
+Frequency deinterleave
+----------------------
+
+``freq_deint`` writes symbol ``n`` into FDI0 to FDI4 in arrival order, four carriers a
+word, and during symbol ``n + 1`` reads it out in the order ``j``, from position
+``a(j)``. Two symbols of up to 4,992 carriers take 2,496 of the 2,560 words, in two
+halves of 1,248 words. Reads and writes to the shared FDI2 are arbitrated, writes first.
+
+Time deinterleave and the SDRAM
+-------------------------------
+
+Both delay lines are rings of symbol rows in the SDRAM, addressed carrier-major, so that
+no modulo by a carrier's delay is needed. A word address has 22 bits: column
+``[8:0]``, row ``[20:9]`` and the lower bank bit ``[21]``. The receive ring uses banks 0
+and 1, the transmit ring banks 2 and 3.
+
+=========== =================================== ==========================================
+Ring        Rows ``W``                          Word address of carrier ``j``, row ``r``
+=========== =================================== ==========================================
+receive     ``95 * Imax + 1`` (1,521, 761, 381)  ``j * W + r``
+transmit    ``D + 1``                            ``j * W + r``
+TMCC        4,096                                ``0x3FF000 + r`` (transmit banks)
+=========== =================================== ==========================================
+
+``Imax`` is 16, 8 and 4 in modes 1, 2 and 3. The receive ring takes 1.90 M words in every
+mode, twice the compact layout's 0.95 M words, which the 4.19 M words of the bank pair
+hold. The transmit ring takes ``(D + 1) * 13 * Nc`` words, below ``0x3FF000``, which
+limits ``D`` to 3,356, 1,677 and 838 symbols in modes 1, 2 and 3.
+
+During symbol ``n + 1``, carrier ``j`` of input symbol ``n`` is written at row
+``n mod W`` and then read from row ``(n - (95 - m_i) * I) mod W``, so the read returns
+carrier ``j`` of the pre-interleave symbol ``n - 95 * I``. Write before read makes
+``I = 0`` a zero delay.
+
+Every SDRAM access is a single word with auto-precharge. ``time_il`` runs a fixed slot
+of 12 ``sdram_clk`` cycles, one slot for each carrier:
+
+===== ============================ =============================
+Cycle Command                      Access
+===== ============================ =============================
+0, 2  ACTIVE, WRITE with AP        receive write, bank 0 or 1
+3, 5  ACTIVE, WRITE with AP        transmit write, bank 2 or 3
+6, 8  ACTIVE, READ with AP         receive read, data at cycle 10
+9, 11 ACTIVE, READ with AP         transmit read, data at cycle 1 of the next slot
+===== ============================ =============================
+
+Any access of a slot can be left out (NOP). A bank sees at most two row cycles a slot,
+six cycles apart (100 ns against a tRC of 63 ns). CAS latency is 2 and burst length 1.
+
+A free-running ``sdram_clk`` counter raises a refresh request every 900 cycles. The next
+slot becomes a refresh slot, with AUTO REFRESH at its cycle 3, after the banks of the
+previous slot have precharged. The longest refresh interval is 912 cycles, against 937
+for 4,096 rows in 64 ms, and refresh does not depend on carriers. At 1/32 guard in mode 1
+a symbol lasts 15,592 ``sdram_clk`` cycles and needs 1,248 carrier slots and at most 18
+refresh slots (15,192 cycles).
+
+At the start of each symbol one TMCC slot writes the TMCC word of the previous input
+symbol and reads the word for the next output symbol. Slots left over after the last
+carrier of a symbol carry transmit writes only, so that a backlog of regenerated points
+drains.
+
+After reset the controller waits 100 us, then issues PRECHARGE ALL, two AUTO REFRESH and
+MODE REGISTER SET (CAS latency 2, burst length 1, single-location write), and then
+starts slots at the next symbol strobe.
+
+Soft demap
+----------
+
+Each carrier is split into ``b`` soft bits, each a 3-bit value ``v`` from 0 (a sure 0)
+to 7 (a sure 1). On one axis with sample ``x`` the likelihoods are ``L0 = x``,
+``L2 = |x| - 32`` and ``L4 = ||x| - 32| - 16``, each positive towards bit 0. The CSI
+weights them: ``t = L``, ``L >>> 1``, ``L >>> 2`` or ``L >>> 3`` for CSI 3, 2, 1 and 0.
+Then ``v = clamp(3 - (t >>> 3), 0, 7)``, where ``>>>`` is an arithmetic shift. Lane
+``k`` of the label takes ``L`` of level ``k div 2`` on the I axis for even ``k`` and on
+the Q axis for odd ``k``.
+
+Bit deinterleave and depuncture
+-------------------------------
+
+``bit_deint`` delays lane ``k`` of each layer by ``(b - 1 - k) * Dstep`` points, so
+that every lane of its output at point ``p`` belongs to group ``c = p - 120``. The delay
+lines live in BDI: 360 soft bits of 3 bits for each 64QAM layer, 1,080 in all. The coded
+bits ``c * b + k`` are then depunctured into trellis steps, each with a soft X and Y and
+an erasure flag for a bit that was not sent.
+
+A block is all the steps that one layer's points of one symbol give: ``Ibits`` steps. The
+period restarts at each block, because every block start is a period boundary. The
+frame position of a block's first information bit is
+``(f * Ibits - 120 * b * R) mod (204 * Ibits)``, where ``f`` is the frame position of the
+symbol. That position, with the frame number, travels with the block.
+
+Viterbi decoder
+---------------
+
+The decoder folds the 64 states onto ``ACS_UNITS`` units, so one trellis step takes
+``64 / ACS_UNITS`` cycles (two at 32 units). The state after step ``t`` is
+``{u_t, ..., u_(t-5)}`` with ``u_t`` in bit 5. New state ``ns`` has the predecessors
+``{ns[4:0], d}`` for ``d`` = 0 and 1, and the encoder register of that branch is
+``{ns, d}``. The branch metric adds, for X and for Y, ``v`` where the expected bit is 0,
+``7 - v`` where it is 1, and nothing for an erased bit. Path metrics are 8-bit modular
+and compared by the sign of their difference, the smaller being better. The spread of
+the metrics is at most 84, so no normalization is needed. On a tie ``d = 0`` wins. The
+decisions of a cycle form one survivor word, written to SRV0 in the first cycle of a step
+and to SRV1 in the second, at the step's address in a ring of 256 steps.
+
+Layers are decoded one block at a time. Each layer keeps its last 128 steps in a replay
+store in the upper half of STG0 (96 words, one byte a step, written with the bit mask).
+A block starts from equal metrics, replays those 128 steps and then takes its ``Ibits``
+new steps. Traceback works on sub-blocks of 64 steps: at the end of each sub-block a
+traceback starts from state 0 at the newest step, runs 64 steps back without output and
+then decodes the 64 steps before them. At the end of the block a last traceback from
+state 0 decodes whatever lies more than 64 steps before the end. The first 64 replayed
+steps only warm the metrics up, and the last 64 steps of each block are decoded in the
+layer's next block. So each block gives exactly ``Ibits`` bits, the layer's information
+bits 64 steps late.
+
+A traceback reads one step every two cycles, since the survivor read, the capture of its
+output and the next address close a loop of two cycles. Two traceback pointers take turns
+on the B ports. The ring holds four sub-blocks: the one being written, the warm-up and
+decode sub-blocks of the older traceback, and the warm-up of the newer.
+
+The decoder-busy count rises in every cycle in which a step enters the add-compare-select
+array. With 32 units the decoded rate is ``60 * Ibits / (Ibits + 128)`` Mbit/s for a block.
+For the power-virus load in mode 1 (layers of 1, 6 and 6 segments) that is
+``60 * 6552 / (6552 + 384) = 56.7`` Mbit/s, against a goal of 54.
+
+The first block of a layer after a start replays stale steps, so it gives no output.
+
+Positions and lock
+------------------
+
+Every block carries a tag: lock, frame number (4 bits) and symbol within the frame. Until
+the TMCC lock is found the symbol field is ``n mod 204`` and the frame number 0. Because
+``Bsym`` is a multiple of 12 in every mode, a position taken from such a tag differs from
+the true one by a multiple of 96 bits, so byte boundaries and deinterleaver branches are
+right from the first block. The byte deinterleaver therefore fills while the chip waits
+for lock. Packet boundaries and the dispersal phase need the true frame position, so the
+RS decoder starts with the first packet whose first byte left the deinterleaver from a
+locked block.
+
+Outer decoder
+-------------
+
+Decoded bits form bytes at positions that are multiples of 8. Byte ``n`` takes branch
+``n mod 12`` of the deinterleaver, whose branch ``k`` is a FIFO of ``17 * (11 - k)``
+bytes, so the output is the packet stream ``T[n - 2244]``. BYD holds the 1,122 bytes of
+each layer's branches and the RS codeword buffer.
+
+The RS decoder works on ``GF(2^8)`` with ``p(x) = x^8 + x^4 + x^3 + x^2 + 1`` and
+``g(x) = (x - a^0) ... (x - a^15)``, byte 0 of the packet being the highest term. It
+removes the dispersal while it forms the 16 syndromes, then runs an inversionless
+Berlekamp-Massey solver, a Chien search over the 204 valid positions and Forney's
+formula, one byte or iteration a cycle. A packet with more than 8 errors, or whose error
+locator has roots outside the shortened code or fewer roots than its degree, is
+uncorrectable and passes unchanged.
+
+Because dispersal is an XOR, an error value is the same before and after it. The
+corrected packet is therefore the buffered, still dispersed packet with the error values
+XORed in, and no second PRBS is needed for the transmit side. Each corrected byte enters
+the byte interleaver in BYI, whose branch ``k`` delays by ``17 * k`` bytes.
+
+Transmit path
+=============
+
+Re-encoder
+----------
+
+``reencoder`` takes the interleaved bytes with their frame positions and runs the
+transmitter's steps 4 to 7. Its bit-interleave delay lines are registers, 360 bits for a
+64QAM layer. Each point leaves with its frame position, from which its symbol and its
+carrier ``j`` follow.
+
+Time interleave
+---------------
+
+A regenerated point of pre-interleave symbol ``s`` on carrier ``j`` is written to the
+transmit ring at row ``(s + m_i * I + D) mod (D + 1)``. During symbol ``n`` the
+transmit reads take row ``(n + 1) mod (D + 1)`` in the order ``j``.
+
+Frequency re-interleave and carrier output
+------------------------------------------
+
+``freq_reint`` writes each point of the output symbol into FRI0 or FRI1 at position
+``a(j)``, ten 6-bit points a word, using the bit mask. During the next symbol
+``carrier_out`` reads the positions in order, finds each carrier's layer (and so its
+modulation) from the inverse of ``a(j)``, and sends the ``13 * Nc`` data carriers and
+then the ``13 * Nt`` TMCC carriers through an output FIFO into ``car_clk``. The output
+symbol that starts after input strobe ``n`` therefore carries the symbol received at
+strobe ``n - D``.
+
+TMCC regeneration
+-----------------
+
+``tmcc_regen`` decides each TMCC bit by a majority over the symbol's TMCC carriers of the
+sign of I against the same carrier in the previous symbol (a tie gives 0). It locks when
+the last 16 bits equal ``w0`` or ``w1``, which places the frame, and it drops the lock
+after two frames with a wrong sync word. It checks the parity of each locked frame and
+counts the frames that fail.
+
+The received bit of each symbol, its frame position and the lock are written as one word
+into the TMCC ring and read back ``D`` symbols later. The output TMCC carriers carry the
+phase in bit 0 of ``car_out_point``: 0 at frame position 0, and toggled by each later
+bit. The sync word and the information bits are those received, and the parity bits are
+computed again from the delayed information bits, so that the TMCC leaves with the frame
+it describes.
+
+End-to-end delay
+================
+
+The programmed delay ``D`` must cover each layer's time interleave and processing. A
+layer needs ``95 * I + 3 + ceil(8 * 2652 / Ibits)`` symbols: the time interleave, the two
+symbol buffers and a symbol of slack, and the byte deinterleave and interleave
+(2,244 bytes) with two more packets for decoding. For example, mode 1 with a 13-segment
+64QAM 7/8 layer at ``I = 4`` needs ``380 + 3 + 4 = 387`` symbols. Below that bound the
+output is not valid.
+
+Resets and modes
+================
+
+The reset pad ``rst_n`` is asserted asynchronously and released through one synchronizer
+in each of the ``core_clk``, ``sdram_clk`` and ``car_clk`` domains. SPI register bits reset
+one part of the chip alone, and are held while they read 1.
+
+================= ====================================== ==========================================
+Reset             What it clears                         What happens to traffic
+================= ====================================== ==========================================
+carrier           ``carrier_in``, ``carrier_out`` and     Input carriers are dropped (the carrier error
+                  both sides of their FIFOs              count rises once a symbol). After release the
+                                                         input resumes at the next ``car_in_sym`` and
+                                                         the output at the next strobe.
+codec             demap, bit deinterleave, Viterbi,      The SDRAM schedule runs on. Received
+                  outer decoder, re-encoder              carriers are dropped and no transmit writes
+                                                         are made. After release every layer
+                                                         restarts at its next block, with positions
+                                                         from the running symbol count.
+SDRAM port        ``sdram_ctrl`` and the SDRAM side of   Slots stop, the receive stream carries zero
+                  ``time_il``                            carriers in their place, and the SDRAM is
+                                                         initialized again. Slots resume at the next
+                                                         strobe with addresses from the symbol count.
+``rst_n``         everything                             as after power-up
+================= ====================================== ==========================================
+
+The SPI shift logic is reset by ``spi_cs_n`` high and by nothing else, so the first
+transfer after any reset is framed correctly. The core side ignores SPI requests until
+its own reset has ended. No port accepts a transfer while the logic behind it is in
+reset.
+
+The chip has three timing modes. In ``func`` all five clocks run. In ``shift``
+(``test_mode`` 1) every domain runs on ``core_clk`` at 20 MHz, the reset synchronizers
+are bypassed, scan inputs come from ``car_in_data[5:0]`` and scan outputs leave on
+``car_out_point[5:0]``. In ``bist`` all clocks run and the memory BIST owns the SRAMs.
+Scan is full scan in six chains with lockup latches (``sg13g2_dllrq_1``) where a chain
+changes clock branch. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``.
+
+Memory BIST
+===========
+
+Writing the BIST start bit runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) with all-0 and all-1 words on the A port of all 14 macros at once, and
+a final read of the two-port macros through the B port. While it runs the carrier, codec
+and SDRAM-side logic is held in reset, and it ends as that reset does. The status bits
+give busy, done and one fail bit for each macro.

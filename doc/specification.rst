@@ -239,9 +239,12 @@ Layers are decoded one block at a time. Each layer keeps its last 128 steps in a
 store in the upper half of STG0 (96 words, one byte a step, written with the bit mask).
 A block starts from equal metrics, replays those 128 steps and then takes its ``Ibits``
 new steps. Traceback works on sub-blocks of 64 steps: at the end of each sub-block a
-traceback starts from state 0 at the newest step, runs 64 steps back without output and
-then decodes the 64 steps before them. At the end of the block a last traceback from
-state 0 decodes whatever lies more than 64 steps before the end. The first 64 replayed
+traceback starts from the state with the smallest path metric at the newest step (the
+lowest state number on a tie), runs 64 steps back without output and then decodes the 64
+steps before them. At the end of the block a last traceback, started the same way,
+decodes whatever lies more than 64 steps before the end. A start from state 0 was tried
+in the reference model first: at rate 7/8 it left 0.05 to 0.3% of the bits wrong with no
+noise at all, because 64 steps are too few for the heavily punctured paths to merge. The first 64 replayed
 steps only warm the metrics up, and the last 64 steps of each block are decoded in the
 layer's next block. So each block gives exactly ``Ibits`` bits, the layer's information
 bits 64 steps late.
@@ -262,13 +265,21 @@ Positions and lock
 ------------------
 
 Every block carries a tag: lock, frame number (4 bits) and symbol within the frame. Until
-the TMCC lock is found the symbol field is ``n mod 204`` and the frame number 0. Because
-``Bsym`` is a multiple of 12 in every mode, a position taken from such a tag differs from
-the true one by a multiple of 96 bits, so byte boundaries and deinterleaver branches are
-right from the first block. The byte deinterleaver therefore fills while the chip waits
-for lock. Packet boundaries and the dispersal phase need the true frame position, so the
-RS decoder starts with the first packet whose first byte left the deinterleaver from a
+the TMCC lock is found the symbol field is ``n mod 204`` and the frame number 0, so a
+position taken from such a tag is off from the true one by ``d * Ibits`` bits, where
+``d`` is the chip's frame offset in symbols. The byte deinterleaver fills while the chip
+waits for lock, and its branches are right only where ``d * Bsym`` is a multiple of 12.
+Packet boundaries and the dispersal phase need the true frame position, so the RS
+decoder starts with the first packet whose first byte left the deinterleaver from a
 locked block.
+
+When the chip starts at frame position 0 (as every bench run does) nothing is lost. When
+it starts elsewhere, a layer whose ``d * Bsym`` is not a multiple of 12 decodes packets
+from wrongly placed bytes until its deinterleaver has taken 2,244 bytes from locked
+blocks, so ``FAILED`` rises and the regenerated signal is wrong for up to ``2244 / Bsym``
+symbols after lock. The host must keep the modulator muted until ``D`` symbols after
+``STATUS`` shows lock. A layer with fewer than about 140 bytes a symbol behaves the same
+way after any start, because the deinterleaver contents from before the start are stale.
 
 Outer decoder
 -------------
@@ -330,7 +341,8 @@ after two frames with a wrong sync word. It checks the parity of each locked fra
 counts the frames that fail.
 
 The received bit of each symbol, its frame position and the lock are written as one word
-into the TMCC ring and read back ``D`` symbols later. The output TMCC carriers carry the
+into the TMCC ring and read back ``D`` symbols later. The word holds the bit in ``[13]``,
+the lock in ``[12]``, the frame number in ``[11:8]`` and the frame position in ``[7:0]``. The output TMCC carriers carry the
 phase in bit 0 of ``car_out_point``: 0 at frame position 0, and toggled by each later
 bit. The sync word and the information bits are those received, and the parity bits are
 computed again from the delayed information bits, so that the TMCC leaves with the frame
@@ -393,3 +405,132 @@ down r1 w0; up r0) with all-0 and all-1 words on the A port of all 14 macros at 
 a final read of the two-port macros through the B port. While it runs the carrier, codec
 and SDRAM-side logic is held in reset, and it ends as that reset does. The status bits
 give busy, done and one fail bit for each macro.
+
+Memories
+========
+
+=========== ================================= =========== ==========================================
+Name        Macro                             Unit        Contents
+=========== ================================= =========== ==========================================
+FDI0..FDI4  RM_IHPSG13_1P_512x64_c2_bm_bist   freq_deint  two symbols of up to 4,992 carriers, four a
+                                                          word (2,496 of 2,560 words)
+FRI0, FRI1  RM_IHPSG13_1P_512x64_c2_bm_bist   freq_reint  one output symbol each, ten 6-bit points a
+                                                          word (500 of 512 words)
+BYD         RM_IHPSG13_1P_512x64_c2_bm_bist   outer_codec deinterleave branches of three layers (3 x
+                                                          1,122 bytes) and the codeword storage
+BYI         RM_IHPSG13_1P_512x64_c2_bm_bist   outer_codec interleave branches of three layers and output
+                                                          buffering
+BDI         RM_IHPSG13_1P_64x64_c2_bm_bist    bit_deint   lane delays, 3 x 360 soft bits of 3 bits
+SRV0, SRV1  RM_IHPSG13_2P_256x32_c2_bm_bist   viterbi     survivor words of a 256-step ring
+STG0        RM_IHPSG13_2P_256x32_c2_bm_bist   time_il,    receive FIFO (words 0 to 127) and the
+                                              viterbi     Viterbi replay store (words 128 to 223)
+STG1        RM_IHPSG13_2P_256x32_c2_bm_bist   time_il     FIFO of regenerated points
+=========== ================================= =========== ==========================================
+
+Every macro sits behind a wrapper (``sram_sp_512x64``, ``sram_sp_64x64``,
+``sram_tp_256x32``) that ties ``A_DLY`` and ``B_DLY`` to 1, puts both clock pins on
+``core_clk``, registers every input on the falling edge and the read data on the next
+rising edge, and compares BIST read data itself. The slow-corner read access is 6.4 to
+6.6 ns (512x64) and 5.3 ns (256x32) of the 8.333 ns period, and the input hold is up to
+1.2 ns, more than the clock skew target can lend. Launching the inputs half a period
+early gives that margin and leaves about 2.4 ns of setup slack, so a unit must drive a
+wrapper's inputs straight from flip-flops. A read requested from flip-flops in cycle
+``t`` returns its data after the rising edge of cycle ``t + 2``.
+
+Floorplan
+=========
+
+The macros take 1.79 mm2: nine 512x64 of 784.5 x 191.3 um, one 64x64 of 784.5 x 64.4 um
+and four 256x32 of 702.8 x 137.0 um. With about 0.75 mm2 of standard cells after scan,
+the clock tree and repair (an estimate until the first placed run), 56% utilization of
+standard cells and macros over the core needs 4.5 mm2, a core of about 2,150 um square.
+The core edge lies 400 um inside the die edge: 140 um to the I/O row, 180 um of pad and
+80 um for the core ring and its clearance to the pads' own supply buses. The die is
+therefore about 2,950 um square, and each side has 2,310 um between the corner cells for
+23 pads of 80 um.
+
+The macros stand in two columns of horizontal strips, flush with the west and east core
+edges, with a logic spine of about 580 um between them. Their pins are on one long edge,
+so macros come in pairs that face one logic band across their pin edges, and pairs stand
+back to back with a 10 um blocked gap. Only R0 (pins down) and MX (pins up) are used.
+
+====== ===================================================================================
+Column South to north
+====== ===================================================================================
+west   FDI0 MX, band W1, FDI1 R0, FDI2 MX, band W2, FDI3 R0, FDI4 MX, band W3, FRI1 R0,
+       FRI0 MX, band N1 at the north edge (carrier output)
+east   band E4 at the south edge (RS, interleave), BYI R0, BYD MX, band E3 (Viterbi input
+       and output), BDI R0, STG1 MX, band E2 (SDRAM, at the east edge), STG0 R0, SRV1 MX,
+       band E1 (traceback), SRV0 R0 at the north edge
+====== ===================================================================================
+
+In the west column seven macros (1,339 um) and three gaps leave 781 um for four bands of
+about 195 um. In the east column the macros take 995 um, which with three gaps leaves
+1,125 um for four bands of about 281 um. The add-compare-select array sits in the spine
+beside band E1, the RS decoder beside E3 and E4, and SPI, BIST, clocks and resets at the
+south of the spine near their pads. SDRAM port registers sit beside their pads. Standard
+cells are kept out of the back-to-back gaps and out of a 10 um halo on the pin-less
+edges.
+
+Pads
+====
+
+The 92 pads are 76 signal pads, 5 core VDD, 5 core VSS, 3 IOVDD and 3 IOVSS, 23 a side.
+
+====== ===================================================================================
+Side   Order
+====== ===================================================================================
+west   south to north: IOVDD, car_in_data[0..7], VDD, VSS, car_clk, car_in_data[8..15],
+       car_in_valid, car_in_tmcc, car_in_sym
+north  west to east: IOVDD, IOVSS, car_out_point[0..5], car_out_mod[0..1], VDD, VSS,
+       car_out_valid, car_out_tmcc, car_out_sym, sdr_addr[4..11]
+east   south to north: VDD, VSS, sdr_dqm[0], sdr_dq[0..7], IOVSS, sdr_dq[8..15],
+       sdr_dqm[1], VDD, VSS
+south  west to east: IOVDD, IOVSS, test_mode, scan_en, rst_n, core_clk, VDD, VSS, spi_sclk,
+       spi_cs_n, spi_mosi, spi_miso, sdr_clk, sdr_cs_n, sdr_ras_n, sdr_cas_n, sdr_we_n,
+       sdr_ba[0..1], sdr_addr[0..3]
+====== ===================================================================================
+
+Inputs use ``sg13g2_IOPadIn``. ``car_out_*`` and ``spi_miso`` use 4 mA output pads, the
+SDRAM outputs 16 mA pads, ``sdr_clk`` a 30 mA pad and ``sdr_dq`` 16 mA bidirectional pads.
+
+Power grid
+==========
+
+A core ring of two rails about 30 um wide on TopMetal1 and TopMetal2 lies in the 80 um
+between the pads and the core, fed by the five VDD and five VSS pads. TopMetal1 and
+TopMetal2 straps cross the core, Metal1 rails are tied to TopMetal1 by via stacks, and
+Metal5 straps cross every SRAM strip to tie the macros' Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) to TopMetal1. Signals route on Metal1 to Metal5.
+
+Static drop must stay within 2% of 1.2 V per rail at 1.25 times power-virus power. Drop is
+linear in current, so this is 1.6% (19.2 mV) at the virus power that the sign-off run
+measures. The worst drop is expected in the spine beside band E1, where the ACS array and
+its clock buffers are densest.
+
+Clocks and timing
+=================
+
+============= ============================================== ============ ===================
+SDC clock     Source                                         Period       Setup uncertainty
+============= ============================================== ============ ===================
+core_clk      port ``core_clk``                              8.333 ns     0.25 ns
+                                                             (50 ns shift)
+sdram_clk     divide-by-2 of core_clk, on the buffer after   16.667 ns    0.5 ns
+              the divider register
+sdr_clk       sdram_clk forwarded, generated on port         16.667 ns    0.5 ns
+              ``sdr_clk``
+car_clk       port ``car_clk``                               30.76 ns     0.923 ns
+spi_sclk      port ``spi_sclk``                              50 ns        1.5 ns
+============= ============================================== ============ ===================
+
+Hold uncertainty is 0.05 ns on every clock. Carrier data crosses between car_clk and
+core_clk through Gray-pointer FIFOs and SPI requests through toggles with held data. Each
+crossing has a maximum delay of one core_clk period without clock latency and no hold
+check. SDRAM commands, addresses and write data leave on the sdram_clk edge that is also
+forwarded as sdr_clk, so they get a minimum output delay of -1.2 ns (the SDRAM's hold of
+up to 1.0 ns and 0.2 ns of board skew) besides the 6.7 ns maximum. The carrier-input hold
+of 2 ns is met with delay on the data side at the pads.
+
+The core clock insertion delay must stay within 3.5 ns and its skew within 0.7 ns, and
+every timing target holds in every mode after the last grid change.

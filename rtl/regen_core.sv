@@ -183,6 +183,7 @@ module regen_core
     .car_in_sym(car_in_sym),
     .clk(core_clk),
     .rst_n(carrier_rst_n),
+    .core_rst_n(core_rst_n),
     .mode(config_q.mode),
     .symbol_strobe(symbol_strobe),
     .data_valid(data_valid),
@@ -231,6 +232,7 @@ module regen_core
   freq_deint u_freq_deint (
     .clk(core_clk),
     .rst_n(carrier_rst_n),
+    .core_rst_n(core_rst_n),
     .mode(config_q.mode),
     .symbol_strobe(symbol_strobe),
     .data_valid(data_valid),
@@ -597,9 +599,11 @@ module regen_core
   logic        out_tmcc;
   logic        out_first;
 
+  // The output buffer keeps its symbol count through a carrier reset or a BIST run, so
+  // that output resumes at the next strobe; its memories are then rewritten.
   freq_reint u_freq_reint (
     .clk(core_clk),
-    .rst_n(carrier_rst_n),
+    .rst_n(core_rst_n),
     .config_q(config_q),
     .symbol_strobe(symbol_strobe),
     .tx_valid(tx_valid),

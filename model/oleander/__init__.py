@@ -1,0 +1,1 @@
+"""Reference model of the Oleander-REGEN regenerative gap-filler codec."""

@@ -1,0 +1,6 @@
+# Oleander-REGEN
+
+.PHONY: all
+all: flow-place
+
+include flow/flow.mk

@@ -1,0 +1,105 @@
+# Physical flow: Yosys, then one OpenROAD session a stage, each on the previous
+# stage's database. A stage reruns when the content of its inputs changes.
+
+FLOW_BUILD ?= build/flow
+THREADS ?= 8
+export THREADS
+
+export DESIGN = oleander_regen
+export FLOW_DIR = $(CURDIR)/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export REPORT_DIR = $(CURDIR)/$(FLOW_BUILD)/reports
+export STAGE_DIR = $(CURDIR)/$(FLOW_BUILD)
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# The buffer that carries the generated SDRAM clock, which the resizer must keep
+export CLOCK_CELLS = u_regen_core.u_clock_reset.u_sdram_clock_buffer.u_buffer
+
+# Synthesis
+RTL_FILES = rtl/oleander_pkg.sv $(filter-out rtl/oleander_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(EXTRA_RTL)
+export RTL_FILES
+export SLOW_STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+export CORE_PERIOD_NS = 8.333
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# Floorplan. The core side follows from the synthesized area: see the
+# floorplan section of the specification.
+export CORE_SIZE ?= 2150.4
+
+# Power grid: TopMetal straps across the core
+export GRID_TM1_WIDTH = 8.0
+export GRID_TM1_PITCH = 75.6
+export GRID_TM2_WIDTH = 8.0
+export GRID_TM2_PITCH = 75.6
+
+# Placement
+export PLACE_DENSITY = 0.6
+
+# Constraints the flow times with
+export FLOW_SDC = $(CURDIR)/constraints/clocks.sdc $(CURDIR)/constraints/flow.sdc \
+  $(CURDIR)/constraints/ports.sdc $(CURDIR)/constraints/crossings.sdc
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+STAGE_SCRIPTS = flow/setup.tcl $(FLOW_SDC)
+
+# One OpenROAD session: $(1) the stage's script, $(2) its input database
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
+	STAGE_INPUT=$(CURDIR)/$(2) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
+	  || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
+endef
+
+# Stamps hold a hash of each stage's inputs and settings
+define stamp
+	@mkdir -p $(FLOW_BUILD)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(1)
+endef
+
+.PHONY: flow-synth flow-floorplan flow-grid flow-place flow-cts flow-route flow-final flow-eco flow-ci FORCE
+FORCE:
+
+flow-synth: $(FLOW_BUILD)/synth.v
+flow-floorplan: $(FLOW_BUILD)/floorplan.odb
+flow-grid: $(FLOW_BUILD)/grid.odb
+flow-place: $(FLOW_BUILD)/placed.odb
+flow-cts: $(FLOW_BUILD)/cts.odb
+
+# CI takes the flow through global placement
+flow-ci: flow-place
+
+$(FLOW_BUILD)/synth.stamp: flow/synth.tcl flow/abc.script $(RTL_FILES) FORCE
+	$(call stamp,CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) CORE_PERIOD_NS=$(CORE_PERIOD_NS))
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
+	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
+	yosys -c flow/synth.tcl > $(FLOW_BUILD)/logs/synth.log || (tail -20 $(FLOW_BUILD)/logs/synth.log; exit 1)
+	@flow/count_cells.sh $(REPORT_DIR)/synth_stat.txt | tee $(REPORT_DIR)/synth_cells.txt
+
+$(FLOW_BUILD)/floorplan.stamp: flow/floorplan.tcl flow/pads.tcl flow/macros.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/synth.v FORCE
+	$(call stamp,CORE_SIZE=$(CORE_SIZE))
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
+	$(call run_stage,floorplan,$(FLOW_BUILD)/synth.v)
+
+$(FLOW_BUILD)/grid.stamp: flow/grid.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/floorplan.odb FORCE
+	$(call stamp,$(GRID_TM1_WIDTH) $(GRID_TM1_PITCH) $(GRID_TM2_WIDTH) $(GRID_TM2_PITCH))
+$(FLOW_BUILD)/grid.odb: $(FLOW_BUILD)/grid.stamp
+	$(call run_stage,grid,$(FLOW_BUILD)/floorplan.odb)
+
+$(FLOW_BUILD)/placed.stamp: flow/place.tcl flow/scan.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/grid.odb FORCE
+	$(call stamp,PLACE_DENSITY=$(PLACE_DENSITY))
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.stamp
+	$(call run_stage,place,$(FLOW_BUILD)/grid.odb)
+
+$(FLOW_BUILD)/cts.stamp: flow/cts.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/placed.odb FORCE
+	$(call stamp)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(call run_stage,cts,$(FLOW_BUILD)/placed.odb)
+
+# Floorplan and scan targets on the placed database
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

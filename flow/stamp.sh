@@ -1,0 +1,16 @@
+#!/bin/sh
+# Rewrites a stage's stamp only when the content of its inputs or settings changed
+out=$1
+shift
+for arg in "$@"; do
+  if [ -f "$arg" ]; then
+    sha256sum "$arg"
+  else
+    echo "$arg"
+  fi
+done > "$out.new"
+if cmp -s "$out.new" "$out"; then
+  rm "$out.new"
+else
+  mv "$out.new" "$out"
+fi

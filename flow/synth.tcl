@@ -1,0 +1,59 @@
+# Synthesis with Yosys
+yosys -import
+
+set out $::env(STAGE_DIR)
+set stdcell_lib $::env(SLOW_STDCELL_LIB)
+set period_ps [expr {int($::env(CORE_PERIOD_NS) * 1000)}]
+
+# Kit cells and macros as black boxes
+read_liberty -overwrite -setattr liberty_cell -lib $stdcell_lib
+foreach lib $::env(SLOW_MACRO_LIBS) {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+read_slang -D SYNTHESIS --top $::env(DESIGN) {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $::env(DESIGN)
+
+synth -flatten -top $::env(DESIGN) -run :fine
+
+synth -top $::env(DESIGN) -run fine:check
+
+# Clock gates on shared enables; the test enable is tied low here and moved to
+# scan_en below, once the netlist is mapped
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# Registers keep the names of the RTL's signals
+splitnets
+yosys rename -wire -suffix _reg {t:$*DFF*} {t:$_DLATCH*}
+opt -purge
+
+set dont_use {}
+foreach cell $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $stdcell_lib {*}$dont_use
+opt
+
+setundef -zero
+abc -D $period_ps -script $::env(FLOW_DIR)/abc.script -liberty $stdcell_lib {*}$dont_use
+splitnets
+opt_clean
+
+# Scan enable into every clock gate's test enable
+foreach cell [tee -q -s result.string select -list t:sg13g2_slgcp_1] {
+  puts "clock gate $cell"
+  connect -port [lindex [split $cell /] end] SCE pad_scan_en
+}
+
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+opt_clean
+
+check -assert
+set area_libs [list -liberty $stdcell_lib]
+foreach lib $::env(SLOW_MACRO_LIBS) {
+  lappend area_libs -liberty $lib
+}
+tee -o $::env(REPORT_DIR)/synth_stat.txt stat {*}$area_libs
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

@@ -1,0 +1,17 @@
+// Glitch-free test clock select on a kit mux
+module clock_mux (
+  input  logic functional_clock,
+  input  logic test_clock,
+  input  logic test_mode,
+  output logic clock
+);
+
+  (* keep *)
+  sg13g2_mux2_2 u_mux (
+    .A0(functional_clock),
+    .A1(test_clock),
+    .S(test_mode),
+    .X(clock)
+  );
+
+endmodule

@@ -1,0 +1,101 @@
+include = "signoff/oleander_regen.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Corners: the kit's, with the pads' Liberty beside the cells'
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SRAM macros from the kit. Their fast view is characterized at -55 C.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/clocks.sdc", "constraints/func.sdc", "constraints/ports.sdc", "constraints/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/clocks.sdc", "constraints/bist.sdc", "constraints/ports.sdc", "constraints/crossings.sdc"]
+
+# Output pads drive the board's 5 pF or 8 pF, beyond their Liberty limit of
+# 0.7 to 2.6 pF, while their tables reach 10 to 30 pF
+[[timing.macro_pin]]
+name = ["*car_out_*/pad", "*spi_miso/pad", "*sdr_*/pad"]
+reason = "an output pad drives the board load, which lies beyond the pad's Liberty capacitance limit but within its tables"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regen_core.u_carrier_in.u_fifo.write_gray", "u_regen_core.u_carrier_in.u_fifo.read_gray",
+        "u_regen_core.u_carrier_out.u_fifo.write_gray", "u_regen_core.u_carrier_out.u_fifo.read_gray"]
+reason = "Gray pointers of the carrier FIFOs, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regen_core.u_carrier_in.u_fifo.storage", "u_regen_core.u_carrier_out.u_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regen_core.u_spi_regs.request_toggle", "u_regen_core.u_spi_regs.acknowledge_toggle"]
+reason = "SPI request and acknowledge toggles, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regen_core.u_spi_regs.request_read", "u_regen_core.u_spi_regs.request_address",
+        "u_regen_core.u_spi_regs.request_data", "u_regen_core.u_spi_regs.read_hold"]
+reason = "SPI request and read data, held stable until the toggle that announces them has crossed"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_n"]
+reason = "chip reset, asserted asynchronously and released through one synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in test_mode the reset synchronizers are bypassed, so that rst_n controls every flip-flop directly"
+
+# Scan is inserted by the flow: chains through the scan flip-flops, the scan
+# output muxes and the clock gates' test enables
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flip-flops, chains and lockup latches are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes to another clock branch"

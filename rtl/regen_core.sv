@@ -232,7 +232,6 @@ module regen_core
   freq_deint u_freq_deint (
     .clk(core_clk),
     .rst_n(carrier_rst_n),
-    .core_rst_n(core_rst_n),
     .mode(config_q.mode),
     .symbol_strobe(symbol_strobe),
     .data_valid(data_valid),

@@ -4,3 +4,5 @@
 all: flow-place
 
 include flow/flow.mk
+include mk/checks.mk
+include mk/ci.mk

@@ -1,5 +1,6 @@
-# Project checks that signoff does not make: four-state start, clock tree,
-# IR maps and scan shift. Each fails on a missing input.
+# Project checks that signoff does not make: floorplan and scan targets,
+# four-state start, clock tree, IR maps and scan shift. Each fails on a
+# missing input.
 
 CHECKS_BUILD ?= build/checks
 CHECKS_FLOW = $(or $(FLOW_BUILD),build/flow)
@@ -13,19 +14,23 @@ CLOCK_SPEF_FAST ?=
 IR_DIR ?= build/signoff/oleander_regen/ir
 IR_MAPS ?= $(CHECKS_BUILD)/ir_maps
 
-# Netlist after scan stitching; SCAN_LENGTHS (comma separated) overrides the traced lengths
-SCAN_NETLIST ?= $(CHECKS_FLOW)/scan.v
+# Netlist with stitched chains; SCAN_LENGTHS (comma separated) overrides the traced lengths
+SCAN_NETLIST ?= $(CHECKS_FLOW)/final.v
 SCAN_LENGTHS ?=
 
-.PHONY: checks check-fourstate check-clocks check-ir-map check-scan
-checks: check-fourstate check-clocks check-ir-map check-scan
+.PHONY: checks check-floorplan check-fourstate check-clocks check-ir-map check-scan check-selftest
+checks: check-floorplan check-fourstate check-clocks check-ir-map check-scan
+
+check-floorplan: $(CHECKS_FLOW)/placed.odb
+	CHECK_DB=$(CURDIR)/$< FLOW_DIR=$(CURDIR)/flow \
+	  timeout 1200 openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
 check-fourstate:
 	scripts/fourstate/run.sh $(CHECKS_BUILD)/fourstate
 
 check-clocks:
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
-	  openroad -no_init -no_splash -exit -threads 1 scripts/clock_tree_report.tcl
+	  timeout 3600 openroad -no_init -no_splash -exit -threads 1 scripts/clock_tree_report.tcl
 
 check-ir-map:
 	python3 scripts/ir_map.py $(IR_DIR) --out $(IR_MAPS)
@@ -33,3 +38,7 @@ check-ir-map:
 check-scan:
 	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --build $(CHECKS_BUILD)/scan_shift --threads 3 \
 	  $(if $(SCAN_LENGTHS),--lengths $(SCAN_LENGTHS))
+
+# Every check above on a good input and on the bad ones in tests/cases/checks
+check-selftest:
+	scripts/check_selftest.sh $(CHECKS_BUILD)/selftest

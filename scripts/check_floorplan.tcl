@@ -1,6 +1,15 @@
-# Floorplan and scan targets on a placed database: utilization, keep-outs, pad
-# order, macro orientation, scan chains and routing layers.
-# openroad -exit scripts/check_floorplan.tcl, with CHECK_DB set to the database.
+# Floorplan and scan targets on a placed database
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_DB and FLOW_DIR set
+foreach name {CHECK_DB FLOW_DIR FLOW_HOME PDK_ROOT} {
+  if {![info exists ::env($name)]} {
+    puts "FLOORPLAN CHECK FAILED: $name is not set"
+    exit 1
+  }
+}
+if {![file readable $::env(CHECK_DB)]} {
+  puts "FLOORPLAN CHECK FAILED: cannot read $::env(CHECK_DB)"
+  exit 1
+}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -41,25 +50,58 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-result [expr {$utilization >= 50.0 && $utilization <= 62.0}] [format "utilization %.1f%% (50 to 62%%)" $utilization]
+# 56% is the target of the finished design. The placed design lacks the
+# clock tree and repair buffers, so 4 points either side are accepted.
+result [expr {$utilization >= 52.0 && $utilization <= 60.0}] [format "utilization %.1f%% (56%% planned, 52 to 60%%)" $utilization]
 
-# Macros: 14, R0 or MX, flush with the west or east core edge
+# Core ring space: the core edge 400 um inside the die edge on every side
+set die [$block getDieArea]
+set insets [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+set inset [um [tcl::mathfunc::min {*}$insets]]
+result [expr {$inset >= 399.5}] [format "core edge %.1f um inside the die edge (400 um)" $inset]
+
+# Macros: 14, R0 or MX, each flush with the core edge of its planned column
+# and in the planned order from south to north
+set plan_columns {
+  west {fdi0 fdi1 fdi2 fdi3 fdi4 fri1 fri0}
+  east {byi byd bdi stg1 stg0 srv1 srv0}
+}
 set orientations_ok 1
-set flush_ok 1
+set found_columns {west {} east {}}
 foreach inst $macros {
   if {[$inst getOrient] ni {R0 MX}} {
     set orientations_ok 0
     puts "     [$inst getName] is [$inst getOrient]"
   }
   set box [$inst getBBox]
-  if {[$box xMin] != [$core xMin] && abs([$box xMax] - [$core xMax]) > 0.5 * $dbu} {
-    set flush_ok 0
-    puts "     [$inst getName] stands off the core's west and east edges"
+  if {abs([$box xMin] - [$core xMin]) <= 0.5 * $dbu} {
+    set column west
+  } elseif {abs([$box xMax] - [$core xMax]) <= 0.5 * $dbu} {
+    set column east
+  } else {
+    set column none
   }
+  regexp {u_(\w+)\.u_macro$} [$inst getName] -> short
+  if {![info exists short]} {
+    set short [$inst getName]
+  }
+  if {$column eq "none"} {
+    puts "     $short stands off the west and east core edges"
+  } else {
+    dict lappend found_columns $column [list [$box yMin] $short]
+  }
+  unset short
 }
 result [expr {[llength $macros] == 14}] "[llength $macros] macros (14)"
 result $orientations_ok "macro orientations R0 and MX only"
-result $flush_ok "macros flush with the west or east core edge"
+foreach {column expected} $plan_columns {
+  set placed [lmap entry [lsort -integer -index 0 [dict get $found_columns $column]] {lindex $entry 1}]
+  result [expr {$placed eq $expected}] "$column column, south to north: $placed"
+  if {$placed ne $expected} {
+    puts "     planned: $expected"
+  }
+}
 
 # Keep-outs: no standard cell within 10 um of a macro's pin-less edges or in a
 # back-to-back gap. Pins face south in R0 and north in MX.
@@ -100,7 +142,6 @@ set plan {
          sdr_cs_n sdr_ras_n sdr_cas_n sdr_we_n sdr_ba[0:1] sdr_addr[0:3]}
 }
 set supplies {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
-set die [$block getDieArea]
 set found {west {} north {} east {} south {}}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -260,15 +301,21 @@ result [expr {$chained == $scan_registers}] "$chained of $scan_registers scan re
 
 # Routing layers: signals on Metal1 to Metal5, in the flow and in any wiring
 set layer_ok 1
-foreach script [glob $::env(FLOW_DIR)/*.tcl] {
+set layer_settings 0
+foreach script [glob -nocomplain $::env(FLOW_DIR)/*.tcl] {
   set text [read [set file [open $script]]]
   close $file
   foreach {-> range} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
+    incr layer_settings
     if {![regexp {^Metal[12]-Metal[1-5]$} $range]} {
       set layer_ok 0
       puts "     [file tail $script] routes signals on $range"
     }
   }
+}
+if {!$layer_settings} {
+  set layer_ok 0
+  puts "     no set_routing_layers -signal in $::env(FLOW_DIR)"
 }
 set top_level [[[[ord::get_db] getTech] findLayer Metal5] getRoutingLevel]
 set max_level [$block getMaxRoutingLayer]

@@ -84,11 +84,6 @@ module fourstate_tb;
     forever #(CAR_HALF) car_clk = ~car_clk;
   end
 
-  initial begin
-    spi_sclk = 1'b0;
-    #2.9;
-    forever #(SPI_HALF) spi_sclk = ~spi_sclk;
-  end
 
   // Idle inputs
   initial begin
@@ -99,33 +94,64 @@ module fourstate_tb;
     car_in_valid = 1'b0;
     car_in_tmcc = 1'b0;
     car_in_sym = 1'b0;
+    spi_sclk = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
   end
 
-  // Control outputs under check
-  localparam int CONTROLS = 11;
+  // Control outputs under check. spi_miso counts only while spi_cs_n is low,
+  // and sdr_dq by the output enables of its pads.
+  localparam int CONTROLS = 12;
 
   logic [CONTROLS-1:0] control;
+  logic                miso_seen;
+  logic                dq_enable_seen;
+
+  assign miso_seen = spi_cs_n ? 1'b0 : spi_miso;
+  assign dq_enable_seen = ^dut.pad_sdr_dq_enable;
 
   assign control = {car_out_valid, car_out_sym, car_out_tmcc, sdr_cs_n, sdr_ras_n, sdr_cas_n,
-                    sdr_we_n, sdr_dqm, sdr_clk, spi_miso};
+                    sdr_we_n, sdr_dqm, sdr_clk, miso_seen, dq_enable_seen};
 
   function automatic string control_name(input int index);
     case (index)
-      10: control_name = "car_out_valid";
-      9: control_name = "car_out_sym";
-      8: control_name = "car_out_tmcc";
-      7: control_name = "sdr_cs_n";
-      6: control_name = "sdr_ras_n";
-      5: control_name = "sdr_cas_n";
-      4: control_name = "sdr_we_n";
-      3: control_name = "sdr_dqm[1]";
-      2: control_name = "sdr_dqm[0]";
-      1: control_name = "sdr_clk";
-      default: control_name = "spi_miso";
+      11: control_name = "car_out_valid";
+      10: control_name = "car_out_sym";
+      9: control_name = "car_out_tmcc";
+      8: control_name = "sdr_cs_n";
+      7: control_name = "sdr_ras_n";
+      6: control_name = "sdr_cas_n";
+      5: control_name = "sdr_we_n";
+      4: control_name = "sdr_dqm[1]";
+      3: control_name = "sdr_dqm[0]";
+      2: control_name = "sdr_clk";
+      1: control_name = "spi_miso";
+      default: control_name = "sdr_dq output enable";
     endcase
   endfunction
+
+  // One SPI read of register 0, MOSI driven on the falling edge
+  task automatic spi_read();
+    logic [31:0] command;
+    logic [15:0] value;
+    command = 32'h8000_0000;
+    spi_cs_n = 1'b0;
+    #(SPI_HALF);
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      spi_mosi = command[bit_index];
+      #(SPI_HALF);
+      spi_sclk = 1'b1;
+      if (bit_index < 16) begin
+        value[bit_index] = spi_miso;
+      end
+      #(SPI_HALF);
+      spi_sclk = 1'b0;
+    end
+    #(SPI_HALF);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    $display("spi read of register 0 gave %h", value);
+  endtask
 
   // Each signal is reported at its first unknown value
   logic                checking;
@@ -167,6 +193,7 @@ module fourstate_tb;
     $display("checking from %0.3f ns to %0.3f ns", $realtime, stop_ns);
     checking = 1'b1;
     check_controls();
+    spi_read();
     #(stop_ns - $realtime);
 
     if (|reported) begin

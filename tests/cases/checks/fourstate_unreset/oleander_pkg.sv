@@ -1,0 +1,3 @@
+package oleander_pkg;
+  localparam int SYMBOL_BITS = 8;
+endpackage

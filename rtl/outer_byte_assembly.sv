@@ -1,4 +1,4 @@
-// Decoded bits to bytes at their frame positions, with a two-entry byte queue
+// Decoded bits to bytes at their frame positions, with a four-entry byte queue
 module outer_byte_assembly (
   input  logic            clk,
   input  logic            rst_n,
@@ -121,9 +121,13 @@ module outer_byte_assembly (
     logic        jump;
   } entry_t;
 
-  entry_t entry [2];
-  logic [1:0] count;
-  entry_t incoming;
+  entry_t     entry [4];
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [2:0] count;
+  logic       take;
+  logic       keep;
+  entry_t     incoming;
 
   assign incoming = '{
     layer: layer,
@@ -134,30 +138,36 @@ module outer_byte_assembly (
     jump: this_jump
   };
 
-  assign byte_valid = (count != 2'd0);
-  assign byte_layer = entry[0].layer;
-  assign byte_value = entry[0].value;
-  assign byte_position = entry[0].position;
-  assign byte_frame = entry[0].frame;
-  assign byte_locked = entry[0].locked;
-  assign byte_jump = entry[0].jump;
+  assign byte_valid = (count != 3'd0);
+  assign byte_layer = entry[read_pointer].layer;
+  assign byte_value = entry[read_pointer].value;
+  assign byte_position = entry[read_pointer].position;
+  assign byte_frame = entry[read_pointer].frame;
+  assign byte_locked = entry[read_pointer].locked;
+  assign byte_jump = entry[read_pointer].jump;
+
+  assign take = byte_accept && byte_valid;
+  assign keep = byte_done && ((count != 3'd4) || take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      count <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
     end else begin
-      count <= count + 2'(byte_done) - 2'(byte_accept && byte_valid);
+      count <= count + 3'(keep) - 3'(take);
+      if (keep) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (take) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (byte_accept && byte_valid) begin
-      entry[0] <= entry[1];
-      if (byte_done) begin
-        entry[(count == 2'd2) ? 1 : 0] <= incoming;
-      end
-    end else if (byte_done) begin
-      entry[(count == 2'd0) ? 0 : 1] <= incoming;
+    if (keep) begin
+      entry[write_pointer] <= incoming;
     end
   end
 

@@ -90,7 +90,11 @@ module outer_codec
   logic [5:0]    size_segment;
   logic [1:0]    size_shift;
 
+  // The delay and the interleave lengths do not concern this unit
+  logic unused_config;
+
   assign size_config = config_q.layer[size_layer];
+  assign unused_config = ^{config_q.delay, size_config.interleave};
   assign size_segment = segment_bytes(size_config.modulation, size_config.rate);
   assign size_shift = (config_q.mode == 2'd3) ? 2'd2 : (config_q.mode == 2'd2) ? 2'd1 : 2'd0;
 
@@ -250,6 +254,162 @@ module outer_codec
   logic        cancel [3];
 
   // ---------------------------------------------------------------------------
+  // Look-ahead for the next arrival
+  // ---------------------------------------------------------------------------
+
+  // Everything an arrival decides is worked out in four register stages from the
+  // byte at the head of the queue and the layer state: branch, then the layer's
+  // counts and flags, then the three ring addresses in two steps. The results are
+  // used only after four quiet cycles, in which the head stayed in place and no
+  // arrival, position result or decoder finish changed the layer state.
+
+  logic        arrival_start;
+  logic        look_event;
+  logic [2:0]  quiet;
+
+  logic [3:0]  head_branch;
+
+  logic [1:0]  ahead_layer;
+  ring_count_t ahead_count;
+  logic        ahead_restart;
+  logic        ahead_tracker_now;
+  logic [11:0] ahead_fill_before;
+  logic [4:0]  ahead_steady_next;
+  logic        ahead_syndrome_start;
+  logic        ahead_syndrome_last;
+  logic        ahead_syndrome_overrun;
+  logic        ahead_syndrome_byte;
+  logic        ahead_syndrome_abort;
+  logic        ahead_frame_start;
+  logic [7:0]  ahead_byte_now;
+  logic [11:0] ahead_packet_now;
+
+  ring_count_t ahead_next_count;
+  ring_count_t ahead_completed;
+
+  always_ff @(posedge clk) begin
+    head_branch <= branch_of(event_position);
+  end
+
+  always_ff @(posedge clk) begin : look_ahead
+    logic [1:0]  l;
+    logic        restart_now;
+    ring_count_t count_next;
+    logic        tracker_now;
+    logic [7:0]  byte_now;
+    logic [11:0] packet_now;
+    logic [11:0] fill_now;
+    logic [4:0]  steady_now;
+    logic        locked_then;
+    logic        start_now;
+    logic        continue_now;
+    logic        last_now;
+    logic        overrun_now;
+    l = event_layer;
+    restart_now = !started[l] || (event_jump && (head_branch != arrival_count[l].branch));
+    count_next = arrival_count[l];
+    fill_now = fill[l];
+    if (restart_now) begin
+      count_next.branch = head_branch;
+      count_next.slot = 5'd0;
+      count_next.residue = '0;
+      fill_now = '0;
+    end
+    tracker_now = tracker_valid[l] && !event_jump && !restart_now;
+    byte_now = tracker_byte[l];
+    packet_now = tracker_packet[l];
+    // Arrivals since the lock flag or the numbering changed. A packet boundary
+    // from before such a change is not decoded: before a lock it was unlocked,
+    // and after a loss of lock its place is not known in the new numbering.
+    steady_now = ((event_locked != locked[l]) || event_jump || restart_now) ? 5'd0 : (steady[l] == 5'd31) ? 5'd31 : steady[l] + 5'd1;
+    locked_then = (steady_now >= 5'(SYNDROME_LAG)) && event_locked;
+
+    // The packet whose first byte left the deinterleaver 24 arrivals ago starts
+    // now, if that arrival was locked and read filled rings.
+    start_now = tracker_now && (byte_now == 8'(SYNDROME_LAG)) && locked_then
+                && (fill_now >= 12'(DEINTERLEAVE_BYTES + SYNDROME_LAG))
+                && ((packet_now == 12'd0) || prbs_ready[l]);
+    continue_now = tracker_now && active[l] && (byte_now != 8'(SYNDROME_LAG));
+    last_now = continue_now && (byte_now == 8'(SYNDROME_LAG - 1));
+    overrun_now = last_now && pending[l];
+
+    ahead_layer <= l;
+    ahead_count <= count_next;
+    ahead_restart <= restart_now;
+    ahead_tracker_now <= tracker_now;
+    ahead_fill_before <= fill_now;
+    ahead_steady_next <= steady_now;
+    ahead_syndrome_start <= start_now;
+    ahead_syndrome_last <= last_now;
+    ahead_syndrome_overrun <= overrun_now;
+    ahead_syndrome_byte <= start_now || (continue_now && !overrun_now);
+    ahead_syndrome_abort <= active[l] && (!tracker_now || overrun_now);
+    ahead_frame_start <= (packet_now == 12'd0);
+    ahead_byte_now <= byte_now;
+    ahead_packet_now <= packet_now;
+  end
+
+  // Count after the arrival, and the first byte of the packet whose byte 203 the
+  // syndromes read now (2471 bytes back)
+  always_ff @(posedge clk) begin : look_ahead_counts
+    logic       carry;
+    logic [5:0] slot_sum;
+    ahead_next_count <= ring_step(ahead_count);
+    carry = (ahead_count.branch == 4'd11);
+    slot_sum = 6'(ahead_count.slot) + 6'(carry);
+    ahead_completed.branch <= carry ? 4'd0 : ahead_count.branch + 4'd1;
+    if (slot_sum >= 6'd2) begin
+      ahead_completed.slot <= 5'(slot_sum - 6'd2);
+      ahead_completed.residue <= residue_back(ahead_count.residue, 1'b0);
+    end else begin
+      ahead_completed.slot <= 5'(slot_sum + 6'd15);
+      ahead_completed.residue <= residue_back(ahead_count.residue, 1'b1);
+    end
+  end
+
+  // Ring addresses of the arrival: the syndrome byte two rounds back in BYD, the
+  // slot it takes in BYD, and its slot in the BYI ring
+  logic [11:0] ahead_syndrome_address;
+  logic [11:0] ahead_evict_address;
+  logic [11:0] ahead_interleave_address;
+
+  outer_ring_address #(
+    .DEINTERLEAVE(1'b1)
+  ) u_syndrome_address (
+    .clk(clk),
+    .layer(ahead_layer),
+    .branch(ahead_count.branch),
+    .round_residue(ahead_count.residue),
+    .residue_offset((ahead_count.slot >= 5'd2) ? 2'd1 : 2'd0),
+    .slot((ahead_count.slot >= 5'd2) ? ahead_count.slot - 5'd2 : ahead_count.slot + 5'd15),
+    .byte_address(ahead_syndrome_address)
+  );
+
+  outer_ring_address #(
+    .DEINTERLEAVE(1'b1)
+  ) u_evict_address (
+    .clk(clk),
+    .layer(ahead_layer),
+    .branch(ahead_count.branch),
+    .round_residue(ahead_count.residue),
+    .residue_offset(2'd0),
+    .slot(ahead_count.slot),
+    .byte_address(ahead_evict_address)
+  );
+
+  outer_ring_address #(
+    .DEINTERLEAVE(1'b0)
+  ) u_interleave_address (
+    .clk(clk),
+    .layer(ahead_layer),
+    .branch(ahead_count.branch),
+    .round_residue(ahead_count.residue),
+    .residue_offset(2'd2),
+    .slot(ahead_count.slot),
+    .byte_address(ahead_interleave_address)
+  );
+
+  // ---------------------------------------------------------------------------
   // Arrival of one byte: D, then A0 to A3
   // ---------------------------------------------------------------------------
 
@@ -258,180 +418,124 @@ module outer_codec
   // BYD's read data in A2, the evicted byte in A3, which registers its BYI write.
 
   logic [2:0]  sequence_stage;
-  logic [1:0]  patch_stage;
-  logic        arrival_start;
+  logic [2:0]  patch_stage;
   logic        patch_start;
-
   logic [1:0]  layer;
-  ring_count_t count_now;
-  logic        restart;
-  logic        tracker_now;
-  logic [7:0]  byte_now;
-  logic [11:0] packet_now;
-  logic [11:0] fill_before;
-  logic [4:0]  steady_next;
-  logic        locked_then;
-  logic        syndrome_start;
-  logic        syndrome_continue;
-  logic        syndrome_last;
-  logic        syndrome_overrun;
-  logic        syndrome_byte;
-  logic        syndrome_abort;
   logic        syndrome_ready;
 
-  assign layer = event_layer;
+  assign layer = ahead_layer;
 
-  always_comb begin
-    restart = !started[layer] || (event_jump && (branch_of(event_position) != arrival_count[layer].branch));
-    count_now = arrival_count[layer];
-    fill_before = fill[layer];
-    if (restart) begin
-      count_now.branch = branch_of(event_position);
-      count_now.slot = 5'd0;
-      count_now.residue = '0;
-      fill_before = '0;
-    end
-    tracker_now = tracker_valid[layer] && !event_jump && !restart;
-    byte_now = tracker_byte[layer];
-    packet_now = tracker_packet[layer];
-    // Arrivals since the lock flag or the numbering changed. A packet boundary
-    // from before such a change is not decoded: before a lock it was unlocked,
-    // and after a loss of lock its place is not known in the new numbering.
-    steady_next = ((event_locked != locked[layer]) || event_jump || restart) ? 5'd0 : (steady[layer] == 5'd31) ? 5'd31 : steady[layer] + 5'd1;
-    locked_then = (steady_next >= 5'(SYNDROME_LAG)) && event_locked;
-
-    // The packet whose first byte left the deinterleaver 24 arrivals ago starts
-    // now, if that arrival was locked and read filled rings.
-    syndrome_start = tracker_now && (byte_now == 8'(SYNDROME_LAG)) && locked_then
-                     && (fill_before >= 12'(DEINTERLEAVE_BYTES + SYNDROME_LAG))
-                     && ((packet_now == 12'd0) || prbs_ready[layer]);
-    syndrome_continue = tracker_now && active[layer] && (byte_now != 8'(SYNDROME_LAG));
-    syndrome_last = syndrome_continue && (byte_now == 8'(SYNDROME_LAG - 1));
-    syndrome_overrun = syndrome_last && pending[layer];
-    syndrome_byte = syndrome_start || (syndrome_continue && !syndrome_overrun);
-    syndrome_abort = active[layer] && (!tracker_now || syndrome_overrun);
-  end
-
-  assign arrival_start = event_valid && ((sequence_stage == 3'd0) || (sequence_stage == 3'd4)) && (patch_stage == 2'd0)
-                         && (!syndrome_byte || syndrome_ready);
+  assign arrival_start = event_valid && (quiet == 3'd4) && ((sequence_stage == 3'd0) || (sequence_stage == 3'd4))
+                         && (patch_stage == 3'd0) && (!ahead_syndrome_byte || syndrome_ready);
   assign event_accept = arrival_start;
 
   // Arrival pipeline registers
   logic [1:0]  arrival_layer;
   logic [7:0]  arrival_value;
-  ring_count_t arrival_ring;
   logic        arrival_syndrome;
   logic        arrival_first;
   logic        arrival_last;
   logic        arrival_frame_start;
   logic [2:0]  syndrome_lane;
   logic [2:0]  evict_lane;
+  logic [11:0] evict_address;
   logic [11:0] interleave_address;
 
   // ---------------------------------------------------------------------------
-  // Address generators, one per memory
+  // Patch and output addresses
   // ---------------------------------------------------------------------------
 
-  logic [1:0]  byd_gen_layer;
-  ring_count_t byd_gen_count;
-  logic [1:0]  byd_gen_offset;
-  logic [4:0]  byd_gen_slot;
-  logic [11:0] byd_gen_address;
-
-  logic [1:0]  byi_gen_layer;
-  ring_count_t byi_gen_count;
-  logic [1:0]  byi_gen_offset;
-  logic [11:0] byi_gen_address;
-
-  outer_ring_address #(
-    .DEINTERLEAVE(1'b1)
-  ) u_byd_address (
-    .layer(byd_gen_layer),
-    .branch(byd_gen_count.branch),
-    .round_residue(byd_gen_count.residue),
-    .residue_offset(byd_gen_offset),
-    .slot(byd_gen_slot),
-    .byte_address(byd_gen_address)
-  );
-
-  outer_ring_address #(
-    .DEINTERLEAVE(1'b0)
-  ) u_byi_address (
-    .layer(byi_gen_layer),
-    .branch(byi_gen_count.branch),
-    .round_residue(byi_gen_count.residue),
-    .residue_offset(byi_gen_offset),
-    .slot(byi_gen_count.slot),
-    .byte_address(byi_gen_address)
-  );
-
-  // Patch target: byte i of the packet in the decoder
+  // Patch target: byte i of the packet in the decoder. A patch takes P0 to P7:
+  // P0 holds the request, P1 finds the ring count, P2 and P3 the address, P4
+  // issues the read and P7 writes the corrected byte back.
   logic [1:0]  decoder_layer;
   logic        correction_valid;
   logic [7:0]  correction_position;
   logic [7:0]  correction_value;
   logic        correction_accept;
+  ring_count_t patch_base;
+  logic [7:0]  patch_position;
   ring_count_t patch_count;
-  logic        patch_in_interleaver;
-  logic [7:0]  patch_branch_sum;
-  logic [4:0]  patch_rounds;
-  logic [5:0]  patch_slot_sum;
+  logic        patch_memory;
+  logic [11:0] patch_byd_address;
+  logic [11:0] patch_byi_address;
 
-  always_comb begin
-    patch_count = packet_start[decoder_layer];
-    patch_branch_sum = 8'(patch_count.branch) + correction_position;
-    patch_rounds = 5'(patch_branch_sum / 8'd12);
-    patch_slot_sum = 6'(patch_count.slot) + 6'(patch_rounds);
-    patch_count.branch = 4'(patch_branch_sum % 8'd12);
-    if (patch_slot_sum >= 6'd17) begin
-      patch_count.slot = 5'(patch_slot_sum - 6'd17);
-      patch_count.residue = residue_step(patch_count.residue);
-    end else begin
-      patch_count.slot = 5'(patch_slot_sum);
+  always_ff @(posedge clk) begin : patch_ring
+    logic [7:0] branch_sum;
+    logic [4:0] rounds;
+    logic [5:0] slot_sum;
+    if (patch_start) begin
+      patch_base <= packet_start[decoder_layer];
+      patch_position <= correction_position;
+      // Byte i left BYD when the layer's arrivals since the packet's last byte reached i - 23
+      patch_memory <= ({1'b0, correction_position} <= {1'b0, since_done[decoder_layer]} + 9'd23);
     end
-    // Byte i left BYD when the layer's arrivals since the packet's last byte reached i - 23
-    patch_in_interleaver = ({1'b0, correction_position} <= {1'b0, since_done[decoder_layer]} + 9'd23);
+    branch_sum = 8'(patch_base.branch) + patch_position;
+    rounds = 5'(branch_sum / 8'd12);
+    slot_sum = 6'(patch_base.slot) + 6'(rounds);
+    patch_count.branch <= 4'(branch_sum % 8'd12);
+    if (slot_sum >= 6'd17) begin
+      patch_count.slot <= 5'(slot_sum - 6'd17);
+      patch_count.residue <= residue_step(patch_base.residue);
+    end else begin
+      patch_count.slot <= 5'(slot_sum);
+      patch_count.residue <= patch_base.residue;
+    end
+  end
+
+  outer_ring_address #(
+    .DEINTERLEAVE(1'b1)
+  ) u_patch_byd_address (
+    .clk(clk),
+    .layer(decoder_layer),
+    .branch(patch_count.branch),
+    .round_residue(patch_count.residue),
+    .residue_offset(2'd3),
+    .slot(patch_count.slot),
+    .byte_address(patch_byd_address)
+  );
+
+  outer_ring_address #(
+    .DEINTERLEAVE(1'b0)
+  ) u_patch_byi_address (
+    .clk(clk),
+    .layer(decoder_layer),
+    .branch(patch_count.branch),
+    .round_residue(patch_count.residue),
+    .residue_offset(2'd0),
+    .slot(patch_count.slot),
+    .byte_address(patch_byi_address)
+  );
+
+  // Output read address of each layer, valid two cycles after its count moves
+  logic [11:0] output_address [3];
+  logic [1:0]  output_fresh [3];
+
+  for (genvar l = 0; l < 3; l++) begin : g_output_address
+    outer_ring_address #(
+      .DEINTERLEAVE(1'b0)
+    ) u_output_address (
+      .clk(clk),
+      .layer(2'(l)),
+      .branch(output_count[l].branch),
+      .round_residue(output_count[l].residue),
+      .residue_offset(2'd1),
+      .slot(output_count[l].slot),
+      .byte_address(output_address[l])
+    );
   end
 
   // Output choice and the read under way
   logic        output_issue;
   logic [1:0]  output_layer;
-  logic [2:0]  output_pipe;
+  logic [3:0]  output_pipe;
   logic [1:0]  output_read_layer;
   logic [2:0]  output_lane;
+  logic [19:0] output_base;
+  logic [7:0]  output_lag;
   logic signed [20:0] output_position;
   logic [3:0]  output_frame;
-
-  always_comb begin
-    byd_gen_layer = layer;
-    byd_gen_count = count_now;
-    byd_gen_offset = (count_now.slot >= 5'd2) ? 2'd1 : 2'd0;
-    byd_gen_slot = (count_now.slot >= 5'd2) ? count_now.slot - 5'd2 : count_now.slot + 5'd15;
-    if (sequence_stage == 3'd1) begin
-      byd_gen_layer = arrival_layer;
-      byd_gen_count = arrival_ring;
-      byd_gen_offset = 2'd0;
-      byd_gen_slot = arrival_ring.slot;
-    end else if (patch_start) begin
-      byd_gen_layer = decoder_layer;
-      byd_gen_count = patch_count;
-      byd_gen_offset = 2'd3;
-      byd_gen_slot = patch_count.slot;
-    end
-
-    byi_gen_layer = layer;
-    byi_gen_count = count_now;
-    byi_gen_offset = 2'd2;
-    if (patch_start) begin
-      byi_gen_layer = decoder_layer;
-      byi_gen_count = patch_count;
-      byi_gen_offset = 2'd0;
-    end else if (!arrival_start) begin
-      byi_gen_layer = output_layer;
-      byi_gen_count = output_count[output_layer];
-      byi_gen_offset = 2'd1;
-    end
-  end
+  logic [7:0]  output_hold;
 
   // ---------------------------------------------------------------------------
   // Memories and their request registers
@@ -502,11 +606,15 @@ module outer_codec
   endfunction
 
   // Patch pipeline
-  logic        patch_memory;
   logic [8:0]  patch_word;
   logic [2:0]  patch_lane;
   logic [7:0]  patch_value;
   logic [7:0]  patch_read;
+  logic        patch_issue;
+  logic        patch_write;
+
+  assign patch_issue = (patch_stage == 3'd4);
+  assign patch_write = (patch_stage == 3'd7);
 
   // One lane select for each memory's read data
   logic [2:0]  byd_read_lane;
@@ -516,10 +624,13 @@ module outer_codec
 
   assign byd_read_lane = (sequence_stage == 3'd3) ? syndrome_lane : (sequence_stage == 3'd4) ? evict_lane : patch_lane;
   assign byd_read_byte = lane_byte(byd_read_data, byd_read_lane);
-  assign byi_read_lane = (patch_stage == 2'd3) ? patch_lane : output_lane;
+  assign byi_read_lane = (patch_write && patch_memory) ? patch_lane : output_lane;
   assign byi_read_byte = lane_byte(byi_read_data, byi_read_lane);
   assign patch_read = patch_memory ? byi_read_byte : byd_read_byte;
-  assign patch_start = correction_valid && !cancel[decoder_layer] && !event_valid && (sequence_stage == 3'd0) && (patch_stage == 2'd0);
+  // A patch may start whenever no arrival is ready, so patches also fit while the
+  // look-ahead of a waiting byte settles. A patch is never interrupted by an arrival.
+  assign patch_start = correction_valid && !cancel[decoder_layer] && !(event_valid && (quiet == 3'd4))
+                       && (sequence_stage == 3'd0) && (patch_stage == 3'd0);
 
   // BYI arbitration: arrival write, patch, syndromes, decoder, output
   logic        arrival_byi;
@@ -535,11 +646,10 @@ module outer_codec
   logic        output_want;
 
   assign arrival_byi = (sequence_stage == 3'd4);
-  assign patch_byi = (patch_start && patch_in_interleaver) || ((patch_stage == 2'd3) && patch_memory);
+  assign patch_byi = (patch_issue || patch_write) && patch_memory;
   assign syndrome_grant = syndrome_request && !arrival_byi && !patch_byi;
   assign decoder_grant = decoder_request && !arrival_byi && !patch_byi && !syndrome_request;
-  assign output_issue = output_want && !arrival_byi && !patch_byi && !syndrome_request && !decoder_request
-                        && !arrival_start && !patch_start;
+  assign output_issue = output_want && !arrival_byi && !patch_byi && !syndrome_request && !decoder_request && !arrival_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -553,16 +663,16 @@ module outer_codec
       byi_enable <= 1'b0;
       byi_write <= 1'b0;
 
-      if (arrival_start && syndrome_byte) begin
+      if (arrival_start && ahead_syndrome_byte) begin
         byd_enable <= 1'b1;
       end else if (sequence_stage == 3'd1) begin
         byd_enable <= 1'b1;
       end else if (sequence_stage == 3'd2) begin
         byd_enable <= 1'b1;
         byd_write <= 1'b1;
-      end else if (patch_start && !patch_in_interleaver) begin
+      end else if (patch_issue && !patch_memory) begin
         byd_enable <= 1'b1;
-      end else if ((patch_stage == 2'd3) && !patch_memory) begin
+      end else if (patch_write && !patch_memory) begin
         byd_enable <= 1'b1;
         byd_write <= 1'b1;
       end
@@ -570,9 +680,9 @@ module outer_codec
       if (arrival_byi) begin
         byi_enable <= 1'b1;
         byi_write <= 1'b1;
-      end else if (patch_start && patch_in_interleaver) begin
+      end else if (patch_issue && patch_memory) begin
         byi_enable <= 1'b1;
-      end else if ((patch_stage == 2'd3) && patch_memory) begin
+      end else if (patch_write && patch_memory) begin
         byi_enable <= 1'b1;
         byi_write <= 1'b1;
       end else if (syndrome_grant) begin
@@ -587,15 +697,15 @@ module outer_codec
   end
 
   always_ff @(posedge clk) begin
-    if (arrival_start && syndrome_byte) begin
-      byd_word <= byd_gen_address[11:3];
+    if (arrival_start && ahead_syndrome_byte) begin
+      byd_word <= ahead_syndrome_address[11:3];
     end else if (sequence_stage == 3'd1) begin
-      byd_word <= byd_gen_address[11:3];
+      byd_word <= evict_address[11:3];
       byd_byte <= arrival_value;
-      byd_lanes <= lane_one(byd_gen_address[2:0]);
-    end else if (patch_start && !patch_in_interleaver) begin
-      byd_word <= byd_gen_address[11:3];
-    end else if ((patch_stage == 2'd3) && !patch_memory) begin
+      byd_lanes <= lane_one(evict_address[2:0]);
+    end else if (patch_issue && !patch_memory) begin
+      byd_word <= patch_byd_address[11:3];
+    end else if (patch_write && !patch_memory) begin
       byd_word <= patch_word;
       byd_byte <= patch_read ^ patch_value;
       byd_lanes <= lane_one(patch_lane);
@@ -605,9 +715,9 @@ module outer_codec
       byi_word <= interleave_address[11:3];
       byi_data <= {8{byd_read_byte}};
       byi_lanes <= lane_one(interleave_address[2:0]);
-    end else if (patch_start && patch_in_interleaver) begin
-      byi_word <= byi_gen_address[11:3];
-    end else if ((patch_stage == 2'd3) && patch_memory) begin
+    end else if (patch_issue && patch_memory) begin
+      byi_word <= patch_byi_address[11:3];
+    end else if (patch_write && patch_memory) begin
       byi_word <= patch_word;
       byi_data <= {8{patch_read ^ patch_value}};
       byi_lanes <= lane_one(patch_lane);
@@ -618,15 +728,16 @@ module outer_codec
     end else if (decoder_grant) begin
       byi_word <= decoder_word;
     end else if (output_issue) begin
-      byi_word <= byi_gen_address[11:3];
+      byi_word <= output_address[output_layer][11:3];
     end
   end
 
-  // Sequence and patch stages
+  // Sequence and patch stages, and the quiet count of the look-ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_stage <= 3'd0;
-      patch_stage <= 2'd0;
+      patch_stage <= 3'd0;
+      quiet <= 3'd0;
     end else begin
       if (arrival_start) begin
         sequence_stage <= 3'd1;
@@ -634,9 +745,14 @@ module outer_codec
         sequence_stage <= (sequence_stage == 3'd4) ? 3'd0 : sequence_stage + 3'd1;
       end
       if (patch_start) begin
-        patch_stage <= 2'd1;
-      end else if (patch_stage != 2'd0) begin
-        patch_stage <= patch_stage + 2'd1;
+        patch_stage <= 3'd1;
+      end else if (patch_stage != 3'd0) begin
+        patch_stage <= patch_stage + 3'd1;
+      end
+      if (look_event || !event_valid) begin
+        quiet <= 3'd0;
+      end else if (quiet != 3'd4) begin
+        quiet <= quiet + 3'd1;
       end
     end
   end
@@ -645,26 +761,27 @@ module outer_codec
     if (arrival_start) begin
       arrival_layer <= layer;
       arrival_value <= event_value;
-      arrival_ring <= count_now;
-      arrival_syndrome <= syndrome_byte;
-      arrival_first <= syndrome_start;
-      arrival_last <= syndrome_last;
-      arrival_frame_start <= (packet_now == 12'd0);
-      syndrome_lane <= byd_gen_address[2:0];
-      interleave_address <= byi_gen_address;
+      arrival_syndrome <= ahead_syndrome_byte;
+      arrival_first <= ahead_syndrome_start;
+      arrival_last <= ahead_syndrome_last;
+      arrival_frame_start <= ahead_frame_start;
+      syndrome_lane <= ahead_syndrome_address[2:0];
+      evict_address <= ahead_evict_address;
+      interleave_address <= ahead_interleave_address;
     end
     if (sequence_stage == 3'd1) begin
-      evict_lane <= byd_gen_address[2:0];
+      evict_lane <= evict_address[2:0];
     end
     if (patch_start) begin
-      patch_memory <= patch_in_interleaver;
-      patch_word <= patch_in_interleaver ? byi_gen_address[11:3] : byd_gen_address[11:3];
-      patch_lane <= patch_in_interleaver ? byi_gen_address[2:0] : byd_gen_address[2:0];
       patch_value <= correction_value;
+    end
+    if (patch_issue) begin
+      patch_word <= patch_memory ? patch_byi_address[11:3] : patch_byd_address[11:3];
+      patch_lane <= patch_memory ? patch_byi_address[2:0] : patch_byd_address[2:0];
     end
   end
 
-  assign correction_accept = (patch_stage == 2'd3) || (correction_valid && cancel[decoder_layer]);
+  assign correction_accept = patch_write || (correction_valid && cancel[decoder_layer]);
 
   // ---------------------------------------------------------------------------
   // Syndromes
@@ -689,7 +806,7 @@ module outer_codec
     .prbs_load(prbs_load),
     .prbs_layer(prbs_layer),
     .prbs_state(prbs_state),
-    .abort(arrival_start && syndrome_abort),
+    .abort(arrival_start && ahead_syndrome_abort),
     .abort_layer(layer),
     .memory_request(syndrome_request),
     .memory_write(syndrome_write),
@@ -809,7 +926,7 @@ module outer_codec
       end
       if (arrival_start && (layer == engine_layer) && engine_dividing && (engine_busy || engine_done || engine_result)) begin
         engine_catch <= engine_catch + 4'd1;
-        if (event_jump || restart) begin
+        if (event_jump || ahead_restart) begin
           engine_stale <= 1'b1;
         end
       end
@@ -882,27 +999,12 @@ module outer_codec
     end
   end
 
+  // Changes of the layer state that the look-ahead reads
+  assign look_event = arrival_start || engine_apply || finish_valid;
+
   // ---------------------------------------------------------------------------
   // Layer state updates
   // ---------------------------------------------------------------------------
-
-  ring_count_t completed_start;
-  logic        completed_carry;
-  logic [5:0]  completed_slot;
-
-  // First byte of the packet whose byte 203 the syndromes read now: 2471 bytes back
-  always_comb begin
-    completed_carry = (count_now.branch == 4'd11);
-    completed_slot = 6'(count_now.slot) + 6'(completed_carry);
-    completed_start.branch = completed_carry ? 4'd0 : count_now.branch + 4'd1;
-    if (completed_slot >= 6'd2) begin
-      completed_start.slot = 5'(completed_slot - 6'd2);
-      completed_start.residue = residue_back(count_now.residue, 1'b0);
-    end else begin
-      completed_start.slot = 5'(completed_slot + 6'd15);
-      completed_start.residue = residue_back(count_now.residue, 1'b1);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -932,22 +1034,22 @@ module outer_codec
       // Arrival bookkeeping
       if (arrival_start) begin
         started[layer] <= 1'b1;
-        arrival_count[layer] <= ring_step(count_now);
-        fill[layer] <= (fill_before >= 12'(DEINTERLEAVE_BYTES + PACKET_BYTES)) ? fill_before : fill_before + 12'd1;
+        arrival_count[layer] <= ahead_next_count;
+        fill[layer] <= (ahead_fill_before >= 12'(DEINTERLEAVE_BYTES + PACKET_BYTES)) ? ahead_fill_before : ahead_fill_before + 12'd1;
         last_position[layer] <= event_position;
         last_frame[layer] <= event_frame;
         locked[layer] <= event_locked;
-        steady[layer] <= steady_next;
+        steady[layer] <= ahead_steady_next;
 
-        if (restart) begin
-          output_count[layer] <= count_now;
+        if (ahead_restart) begin
+          output_count[layer] <= ahead_count;
           lag[layer] <= 8'd0;
           if (pending[layer]) begin
             cancel[layer] <= 1'b1;
           end
           pending[layer] <= 1'b0;
           saved[layer] <= 1'b0;
-        end else if (fill_before >= 12'(DEINTERLEAVE_BYTES + PACKET_BYTES)) begin
+        end else if (ahead_fill_before >= 12'(DEINTERLEAVE_BYTES + PACKET_BYTES)) begin
           // The ring slot now written held the oldest unread byte: skip it
           if (lag[layer] == 8'(PACKET_BYTES)) begin
             output_count[layer] <= ring_step(output_count[layer]);
@@ -956,33 +1058,33 @@ module outer_codec
           end
         end
 
-        if (tracker_now) begin
-          if (byte_now == 8'(PACKET_BYTES - 1)) begin
+        if (ahead_tracker_now) begin
+          if (ahead_byte_now == 8'(PACKET_BYTES - 1)) begin
             tracker_byte[layer] <= 8'd0;
-            tracker_packet[layer] <= (packet_now + 12'd1 == symbol_bytes[layer]) ? 12'd0 : packet_now + 12'd1;
+            tracker_packet[layer] <= (ahead_packet_now + 12'd1 == symbol_bytes[layer]) ? 12'd0 : ahead_packet_now + 12'd1;
           end else begin
-            tracker_byte[layer] <= byte_now + 8'd1;
+            tracker_byte[layer] <= ahead_byte_now + 8'd1;
           end
-        end else if (event_jump || restart) begin
+        end else if (event_jump || ahead_restart) begin
           tracker_valid[layer] <= 1'b0;
           divide_request[layer] <= 1'b1;
         end
 
-        if (syndrome_start) begin
+        if (ahead_syndrome_start) begin
           active[layer] <= 1'b1;
           prbs_ready[layer] <= 1'b0;
-        end else if (syndrome_last) begin
+        end else if (ahead_syndrome_last) begin
           active[layer] <= 1'b0;
-          prbs_ready[layer] <= !syndrome_overrun;
-        end else if (!tracker_now) begin
+          prbs_ready[layer] <= !ahead_syndrome_overrun;
+        end else if (!ahead_tracker_now) begin
           active[layer] <= 1'b0;
           prbs_ready[layer] <= 1'b0;
         end
 
-        if (syndrome_last && !syndrome_overrun) begin
+        if (ahead_syndrome_last && !ahead_syndrome_overrun) begin
           pending[layer] <= 1'b1;
           since_done[layer] <= 8'd0;
-          packet_start[layer] <= completed_start;
+          packet_start[layer] <= ahead_completed;
         end else if (pending[layer] && (since_done[layer] != 8'hFF)) begin
           since_done[layer] <= since_done[layer] + 8'd1;
         end
@@ -1030,32 +1132,58 @@ module outer_codec
   // Interleaved output
   // ---------------------------------------------------------------------------
 
+  // The waits for a final packet compare counts that move only at the layer's own
+  // arrivals and reads, which keep the layer from reading for four cycles anyway,
+  // so they are taken from registers, as is the order of the lags.
   logic       output_ready [3];
-  logic [7:0] syndrome_index [3];
+  logic       output_blocked [3];
+  logic       lag_greater [3][3];
+
+  always_ff @(posedge clk) begin : output_waits
+    logic [7:0] syndrome_index;
+    for (int l = 0; l < 3; l++) begin
+      // Index in its packet of the byte the syndromes read last
+      syndrome_index = (tracker_byte[l] >= 8'(SYNDROME_LAG + 1)) ? tracker_byte[l] - 8'(SYNDROME_LAG + 1)
+                                                                 : tracker_byte[l] + 8'(PACKET_BYTES - SYNDROME_LAG - 1);
+      output_blocked[l] <= (pending[l] && ({1'b0, lag[l]} <= {1'b0, since_done[l]} + 9'd24))
+                           || (active[l] && (syndrome_index >= 8'd180) && (lag[l] <= syndrome_index - 8'd179));
+      for (int m = 0; m < 3; m++) begin
+        lag_greater[l][m] <= (lag[l] > lag[m]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 3; l++) begin
+        output_fresh[l] <= 2'd0;
+      end
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        if ((arrival_start && (layer == 2'(l))) || (output_issue && (output_layer == 2'(l)))) begin
+          output_fresh[l] <= 2'd0;
+        end else if (output_fresh[l] != 2'd2) begin
+          output_fresh[l] <= output_fresh[l] + 2'd1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      // Index in its packet of the byte the syndromes read last
-      syndrome_index[l] = (tracker_byte[l] >= 8'(SYNDROME_LAG + 1)) ? tracker_byte[l] - 8'(SYNDROME_LAG + 1)
-                                                                    : tracker_byte[l] + 8'(PACKET_BYTES - SYNDROME_LAG - 1);
       // The byte counted at D is written to BYI only in A4, so the layer waits for it
-      output_ready[l] = started[l] && (lag[l] != 8'd0) && !((sequence_stage != 3'd0) && (arrival_layer == 2'(l)));
-      if (pending[l] && ({1'b0, lag[l]} <= {1'b0, since_done[l]} + 9'd24)) begin
-        output_ready[l] = 1'b0;
-      end
-      if (active[l] && (syndrome_index[l] >= 8'd180) && (lag[l] <= syndrome_index[l] - 8'd179)) begin
-        output_ready[l] = 1'b0;
-      end
+      output_ready[l] = started[l] && (lag[l] != 8'd0) && !((sequence_stage != 3'd0) && (arrival_layer == 2'(l)))
+                        && !output_blocked[l] && (output_fresh[l] == 2'd2);
     end
     output_layer = 2'd0;
     output_want = 1'b0;
     for (int l = 0; l < 3; l++) begin
-      if (output_ready[l] && (!output_want || (lag[l] > lag[output_layer]))) begin
+      if (output_ready[l] && (!output_want || lag_greater[l][output_layer])) begin
         output_want = 1'b1;
         output_layer = 2'(l);
       end
     end
-    output_want = output_want && !byte_valid && (output_pipe == 3'd0);
+    output_want = output_want && !byte_valid && (output_pipe == 4'd0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1063,8 +1191,8 @@ module outer_codec
       output_pipe <= '0;
       byte_valid <= 1'b0;
     end else begin
-      output_pipe <= {output_pipe[1:0], output_issue};
-      if (output_pipe[2]) begin
+      output_pipe <= {output_pipe[2:0], output_issue};
+      if (output_pipe[3]) begin
         byte_valid <= 1'b1;
       end else if (byte_ready) begin
         byte_valid <= 1'b0;
@@ -1077,15 +1205,22 @@ module outer_codec
   always_ff @(posedge clk) begin
     if (output_issue) begin
       output_read_layer <= output_layer;
-      output_lane <= byi_gen_address[2:0];
-      output_position <= $signed({1'b0, last_position[output_layer]}) - 21'sd2447 - $signed({13'd0, lag[output_layer]});
+      output_lane <= output_address[output_layer][2:0];
+      output_base <= last_position[output_layer];
+      output_lag <= lag[output_layer];
       output_frame <= last_frame[output_layer];
+    end
+    if (output_pipe[0]) begin
+      output_position <= $signed({1'b0, output_base}) - 21'sd2447 - $signed({13'd0, output_lag});
     end else if (output_position < 0) begin
       output_position <= output_position + $signed({1'b0, frame_bytes[output_read_layer]});
       output_frame <= output_frame - 4'd1;
     end
     if (output_pipe[2]) begin
-      byte_value <= byi_read_byte;
+      output_hold <= byi_read_byte;
+    end
+    if (output_pipe[3]) begin
+      byte_value <= output_hold;
       byte_layer <= output_read_layer;
       byte_position <= output_position[19:0];
       byte_frame <= output_frame;

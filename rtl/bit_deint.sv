@@ -73,7 +73,9 @@ module bit_deint
   logic delay_in_valid;
   logic delay_in_ready;
 
-  assign position_start = running & soft_valid & ~input_drop & soft_first & ~position_busy & ~position_ready;
+  // No start in the done cycle, because a second pass would overwrite the position
+  // while the block's first steps leave
+  assign position_start = running & soft_valid & ~input_drop & soft_first & ~position_busy & ~position_done & ~position_ready;
   assign delay_in_valid = running & soft_valid & ~input_drop & (~soft_first | position_ready);
   assign soft_ready = running & (input_drop | (delay_in_ready & (~soft_first | position_ready)));
 

@@ -116,8 +116,6 @@ module viterbi
   logic        emit_first;
   logic        emit_slot;
 
-  assign block_allowed = ~slot_busy_q[slot_next_q];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_next_q <= 1'b0;
@@ -226,47 +224,100 @@ module viterbi
     end
   end
 
+  // Step buffer of two entries. Its ready comes from a register, so the array's
+  // load decision, which fans out widely, stays out of the source's replay logic.
+  logic [1:0]  buffer_count_q;
+  logic [9:0]  buffer_q [2];
+  logic [9:0]  buffer_in;
+  logic        buffer_push;
+  logic        issue_valid;
+  logic [2:0]  issue_soft_x;
+  logic [2:0]  issue_soft_y;
+  logic [1:0]  issue_erase;
+  logic        issue_first;
+  logic        issue_last;
+  logic        load;
+
+  assign source_ready = ~buffer_count_q[1];
+  assign buffer_push = source_valid & ~buffer_count_q[1];
+  assign buffer_in = {source_first, source_last, source_erase, source_soft_y, source_soft_x};
+  assign issue_valid = buffer_count_q != 2'd0;
+  assign {issue_first, issue_last, issue_erase, issue_soft_y, issue_soft_x} = buffer_q[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_count_q <= 2'd0;
+    end else if (buffer_push && !load) begin
+      buffer_count_q <= buffer_count_q + 2'd1;
+    end else if (load && !buffer_push) begin
+      buffer_count_q <= buffer_count_q - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      buffer_q[0] <= (buffer_count_q == 2'd2) ? buffer_q[1] : buffer_in;
+    end else if (buffer_push && (buffer_count_q == 2'd0)) begin
+      buffer_q[0] <= buffer_in;
+    end
+    if (buffer_push && (buffer_count_q == (load ? 2'd2 : 2'd1))) begin
+      buffer_q[1] <= buffer_in;
+    end
+  end
+
+  // A block starts only once the buffer has drained, so the last request of the
+  // block before still sees that block's slot and output flag
+  assign block_allowed = ~slot_busy_q[slot_next_q] & (buffer_count_q == 2'd0);
+
   // Step issue into the add-compare-select array
   logic        acs_active;
   logic [1:0]  acs_phase;
   logic [14:0] step_index_q;
+  logic        index_at_end_q;
+  logic [6:0]  tail_length_q;
   logic [7:0]  ring_address_q;
   logic [7:0]  step_address_q;
   logic        request_sent_q;
   logic [14:0] step_index;
+  logic [5:0]  next_low;
   logic        sub_block_end;
   logic        block_end;
   logic        request_needed;
   logic        request_ready;
   logic        write_hazard;
   logic        acs_free;
-  logic        load;
   logic        clear;
 
   assign acs_free = ~acs_active | (acs_phase == 2'(PHASES - 1));
-  // A sub-block ends on step 64i + 63 for i of 2 or more, so on a step that
-  // follows step 64i + 62 of the same block
-  assign step_index = source_first ? 15'd0 : step_index_q + 15'd1;
-  assign sub_block_end = ~source_first & (step_index_q[5:0] == 6'd62) & (|step_index_q[14:7]);
-  assign block_end = source_last & ~sub_block_end;
+
+  // A sub-block ends on step 64i + 63 for i of 2 or more. Whether the step
+  // after the last one loaded ends a sub-block, and the tail length if it ends
+  // the block, are decoded when that last step loads.
+  assign step_index = issue_first ? 15'd0 : step_index_q + 15'd1;
+  assign next_low = step_index[5:0] + 6'd1;
+  assign sub_block_end = ~issue_first & index_at_end_q;
+  assign block_end = issue_last & ~sub_block_end;
   assign request_needed = block_output_q & (sub_block_end | block_end);
 
   // The first step of a block waits for an idle array, and the metrics are
   // cleared in every idle cycle in which that step is offered. The clear never
   // meets a metric update and does not wait for the overwrite check.
-  assign load = source_valid & acs_free & ~(source_first & acs_active) & ~write_hazard & ~(request_needed & ~request_ready);
-  assign clear = source_valid & source_first & ~acs_active;
-  assign source_ready = load;
+  assign load = issue_valid & acs_free & ~(issue_first & acs_active) & ~write_hazard & ~(request_needed & ~request_ready);
+  assign clear = issue_valid & issue_first & ~acs_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_index_q <= 15'd0;
+      index_at_end_q <= 1'b0;
+      tail_length_q <= 7'd0;
       ring_address_q <= 8'd0;
       step_address_q <= 8'd0;
       request_sent_q <= 1'b0;
     end else begin
       if (load) begin
         step_index_q <= step_index;
+        index_at_end_q <= (step_index[5:0] == 6'd62) & (|step_index[14:7]);
+        tail_length_q <= {1'b0, next_low} + 7'd1;
         ring_address_q <= ring_address_q + 8'd1;
         step_address_q <= ring_address_q;
       end
@@ -279,18 +330,23 @@ module viterbi
   end
 
   logic [ACS_UNITS-1:0] decisions;
+  logic                 best_valid;
+  logic [5:0]           best_state;
 
   viterbi_acs u_acs (
     .clk(clk),
     .rst_n(rst_n),
     .load(load),
-    .soft_x(source_soft_x),
-    .soft_y(source_soft_y),
-    .erase(source_erase),
+    .soft_x(issue_soft_x),
+    .soft_y(issue_soft_y),
+    .erase(issue_erase),
     .clear(clear),
+    .rank(request_needed),
     .active(acs_active),
     .phase(acs_phase),
-    .decisions(decisions)
+    .decisions(decisions),
+    .best_valid(best_valid),
+    .best_state(best_state)
   );
 
   assign busy_cycle = acs_active;
@@ -340,9 +396,11 @@ module viterbi
     .request_valid(load & request_needed),
     .request_ready(request_ready),
     .request_top(ring_address_q),
-    .request_length(sub_block_end ? 7'd64 : {1'b0, step_index[5:0]} + 7'd1),
+    .request_length(sub_block_end ? 7'd64 : tail_length_q),
     .request_first(~request_sent_q),
     .request_slot(block_slot_q),
+    .start_valid(best_valid),
+    .start_state(best_state),
     .write_address(ring_address_q),
     .write_advance(load),
     .write_hazard(write_hazard),

@@ -126,12 +126,16 @@ module viterbi_source (
 
   // Block control
   logic [6:0] replay_count_q;
+  logic       replay_first_q;
+  logic       replay_last_q;
   logic       start;
+  logic       replay_step;
   logic       replay_done;
   logic       new_done;
 
   assign start = (state_q == IDLE) & head_valid & head_first & block_allowed;
-  assign replay_done = (state_q == REPLAY) & consume & (replay_count_q == 7'd127);
+  assign replay_step = (state_q == REPLAY) & consume;
+  assign replay_done = replay_step & replay_last_q;
   assign new_done = (state_q == NEW) & consume & head_last;
   assign pop = ((state_q == NEW) & consume) | ((state_q == IDLE) & head_valid & ~head_first);
 
@@ -151,9 +155,24 @@ module viterbi_source (
       end
       if (start) begin
         replay_count_q <= 7'd0;
-      end else if ((state_q == REPLAY) && consume) begin
+      end else if (replay_step) begin
         replay_count_q <= replay_count_q + 7'd1;
       end
+    end
+  end
+
+  // First and last replay steps, decoded one step ahead to keep the count
+  // compare out of the step handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_first_q <= 1'b0;
+      replay_last_q <= 1'b0;
+    end else if (start) begin
+      replay_first_q <= 1'b1;
+      replay_last_q <= 1'b0;
+    end else if (replay_step) begin
+      replay_first_q <= 1'b0;
+      replay_last_q <= replay_count_q == 7'd126;
     end
   end
 
@@ -185,22 +204,32 @@ module viterbi_source (
   logic        read_ready_q;
   logic [4:0]  read_word_q;
   logic [5:0]  reads_left_q;
-  logic [6:0]  replay_entry;
-  logic [1:0]  lane;
+  logic [1:0]  lane_q;
+  logic        stale_q;
+  logic [7:0]  next_filled;
   logic        word_end;
   logic        word_load;
   logic        read_next;
   logic        read_next_q;
-  logic        stale;
   logic [7:0]  replay_byte;
 
-  assign replay_entry = ring_next + replay_count_q;
-  assign lane = replay_entry[1:0];
-  assign word_end = (lane == 2'd3) | (replay_count_q == 7'd127);
+  assign word_end = (lane_q == 2'd3) | replay_last_q;
   assign word_load = (state_q == REPLAY) & read_ready_q & (~word_valid_q | (consume & word_end));
   assign read_next = word_load & (reads_left_q != 6'd0);
-  assign stale = ~(({1'b0, replay_count_q} + ring_fill) >= 8'd128);
-  assign replay_byte = word_q[8 * lane +: 8];
+  assign replay_byte = word_q[8 * lane_q +: 8];
+
+  // Lane of the replayed entry, and whether it was never written since reset
+  assign next_filled = {1'b0, replay_count_q} + 8'd1 + ring_fill;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      lane_q <= head_ring_next[1:0];
+      stale_q <= ~head_ring_fill[7];
+    end else if (replay_step) begin
+      lane_q <= lane_q + 2'd1;
+      stale_q <= ~next_filled[7];
+    end
+  end
 
   // The next word is read one cycle after a word is loaded. Its data still
   // arrives before four lanes have been used, and the read request then comes
@@ -223,7 +252,7 @@ module viterbi_source (
       end
       if (word_load) begin
         word_valid_q <= 1'b1;
-      end else if ((state_q == REPLAY) && consume && word_end) begin
+      end else if (replay_step && word_end) begin
         word_valid_q <= 1'b0;
       end
       if (start) begin
@@ -255,10 +284,10 @@ module viterbi_source (
     source_last = head_last;
     if (state_q == REPLAY) begin
       source_valid = word_valid_q;
-      source_soft_x = stale ? 3'd0 : replay_byte[2:0];
-      source_soft_y = stale ? 3'd0 : replay_byte[5:3];
-      source_erase = stale ? 2'b11 : replay_byte[7:6];
-      source_first = replay_count_q == 7'd0;
+      source_soft_x = stale_q ? 3'd0 : replay_byte[2:0];
+      source_soft_y = stale_q ? 3'd0 : replay_byte[5:3];
+      source_erase = stale_q ? 2'b11 : replay_byte[7:6];
+      source_first = replay_first_q;
       source_last = 1'b0;
     end else if (state_q == NEW) begin
       source_valid = head_valid;

@@ -12,6 +12,8 @@ module viterbi_traceback
   input  logic [6:0]  request_length,
   input  logic        request_first,
   input  logic        request_slot,
+  input  logic        start_valid,
+  input  logic [5:0]  start_state,
 
   // Survivor overwrite check
   input  logic [7:0]  write_address,
@@ -30,8 +32,9 @@ module viterbi_traceback
   output logic        bit_slot
 );
 
-  // A request names its newest step, from which the path is traced from state 0:
-  // 64 steps without output, then request_length steps that are decoded. The two
+  // A request names its newest step, from which the path is traced from the
+  // step's best state: 64 steps without output, then request_length steps that
+  // are decoded. The best state follows the request a few cycles later. The two
   // pointers take requests in turn and own alternate cycles of the survivor B
   // ports, so each reads one step every two cycles. Decoded bits come out newest
   // first and are pushed onto the pointer's own stack, which is emptied in step
@@ -59,7 +62,8 @@ module viterbi_traceback
 
   // Pending request
   logic       pending_valid_q;
-  logic [2:0] pending_wait_q;
+  logic       pending_start_known_q;
+  logic [5:0] pending_start_q;
   logic [7:0] pending_top_q;
   logic [6:0] pending_length_q;
   logic       pending_first_q;
@@ -68,29 +72,39 @@ module viterbi_traceback
   logic [1:0] active_q;
   logic       accept;
 
+  // A request is taken once its start state is known. Only one request can be
+  // in flight between the array and a pointer, because the array holds back the
+  // next ranked step while this one is pending. The start state comes some
+  // cycles after the newest step's last survivor word is written, so no read of
+  // that word comes too early.
   assign request_ready = ~pending_valid_q;
-  assign accept = pending_valid_q & (pending_wait_q == 3'd0) & ~active_q[next_pointer_q];
+  assign accept = pending_valid_q & (pending_start_known_q | start_valid) & ~active_q[next_pointer_q];
 
-  // The last survivor word of the newest step reaches its macro PHASES cycles
-  // after the request is registered, and a read of it must come at least one
-  // cycle later, so the request waits PHASES - 1 cycles before it is taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid_q <= 1'b0;
-      pending_wait_q <= 3'd0;
+      pending_start_known_q <= 1'b0;
       next_pointer_q <= 1'b0;
     end else begin
       if (request_valid && !pending_valid_q) begin
         pending_valid_q <= 1'b1;
-        pending_wait_q <= 3'(PHASES - 1);
       end else if (accept) begin
         pending_valid_q <= 1'b0;
-      end else if (pending_wait_q != 3'd0) begin
-        pending_wait_q <= pending_wait_q - 3'd1;
+      end
+      if (accept) begin
+        pending_start_known_q <= 1'b0;
+      end else if (start_valid) begin
+        pending_start_known_q <= 1'b1;
       end
       if (accept) begin
         next_pointer_q <= ~next_pointer_q;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      pending_start_q <= start_state;
     end
   end
 
@@ -109,6 +123,7 @@ module viterbi_traceback
   logic [7:0] address_q [2];
   logic [7:0] remaining_q [2];
   logic [6:0] length_q [2];
+  logic [5:0] start_q [2];
   logic [1:0] first_q;
   logic [1:0] slot_q;
   logic [1:0] stack_done_q;
@@ -152,6 +167,7 @@ module viterbi_traceback
       if (accept && (next_pointer_q == 1'(p))) begin
         address_q[p] <= pending_top_q;
         length_q[p] <= pending_length_q;
+        start_q[p] <= start_valid ? start_state : pending_start_q;
         first_q[p] <= pending_first_q;
         slot_q[p] <= pending_slot_q;
       end else if (issue && (issuer == 1'(p))) begin
@@ -251,7 +267,7 @@ module viterbi_traceback
 
   assign data_valid = tag_valid_q[2];
   assign data_pointer = tag_pointer_q[2];
-  assign path_state = tag_initial_q[2] ? 6'd0 : path_state_q[data_pointer];
+  assign path_state = tag_initial_q[2] ? start_q[data_pointer] : path_state_q[data_pointer];
   assign decision = survivor[path_state];
 
   always_ff @(posedge clk) begin

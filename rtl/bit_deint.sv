@@ -28,6 +28,7 @@ module bit_deint
   output logic         step_last,
   output logic [22:0]  step_position,
   output logic [3:0]   step_frame,
+  output logic         step_locked,
 
   input  logic         bist_enable,
   input  logic         bist_access,
@@ -110,6 +111,23 @@ module bit_deint
     .position(step_position),
     .position_frame(step_frame)
   );
+
+  // Lock of the block, taken with its tag and shown with its position
+  logic lock_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_pending <= 1'b0;
+      step_locked <= 1'b0;
+    end else begin
+      if (position_start) begin
+        lock_pending <= soft_tag.locked;
+      end
+      if (position_done) begin
+        step_locked <= lock_pending;
+      end
+    end
+  end
 
   // Lane delays
   logic        group_valid;

@@ -458,6 +458,7 @@ module regen_core
   logic        step_last;
   logic [22:0] step_position;
   logic [3:0]  step_frame;
+  logic        step_locked;
 
   bit_deint u_bit_deint (
     .clk(core_clk),
@@ -480,6 +481,7 @@ module regen_core
     .step_last(step_last),
     .step_position(step_position),
     .step_frame(step_frame),
+    .step_locked(step_locked),
     .bist_enable(bist_enable),
     .bist_access(bist_access_64),
     .bist_write(bist_write),
@@ -494,6 +496,7 @@ module regen_core
   logic        decoded_first;
   logic [22:0] decoded_position;
   logic [3:0]  decoded_frame;
+  logic        decoded_locked;
 
   viterbi u_viterbi (
     .clk(core_clk),
@@ -508,6 +511,7 @@ module regen_core
     .step_last(step_last),
     .step_position(step_position),
     .step_frame(step_frame),
+    .step_locked(step_locked),
     .config_q(config_q),
     .decoded_valid(decoded_valid),
     .decoded_bit(decoded_bit),
@@ -515,6 +519,7 @@ module regen_core
     .decoded_first(decoded_first),
     .decoded_position(decoded_position),
     .decoded_frame(decoded_frame),
+    .decoded_locked(decoded_locked),
     .busy_cycle(count_busy_cycle),
     .replay_enable(stg0_b_enable),
     .replay_write(stg0_b_write),
@@ -553,6 +558,7 @@ module regen_core
     .decoded_first(decoded_first),
     .decoded_position(decoded_position),
     .decoded_frame(decoded_frame),
+    .decoded_locked(decoded_locked),
     .byte_valid(byte_valid),
     .byte_ready(byte_ready),
     .byte_value(byte_value),

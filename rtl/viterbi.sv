@@ -16,6 +16,7 @@ module viterbi
   input  logic         step_last,
   input  logic [22:0]  step_position,
   input  logic [3:0]   step_frame,
+  input  logic         step_locked,
   input  chip_config_t config_q,
 
   // Decoded bits
@@ -25,6 +26,7 @@ module viterbi
   output logic         decoded_first,
   output logic [22:0]  decoded_position,
   output logic [3:0]   decoded_frame,
+  output logic         decoded_locked,
   output logic         busy_cycle,
 
   // Replay store, port B of STG0
@@ -59,6 +61,7 @@ module viterbi
   logic [1:0]  block_layer;
   logic [22:0] block_position;
   logic [3:0]  block_frame;
+  logic        block_locked;
   logic        block_output;
   logic        source_valid;
   logic        source_ready;
@@ -81,11 +84,13 @@ module viterbi
     .step_last(step_last),
     .step_position(step_position),
     .step_frame(step_frame),
+    .step_locked(step_locked),
     .block_allowed(block_allowed),
     .block_start(block_start),
     .block_layer(block_layer),
     .block_position(block_position),
     .block_frame(block_frame),
+    .block_locked(block_locked),
     .block_output(block_output),
     .source_valid(source_valid),
     .source_ready(source_ready),
@@ -109,6 +114,7 @@ module viterbi
   logic [1:0]  slot_layer_q [2];
   logic [22:0] slot_position_q [2];
   logic [3:0]  slot_frame_q [2];
+  logic        slot_locked_q [2];
   logic        block_output_q;
   logic        block_slot_q;
   logic        emit_valid;
@@ -217,6 +223,7 @@ module viterbi
       if (block_start && block_output && (slot_next_q == 1'(slot))) begin
         slot_layer_q[slot] <= block_layer;
         slot_frame_q[slot] <= (block_position < 23'd64) ? block_frame - 4'd1 : block_frame;
+        slot_locked_q[slot] <= block_locked;
       end
       if (adjust_done && (adjust_slot_q == 1'(slot))) begin
         slot_position_q[slot] <= adjust_position_q[22:0];
@@ -465,6 +472,7 @@ module viterbi
   logic [1:0]  decoded_layer_q;
   logic [22:0] decoded_position_q;
   logic [3:0]  decoded_frame_q;
+  logic        decoded_locked_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -474,6 +482,7 @@ module viterbi
       decoded_layer_q <= 2'd0;
       decoded_position_q <= 23'd0;
       decoded_frame_q <= 4'd0;
+      decoded_locked_q <= 1'b0;
     end else begin
       decoded_valid_q <= emit_valid;
       decoded_first_q <= emit_valid & emit_first;
@@ -484,6 +493,7 @@ module viterbi
         decoded_layer_q <= slot_layer_q[emit_slot];
         decoded_position_q <= slot_position_q[emit_slot];
         decoded_frame_q <= slot_frame_q[emit_slot];
+        decoded_locked_q <= slot_locked_q[emit_slot];
       end
     end
   end
@@ -494,5 +504,6 @@ module viterbi
   assign decoded_layer = decoded_layer_q;
   assign decoded_position = decoded_position_q;
   assign decoded_frame = decoded_frame_q;
+  assign decoded_locked = decoded_locked_q;
 
 endmodule

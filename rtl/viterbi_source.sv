@@ -14,6 +14,7 @@ module viterbi_source (
   input  logic        step_last,
   input  logic [22:0] step_position,
   input  logic [3:0]  step_frame,
+  input  logic        step_locked,
 
   // Block start
   input  logic        block_allowed,
@@ -21,6 +22,7 @@ module viterbi_source (
   output logic [1:0]  block_layer,
   output logic [22:0] block_position,
   output logic [3:0]  block_frame,
+  output logic        block_locked,
   output logic        block_output,
 
   // Steps towards the add-compare-select array
@@ -53,6 +55,7 @@ module viterbi_source (
   logic [11:0] queue_q [2];
   logic [22:0] position_q;
   logic [3:0]  frame_q;
+  logic        locked_q;
   logic        push;
   logic        pop;
   logic [11:0] queue_in;
@@ -96,6 +99,7 @@ module viterbi_source (
     if (push && step_first) begin
       position_q <= step_position;
       frame_q <= step_frame;
+      locked_q <= step_locked;
     end
   end
 
@@ -180,6 +184,7 @@ module viterbi_source (
   assign block_layer = head_layer;
   assign block_position = position_q;
   assign block_frame = frame_q;
+  assign block_locked = locked_q;
   assign block_output = head_ring_fill != 8'd0;
 
   // Ring update as new steps pass

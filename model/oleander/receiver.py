@@ -108,8 +108,8 @@ def viterbi_blocks(soft_x, soft_y, erase_x, erase_y, start="best"):
 
     Every block starts from equal metrics, as the chip's does, and gives the bits of its
     steps 64 .. N - 65. Each traceback starts from the state with the smallest metric
-    (lowest state on a tie). With start="zero" it starts from state 0 as the
-    specification's text has it, which leaves errors at rates 5/6 and 7/8.
+    (lowest state on a tie), as the specification says. With start="zero" it starts
+    from state 0 instead, which leaves errors at rates 5/6 and 7/8 even without noise.
     """
     blocks, steps = soft_x.shape
     metric = np.zeros((blocks, 64), dtype=np.int64)

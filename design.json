@@ -23,6 +23,7 @@
     "rtl/outer_position_engine.sv",
     "rtl/outer_ring_address.sv",
     "rtl/reencoder.sv",
+    "rtl/reencoder_lane_delay.sv",
     "rtl/regen_core.sv",
     "rtl/reset_sync.sv",
     "rtl/rs_decoder.sv",

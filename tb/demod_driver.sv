@@ -17,9 +17,10 @@ module demod_driver #(
 
   logic [16:0] carriers [0:CAPACITY-1];
 
-  // Symbol number and start time of the last burst
+  // Symbol number and start time of the last burst, and the start of every burst
   int      symbol_number;
   realtime symbol_time;
+  realtime start_time [int];
   bit      running;
 
   initial begin
@@ -33,8 +34,11 @@ module demod_driver #(
   end
 
 
-  task automatic load(input string file_name);
-    $readmemh(file_name, carriers);
+  task automatic load(input string file_name, input int lines);
+    for (int index = 0; index < lines; index++) begin
+      carriers[index] = '0;
+    end
+    $readmemh(file_name, carriers, 0, lines - 1);
   endtask
 
   task automatic launch(input logic [16:0] carrier, input logic valid, input logic first);
@@ -54,6 +58,7 @@ module demod_driver #(
         launch(carriers[symbol * length + index], 1'b1, index == 0);
         if (index == 0) begin
           symbol_time = $realtime;
+          start_time[symbol] = $realtime;
           symbol_number = symbol;
         end
       end

@@ -18,6 +18,7 @@ module modulator_monitor #(
   localparam int CHECK_DATA = 1;
   localparam int CHECK_FORM = 2;
   localparam int CHECK_LENGTH = 3;
+  localparam int CHECK_CUT = 4;
 
   // Entry: [9] check, [8] TMCC carrier, [7:6] modulation, [5:0] point
   logic [9:0] expected [0:CAPACITY-1];
@@ -65,7 +66,10 @@ module modulator_monitor #(
     end
   endfunction
 
+  bit dump;
+
   initial begin
+    dump = $test$plusargs("dump_output");
     expected_first = 0;
     expected_count = 0;
     length = 0;
@@ -92,11 +96,31 @@ module modulator_monitor #(
   end
 
   task automatic load(input string file_name, input int first, input int count, input int symbol_length);
+    for (int index = 0; index < count * symbol_length; index++) begin
+      expected[index] = '0;
+    end
     $readmemh(file_name, expected, 0, count * symbol_length - 1);
     expected_first = first;
     expected_count = count;
     length = symbol_length;
   endtask
+
+  // Carriers with the check flag in the expected symbols after strobes first to last
+  function automatic int flagged(input int first, input int last, input bit tmcc);
+    int total;
+    total = 0;
+    for (int number = first; number <= last; number++) begin
+      if (symbol_expected(number)) begin
+        for (int index = 0; index < length; index++) begin
+          if (expected[(number - expected_first) * length + index][9]
+              && expected[(number - expected_first) * length + index][8] == tmcc) begin
+            total++;
+          end
+        end
+      end
+    end
+    return total;
+  endfunction
 
   function automatic bit symbol_expected(input int number);
     return number >= expected_first && number < expected_first + expected_count;
@@ -107,7 +131,7 @@ module modulator_monitor #(
       return;
     end
     closed = 1'b1;
-    if (position != length) begin
+    if (position != length && check != CHECK_CUT) begin
       fail($sformatf("output symbol after input %0d has %0d carriers, expected %0d",
                      symbol_number, position, length));
     end
@@ -119,7 +143,7 @@ module modulator_monitor #(
     end
 
     // TMCC phase steps against the expected ones where the absolute phase is not judged
-    if (check == CHECK_DATA && seen_phase.exists(symbol_number) && seen_phase.exists(symbol_number - 1)
+    if ((check == CHECK_DATA || check == CHECK_FULL) && seen_phase.exists(symbol_number) && seen_phase.exists(symbol_number - 1)
         && expected_phase.exists(symbol_number) && expected_phase.exists(symbol_number - 1)) begin
       tmcc_steps_checked++;
       if ((seen_phase[symbol_number] ^ seen_phase[symbol_number - 1])
@@ -145,7 +169,7 @@ module modulator_monitor #(
     is_tmcc = position >= data_carriers;
 
     // Form of every carrier
-    if (check != CHECK_LENGTH) begin
+    if (check != CHECK_LENGTH && check != CHECK_CUT) begin
       if (is_tmcc) begin
         if (seen[8:1] !== 8'b1_00_00000) begin
           fail($sformatf("output symbol after input %0d carrier %0d: TMCC carrier reads tmcc %b mod %0d point 0x%02h",
@@ -169,13 +193,13 @@ module modulator_monitor #(
     end
 
     // Values against the model
-    if (symbol_expected(symbol_number) && (check == CHECK_FULL || check == CHECK_DATA)) begin
+    if (symbol_expected(symbol_number) && (check == CHECK_FULL || check == CHECK_DATA || check == CHECK_CUT)) begin
       entry = expected[(symbol_number - expected_first) * length + position];
       if (entry[9] && is_tmcc && !tmcc_known) begin
         tmcc_known = 1'b1;
         tmcc_expected = entry[0];
       end
-      if (entry[9] && (check == CHECK_FULL || !is_tmcc)) begin
+      if (entry[9] && (check == CHECK_FULL || (check == CHECK_DATA && !is_tmcc) || (check == CHECK_CUT && !is_tmcc))) begin
         if (is_tmcc) begin
           tmcc_checked++;
         end else begin
@@ -226,6 +250,9 @@ module modulator_monitor #(
         if ($isunknown({car_out_tmcc, car_out_mod, car_out_point})) begin
           fail($sformatf("output symbol after input %0d carrier %0d unknown", symbol_number, position));
         end
+        if (dump) begin
+          $display("OUT %0d %0d %03h", symbol_number, position, {car_out_tmcc, car_out_mod, car_out_point});
+        end
         carrier({car_out_tmcc, car_out_mod, car_out_point});
         position++;
         if (position == length) begin
@@ -238,6 +265,12 @@ module modulator_monitor #(
   function automatic bit output_after(input int number);
     return start_time.exists(number);
   endfunction
+
+  // The TMCC phase of a symbol that a reset cut is not a reference for the next one
+  task automatic forget_phase(input int number);
+    seen_phase.delete(number);
+    expected_phase.delete(number);
+  endtask
 
   // rst_n restarts the chip's symbol count
   task automatic restart_numbering();

@@ -21,6 +21,8 @@ module sdram_model (
   localparam realtime T_RRD = 14.0;
   localparam realtime T_WR = 14.0;
   localparam realtime T_RFC = 66.0;
+  localparam realtime T_RAS_MAX = 120000.0;
+  localparam realtime T_CK_MIN = 10.0;
   localparam int      T_MRD_CYCLES = 2;
   localparam realtime T_INIT = 100000.0;
   localparam int      REFRESH_LIMIT_CYCLES = 937;
@@ -47,6 +49,8 @@ module sdram_model (
   int count_transmit_write;
   int count_transmit_read;
   int longest_refresh_gap;
+  bit dqm_reported;
+  bit clock_reported;
 
   function automatic void fail(input string text);
     errors++;
@@ -120,12 +124,13 @@ module sdram_model (
   bit          transmit_check;
   int          transmit_point_writes;
 
-  // Receive-ring writes expected by ring address, each consumed by its write
+  // Receive-ring writes expected by ring address, each consumed by its write. Rows of
+  // symbols whose reception a reset broke are ignored.
   logic [15:0] receive_data [int];
-  bit          receive_check;
-  bit          receive_strict;
+  bit          receive_ignore [int];
+  int          receive_rows;
   int          receive_matches;
-  int          receive_unlisted;
+  int          receive_ignored;
   int          expected_matches;
   int          expected_mismatches;
   int          unexpected_writes;
@@ -175,10 +180,11 @@ module sdram_model (
     unexpected_writes = 0;
     transmit_check = 1'b1;
     transmit_point_writes = 0;
-    receive_check = 1'b1;
-    receive_strict = 1'b1;
+    receive_rows = 1;
     receive_matches = 0;
-    receive_unlisted = 0;
+    receive_ignored = 0;
+    dqm_reported = 1'b0;
+    clock_reported = 1'b0;
   end
 
   // Controls from the testbench
@@ -197,9 +203,29 @@ module sdram_model (
     receive_data[address] = value;
   endtask
 
-  task automatic forget_receive(input int address);
-    receive_data.delete(address);
+  // Writes of one ring row are no longer judged
+  task automatic ignore_receive_row(input int row);
+    int found [$];
+    receive_ignore[row] = 1'b1;
+    foreach (receive_data[address]) begin
+      if (address % receive_rows == row) begin
+        found.push_back(address);
+      end
+    end
+    foreach (found[index]) begin
+      receive_data.delete(found[index]);
+    end
   endtask
+
+  // rst_n starts a new history of received symbols
+  task automatic restart_receive();
+    receive_data.delete();
+    receive_ignore.delete();
+  endtask
+
+  function automatic bit transmit_written(input int index);
+    return expected_seen.exists(index) && expected_seen[index];
+  endfunction
 
   function automatic int receive_pending();
     return receive_data.num();
@@ -253,6 +279,10 @@ module sdram_model (
     if (start_time - bank_activate_time[bank] + SLACK < T_RAS) begin
       fail($sformatf("tRAS: %s %s %0.2f ns after ACTIVE", cause, bank_text(bank),
                      start_time - bank_activate_time[bank]));
+    end
+    if (start_time - bank_activate_time[bank] > T_RAS_MAX) begin
+      fail($sformatf("tRAS: %s %s held open %0.1f us", cause, bank_text(bank),
+                     (start_time - bank_activate_time[bank]) / 1000.0));
     end
     if (bank_written[bank] && start_time - bank_write_time[bank] + SLACK < T_WR) begin
       fail($sformatf("tWR: %s %s %0.2f ns after WRITE", cause, bank_text(bank),
@@ -389,15 +419,13 @@ module sdram_model (
   endtask
 
   task automatic check_receive_write(input int address, input logic [15:0] value);
-    if (!receive_check) begin
+    if (receive_ignore.exists(address % receive_rows)) begin
+      receive_ignored++;
       return;
     end
     if (!receive_data.exists(address)) begin
-      receive_unlisted++;
-      if (receive_strict) begin
-        fail($sformatf("receive write to ring address 0x%06h (0x%04h) that no received carrier explains",
-                       address, value));
-      end
+      fail($sformatf("receive write to ring address 0x%06h (0x%04h) that no received carrier explains",
+                     address, value));
       return;
     end
     if (receive_data[address] !== value) begin
@@ -481,6 +509,11 @@ module sdram_model (
     bit      command_valid;
     if (cycle > 0) begin
       clock_period = $realtime - edge_time;
+      if (clock_period < T_CK_MIN && !clock_reported) begin
+        fail($sformatf("sdr_clk period %0.3f ns, below tCK of %0.1f ns at CAS latency 2", clock_period,
+                       T_CK_MIN));
+        clock_reported = 1'b1;
+      end
     end
     edge_time = $realtime;
     now = $realtime + clock_period / 2.0;
@@ -494,17 +527,18 @@ module sdram_model (
     command_dqm = sdr_dqm;
     command_dq = sdr_dq;
 
-    // Read pipeline: data leaves after the second rising edge and is held past the third
+    // Read pipeline for CAS latency 2: a READ taken at edge r drives from tAC after edge r + 1
+    // and holds for tOH after edge r + 2, where the controller takes the data
     for (int stage = 3; stage > 0; stage--) begin
       read_valid[stage] = read_valid[stage - 1];
       read_data[stage] = read_data[stage - 1];
       read_enable[stage] = read_enable[stage - 1];
     end
     read_valid[0] = 1'b0;
-    if (read_valid[2]) begin
-      drive_data <= #(clock_period / 2.0 + T_AC) read_data[2];
-      drive_enable <= #(clock_period / 2.0 + T_AC) read_enable[2];
-    end else if (read_valid[3]) begin
+    if (read_valid[1]) begin
+      drive_data <= #(clock_period / 2.0 + T_AC) read_data[1];
+      drive_enable <= #(clock_period / 2.0 + T_AC) read_enable[1];
+    end else if (read_valid[2]) begin
       drive_enable <= #(clock_period / 2.0 + T_OH) 2'b00;
     end
 
@@ -520,6 +554,9 @@ module sdram_model (
         fail($sformatf("command %0.1f ns after power-up or reset, before the 100 us wait",
                        now - init_reference));
       end
+      if ({command_ras_n, command_cas_n, command_we_n} == 3'b100 && drive_enable != 2'b00) begin
+        fail("WRITE data while the SDRAM still drives read data");
+      end
       case ({command_ras_n, command_cas_n, command_we_n})
         3'b011: command_activate(now);
         3'b101: command_access(now, 1'b0);
@@ -534,9 +571,18 @@ module sdram_model (
       end
     end
 
-    // DQM masks every byte during initialization
+    // DQM masks every byte during initialization and none after it
     if (armed && phase != PHASE_READY && phase != PHASE_HELD && command_dqm != 2'b11) begin
       fail($sformatf("sdr_dqm 0b%02b during initialization", command_dqm));
+    end
+    if (armed && command_valid && phase == PHASE_READY && !command_ras_n && command_dqm != 2'b00
+        && !dqm_reported) begin
+      fail($sformatf("sdr_dqm 0b%02b with ACTIVE after initialization", command_dqm));
+      dqm_reported = 1'b1;
+    end
+    if (armed && command_valid && command_ras_n && !command_cas_n && command_dqm != 2'b00 && !dqm_reported) begin
+      fail($sformatf("sdr_dqm 0b%02b with READ or WRITE after initialization", command_dqm));
+      dqm_reported = 1'b1;
     end
 
     // Refresh interval
@@ -558,8 +604,9 @@ module sdram_model (
     $display("sdram_model: %0d ACTIVE, %0d READ, %0d WRITE (%0d receive, %0d transmit), %0d PRECHARGE, %0d REFRESH, %0d MRS",
              count_activate, count_read, count_write, count_receive_write, count_transmit_write,
              count_precharge, count_refresh, count_mode);
-    $display("sdram_model: longest refresh interval %0d cycles, receive writes matched %0d, transmit writes matched %0d, mismatched %0d, unlisted %0d",
-             longest_refresh_gap, receive_matches, expected_matches, expected_mismatches, unexpected_writes);
+    $display("sdram_model: longest refresh interval %0d cycles, receive writes matched %0d (%0d ignored), listed transmit writes matched %0d, mismatched %0d, unlisted %0d",
+             longest_refresh_gap, receive_matches, receive_ignored, expected_matches, expected_mismatches,
+             unexpected_writes);
   endtask
 
 endmodule

@@ -7,39 +7,65 @@ cases through it. A second set of cases (S1 to S4) came later, from a reading of
 and the requirements. Each row gives the failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Bench runs are named by their plusargs.
 
-========= ======== ================================================ ================================================ =============================================
+========= ======== ================================================ ================================================ ================================================
 Finding   Severity Failing case                                     Fix                                              Covered by
-========= ======== ================================================ ================================================ =============================================
-R1        high     Refresh counted in carrier slots gives 3,756     A free-running ``sdram_clk`` counter requests     SDRAM model's refresh-interval check in every
-                   refreshes in 64 ms at mode 3, 1/8 guard, and      a refresh every 900 cycles; it takes the next     bench run, and the 1/4 guard run
-                   none without input                                slot (longest interval 912 cycles)
-R2        high     A synchronizer on the SPI clock loses the first   SPI shift logic is reset by ``spi_cs_n`` high     Write and read-back in the first transfer after
-                   two MOSI bits after reset and shifts the address  only; the core ignores requests in its reset    each reset in the reset runs
-R3        high     Layers at different ``I`` need up to 1.98 M       Transmit ring of ``D + 1`` symbol rows in the     The run with layers at different ``I`` from a
-                   words of realignment, beyond the on-chip SRAM     transmit banks of a 128 Mbit SDRAM                preloaded SDRAM, and the ring sizes in the
-                                                                                                                      specification
-R4        high     SRAM input hold at the slow corner (up to 1.2     Every SRAM input, functional and BIST, is         Placed and routed timing at both corners with
-                   ns) exceeds the skew budget                       launched from a falling-edge register in the      the hold slack at SRAM pins in the run record
-                                                                     wrapper; DOUT goes straight into a flip-flop
-R5        medium   ``bist`` mode left ``car_clk`` and ``sdram_clk``  ``bist`` has the same five clocks as ``func``    ``signoff run`` timing in the bist mode
+========= ======== ================================================ ================================================ ================================================
+R1        high     Refresh counted in carrier slots gives 3,756     A free-running ``sdram_clk`` counter requests    SDRAM model's refresh-interval check in every
+                   refreshes in 64 ms at mode 3, 1/8 guard, and     a refresh every 900 cycles; it takes the next    bench run, and the 1/4 guard run
+                   none without input                               slot (longest interval 912 cycles)
+R2        high     A synchronizer on the SPI clock loses the first  SPI shift logic is reset by ``spi_cs_n`` high    Write and read-back in the first transfer after
+                   two MOSI bits after reset and shifts the address only; the core ignores requests in its reset     each reset in the reset runs
+R3        high     Layers at different ``I`` need up to 1.98 M      Transmit ring of ``D + 1`` symbol rows in the    The run with layers at different ``I`` from a
+                   words of realignment, beyond the on-chip SRAM    transmit banks of a 128 Mbit SDRAM               preloaded SDRAM, and the ring sizes in the
+                                                                                                                     specification
+R4        high     SRAM input hold at the slow corner (up to 1.2    Every SRAM input, functional and BIST, is        Placed and routed timing at both corners with
+                   ns) exceeds the skew budget                      launched from a falling-edge register in the     the hold slack at SRAM pins in the run record
+                                                                    wrapper; DOUT goes straight into a flip-flop
+R5        medium   ``bist`` mode left ``car_clk`` and ``sdram_clk`` ``bist`` has the same five clocks as ``func``    ``signoff run`` timing in the bist mode
                    untimed
-R6        medium   8 pF board load on ``sdr_dq`` loaded a buffer     Board input transition of 1.0 ns instead of a     Sign-off electrical check and SDRAM port slack
-                   cell, giving 12.9 ns edges                        driving cell; 16 mA and 30 mA pads on the SDRAM   at the slow corner
-R7        medium   A 2,890 um die left no room for the core ring     Core edge 400 um inside the die edge              The floorplan check in CI and the sign-off grid
-                                                                                                                      and routing checks
-R8        medium   Shift-mode port delays of 10 ns were kinder than  Every port keeps at least its functional         ``signoff run`` sdc check in the shift mode
-                   the functional budgets                            budget in shift mode, and at least 10 ns
-R9        medium   16 units cannot reach a 54 Mbit/s goal, and at    The unit count is set at the first synthesis;     ``FIGURE decoded_mbps`` of ``test=virus``
-                   64 units one traceback pointer keeps 72 Mbit/s    two traceback pointers keep pace at 32 units
-S1        high     TMCC regenerated from the newest frame announces  The TMCC bit of every symbol, with its frame      Output TMCC carriers checked against the model
-                   a parameter switch about 0.4 s before the data    position, goes through a 4,096-word ring in the   in every run, and the TMCC change run
-                   changes                                           transmit banks and leaves ``D`` symbols later
-S2        medium   SDRAM outputs timed with no hold at the SDRAM     Minimum output delay of -1.2 ns on every          ``signoff run`` port timing (output hold) at the
-                   (0.8 to 1.0 ns plus board skew)                   ``sdr_*`` output but ``sdr_clk``                  fast corner
-S3        high     Nothing keeps a layer's Viterbi state while the   Each layer's last 128 steps are kept in the       Every multi-layer bench run, and
-                   other layers are decoded                          upper half of STG0 and replayed at each block     ``test=virus`` for the throughput it costs
-S4        medium   The effect of a reset of one part alone on        The specification's reset table: both sides of    The reset runs (each reset alone in mid-traffic)
-                   traffic and alignment was not defined             each crossing are cleared, traffic resumes at the
-                                                                     next symbol with addresses from the running
-                                                                     symbol count
-========= ======== ================================================ ================================================ =============================================
+R6        medium   8 pF board load on ``sdr_dq`` loaded a buffer    Board input transition of 1.0 ns instead of a    Sign-off electrical check and SDRAM port slack
+                   cell, giving 12.9 ns edges                       driving cell; 16 mA and 30 mA pads on the SDRAM  at the slow corner
+R7        medium   A 2,890 um die left no room for the core ring    Core edge 400 um inside the die edge             The floorplan check in CI and the sign-off grid
+                                                                                                                     and routing checks
+R8        medium   Shift-mode port delays of 10 ns were kinder than Every port keeps at least its functional         ``signoff run`` sdc check in the shift mode
+                   the functional budgets                           budget in shift mode, and at least 10 ns
+R9        medium   16 units cannot reach a 54 Mbit/s goal, and at   The unit count is set at the first synthesis;    ``FIGURE decoded_mbps`` of ``test=virus``
+                   64 units one traceback pointer keeps 72 Mbit/s   two traceback pointers keep pace at 32 units
+S1        high     TMCC regenerated from the newest frame announces The TMCC bit of every symbol, with its frame     Output TMCC carriers checked against the model
+                   a parameter switch about 0.4 s before the data   position, goes through a 4,096-word ring in the  in every run, and the TMCC change run
+                   changes                                          transmit banks and leaves ``D`` symbols later
+S2        medium   SDRAM outputs timed with no hold at the SDRAM    Minimum output delay of -1.2 ns on every         ``signoff run`` port timing (output hold) at the
+                   (0.8 to 1.0 ns plus board skew)                  ``sdr_*`` output but ``sdr_clk``                 fast corner
+S3        high     Nothing keeps a layer's Viterbi state while the  Each layer's last 128 steps are kept in the      Every multi-layer bench run, and
+                   other layers are decoded                         upper half of STG0 and replayed at each block    ``test=virus`` for the throughput it costs
+S4        medium   The effect of a reset of one part alone on       The specification's reset table: both sides of   The reset runs (each reset alone in mid-traffic)
+                   traffic and alignment was not defined            each crossing are cleared, traffic resumes
+                   traffic and alignment was not defined            at the next symbol with addresses from the
+                   traffic and alignment was not defined            running symbol count
+========= ======== ================================================ ================================================ ================================================
+
+Weaknesses found while building
+===============================
+
+These came up while the reference model, the RTL and the bench were built. They are
+listed with what was done, and with what stays open.
+
+====== ======== ================================================ ================================================ ================================================
+Item   Severity Case                                             Action                                           Covered by
+====== ======== ================================================ ================================================ ================================================
+W1     high     A traceback from state 0 after 64 steps left     Traceback starts from the state with the         Viterbi unit cases against the model (noisy
+                0.05 to 0.3% of the bits wrong at rate 7/8 with  smallest metric, lowest state on a tie           cases make 1,000 to 15,000 bits depend on the
+                no noise at all                                                                                   start rule), every bench run
+W2     medium   After a start away from frame position 0, a      Not fixed. The specification tells the host to   Unit case of the outer codec with a start 37
+                layer whose ``d * Bsym`` is not a multiple of    mute the modulator until ``D`` symbols after     symbols off the frame. No bench run starts off
+                12 decodes wrongly placed bytes for up to        lock                                             the frame
+                ``2244 / Bsym`` symbols
+W3     medium   The frequency interleave rule ``13 * (k + s)``   Not fixed: the chip cannot relay a real          Nothing; the model and the RTL use the same
+                stands in for the ARIB STD-B31 randomization     broadcast until the table is built in            stand-in
+                table
+W4     low      The TMCC parity of a regenerated frame needs     Not tested. The bench runs are too short         Open (bench runs listed in the testbench
+                more than 103 output symbols to be seen          to reach an output frame's parity bits           description)
+W5     medium   A carrier reset also cleared the frequency       Reported by the bench against the reset table;   ``test=reset_carrier``, ``test=chip_reset_bist``
+                deinterleaver, and the memory BIST restarted     open until the RTL fix lands (listed in the
+                the time-interleave row counters                 bench's pending list)
+====== ======== ================================================ ================================================ ================================================

@@ -1,6 +1,6 @@
-==========================
+=============================
 Oleander-REGEN specification
-==========================
+=============================
 
 Oleander-REGEN sits between an ISDB-T demodulator and a modulator in a regenerative gap
 filler. It takes the equalized data carriers of each received symbol, undoes frequency
@@ -149,9 +149,9 @@ and 1, the transmit ring banks 2 and 3.
 =========== =================================== ==========================================
 Ring        Rows ``W``                          Word address of carrier ``j``, row ``r``
 =========== =================================== ==========================================
-receive     ``95 * Imax + 1`` (1,521, 761, 381)  ``j * W + r``
-transmit    ``D + 1``                            ``j * W + r``
-TMCC        4,096                                ``0x3FF000 + r`` (transmit banks)
+receive     ``95 * Imax + 1`` (1,521, 761, 381) ``j * W + r``
+transmit    ``D + 1``                           ``j * W + r``
+TMCC        4,096                               ``0x3FF000 + r`` (transmit banks)
 =========== =================================== ==========================================
 
 ``Imax`` is 16, 8 and 4 in modes 1, 2 and 3. The receive ring takes 1.90 M words in every
@@ -167,14 +167,14 @@ carrier ``j`` of the pre-interleave symbol ``n - 95 * I``. Write before read mak
 Every SDRAM access is a single word with auto-precharge. ``time_il`` runs a fixed slot
 of 12 ``sdram_clk`` cycles, one slot for each carrier:
 
-===== ============================ =============================
+===== ============================ ===============================================
 Cycle Command                      Access
-===== ============================ =============================
+===== ============================ ===============================================
 0, 2  ACTIVE, WRITE with AP        receive write, bank 0 or 1
 3, 5  ACTIVE, WRITE with AP        transmit write, bank 2 or 3
 6, 8  ACTIVE, READ with AP         receive read, data at cycle 10
 9, 11 ACTIVE, READ with AP         transmit read, data at cycle 1 of the next slot
-===== ============================ =============================
+===== ============================ ===============================================
 
 Any access of a slot can be left out (NOP). A bank sees at most two row cycles a slot,
 six cycles apart (100 ns against a tRC of 63 ns). CAS latency is 2 and burst length 1.
@@ -365,10 +365,10 @@ The reset pad ``rst_n`` is asserted asynchronously and released through one sync
 in each of the ``core_clk``, ``sdram_clk`` and ``car_clk`` domains. SPI register bits reset
 one part of the chip alone, and are held while they read 1.
 
-================= ====================================== ==========================================
+================= ====================================== =============================================
 Reset             What it clears                         What happens to traffic
-================= ====================================== ==========================================
-carrier           ``carrier_in``, ``carrier_out`` and     Input carriers are dropped (the carrier error
+================= ====================================== =============================================
+carrier           ``carrier_in``, ``carrier_out`` and    Input carriers are dropped (the carrier error
                   both sides of their FIFOs              count rises once a symbol). After release the
                                                          input resumes at the next ``car_in_sym`` and
                                                          the output at the next strobe.
@@ -382,7 +382,7 @@ SDRAM port        ``sdram_ctrl`` and the SDRAM side of   Slots stop, the receive
                                                          initialized again. Slots resume at the next
                                                          strobe with addresses from the symbol count.
 ``rst_n``         everything                             as after power-up
-================= ====================================== ==========================================
+================= ====================================== =============================================
 
 The SPI shift logic is reset by ``spi_cs_n`` high and by nothing else, so the first
 transfer after any reset is framed correctly. The core side ignores SPI requests until
@@ -409,9 +409,9 @@ give busy, done and one fail bit for each macro.
 Memories
 ========
 
-=========== ================================= =========== ==========================================
+=========== ================================= =========== ==============================================
 Name        Macro                             Unit        Contents
-=========== ================================= =========== ==========================================
+=========== ================================= =========== ==============================================
 FDI0..FDI4  RM_IHPSG13_1P_512x64_c2_bm_bist   freq_deint  two symbols of up to 4,992 carriers, four a
                                                           word (2,496 of 2,560 words)
 FRI0, FRI1  RM_IHPSG13_1P_512x64_c2_bm_bist   freq_reint  one output symbol each, ten 6-bit points a
@@ -425,7 +425,7 @@ SRV0, SRV1  RM_IHPSG13_2P_256x32_c2_bm_bist   viterbi     survivor words of a 25
 STG0        RM_IHPSG13_2P_256x32_c2_bm_bist   time_il,    receive FIFO (words 0 to 127) and the
                                               viterbi     Viterbi replay store (words 128 to 223)
 STG1        RM_IHPSG13_2P_256x32_c2_bm_bist   time_il     FIFO of regenerated points
-=========== ================================= =========== ==========================================
+=========== ================================= =========== ==============================================
 
 Every macro sits behind a wrapper (``sram_sp_512x64``, ``sram_sp_64x64``,
 ``sram_tp_256x32``) that ties ``A_DLY`` and ``B_DLY`` to 1, puts both clock pins on
@@ -477,9 +477,9 @@ Pads
 
 The 92 pads are 76 signal pads, 5 core VDD, 5 core VSS, 3 IOVDD and 3 IOVSS, 23 a side.
 
-====== ===================================================================================
+====== ====================================================================================
 Side   Order
-====== ===================================================================================
+====== ====================================================================================
 west   south to north: IOVDD, car_in_data[0..7], VDD, VSS, car_clk, car_in_data[8..15],
        car_in_valid, car_in_tmcc, car_in_sym
 north  west to east: IOVDD, IOVSS, car_out_point[0..5], car_out_mod[0..1], VDD, VSS,
@@ -489,7 +489,7 @@ east   south to north: VDD, VSS, sdr_dqm[0], sdr_dq[0..7], IOVSS, sdr_dq[8..15],
 south  west to east: IOVDD, IOVSS, test_mode, scan_en, rst_n, core_clk, VDD, VSS, spi_sclk,
        spi_cs_n, spi_mosi, spi_miso, sdr_clk, sdr_cs_n, sdr_ras_n, sdr_cas_n, sdr_we_n,
        sdr_ba[0..1], sdr_addr[0..3]
-====== ===================================================================================
+====== ====================================================================================
 
 Inputs use ``sg13g2_IOPadIn``. ``car_out_*`` and ``spi_miso`` use 4 mA output pads, the
 SDRAM outputs 16 mA pads, ``sdr_clk`` a 30 mA pad and ``sdr_dq`` 16 mA bidirectional pads.
@@ -511,18 +511,18 @@ its clock buffers are densest.
 Clocks and timing
 =================
 
-============= ============================================== ============ ===================
-SDC clock     Source                                         Period       Setup uncertainty
-============= ============================================== ============ ===================
-core_clk      port ``core_clk``                              8.333 ns     0.25 ns
+============= ============================================== ============= ===================
+SDC clock     Source                                         Period        Setup uncertainty
+============= ============================================== ============= ===================
+core_clk      port ``core_clk``                              8.333 ns      0.25 ns
                                                              (50 ns shift)
-sdram_clk     divide-by-2 of core_clk, on the buffer after   16.667 ns    0.5 ns
+sdram_clk     divide-by-2 of core_clk, on the buffer after   16.667 ns     0.5 ns
               the divider register
-sdr_clk       sdram_clk forwarded, generated on port         16.667 ns    0.5 ns
+sdr_clk       sdram_clk forwarded, generated on port         16.667 ns     0.5 ns
               ``sdr_clk``
-car_clk       port ``car_clk``                               30.76 ns     0.923 ns
-spi_sclk      port ``spi_sclk``                              50 ns        1.5 ns
-============= ============================================== ============ ===================
+car_clk       port ``car_clk``                               30.76 ns      0.923 ns
+spi_sclk      port ``spi_sclk``                              50 ns         1.5 ns
+============= ============================================== ============= ===================
 
 Hold uncertainty is 0.05 ns on every clock. Carrier data crosses between car_clk and
 core_clk through Gray-pointer FIFOs and SPI requests through toggles with held data. Each

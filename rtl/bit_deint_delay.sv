@@ -363,7 +363,13 @@ module bit_deint_delay
       out_first <= held_first;
       out_last <= held_last;
     end else if (capture_valid) begin
-      out_bits[3 * capture_lane +: 3] <= capture_value;
+      // A constant part-select a lane, since Yosys turns the variable one into a
+      // read at a negative offset that Verilator simulates wrongly
+      for (int lane = 0; lane < 6; lane++) begin
+        if (capture_lane == lane[2:0]) begin
+          out_bits[3 * lane +: 3] <= capture_value;
+        end
+      end
     end
   end
 

@@ -94,7 +94,6 @@
       "+test=qam16",
       "+test=interleave_mix",
       "+test=reset_carrier",
-      "+test=reset_codec",
       "+test=reset_sdram",
       "+test=chip_reset_bist"
     ]

@@ -10,6 +10,15 @@ set car_inputs [get_ports {car_in_data[*] car_in_valid car_in_tmcc car_in_sym}]
 set_input_delay {*}[at_mean_arrival car_clk] -max 13.8 $car_inputs
 set_input_delay {*}[at_mean_arrival car_clk] -min 2.0 $car_inputs
 
+# car_in_data[5:0] also carry the scan inputs into the first register of each
+# chain. Carrier data is registered on car_clk first, so these ports reach
+# core_clk registers only at scan data pins, which shift mode times at 50 ns.
+# Here they keep a bound of one car_clk period rather than the FIFO's 8.333 ns,
+# which their 13.8 ns input delay alone would exceed.
+set_max_delay -ignore_clock_latency 30.76 \
+  -from [get_ports {car_in_data[0] car_in_data[1] car_in_data[2] car_in_data[3] car_in_data[4] car_in_data[5]}] \
+  -to [get_clocks core_clk]
+
 # Carrier output, to the modulator on car_clk
 set car_outputs [get_ports {car_out_point[*] car_out_mod[*] car_out_valid car_out_tmcc car_out_sym}]
 set_output_delay {*}[at_mean_arrival car_clk] -max 12.3 $car_outputs

@@ -47,10 +47,11 @@ export FLOW_SDC = $(CURDIR)/constraints/clocks.sdc $(CURDIR)/constraints/flow.sd
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 STAGE_SCRIPTS = flow/setup.tcl $(FLOW_SDC)
 
-# One OpenROAD session: $(1) the stage's script, $(2) its input database
+# One OpenROAD session: $(1) the stage's script, $(2) its input database,
+# $(3) settings for the session alone
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
-	STAGE_INPUT=$(CURDIR)/$(2) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
+	$(3) STAGE_INPUT=$(CURDIR)/$(2) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
 	  || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
 endef
 
@@ -60,7 +61,7 @@ define stamp
 	@flow/stamp.sh $@ $(filter-out FORCE,$^) $(1)
 endef
 
-.PHONY: flow-synth flow-floorplan flow-grid flow-place flow-cts flow-route flow-final flow-eco flow-ci FORCE
+.PHONY: flow-synth flow-floorplan flow-grid flow-place flow-cts flow-ci FORCE
 FORCE:
 
 flow-synth: $(FLOW_BUILD)/synth.v
@@ -79,6 +80,16 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
 	yosys -c flow/synth.tcl > $(FLOW_BUILD)/logs/synth.log || (tail -20 $(FLOW_BUILD)/logs/synth.log; exit 1)
 	@flow/count_cells.sh $(REPORT_DIR)/synth_stat.txt | tee $(REPORT_DIR)/synth_cells.txt
 
+# Cells by unit, from a synthesis that keeps the core's units apart
+UNITS = clock_reset spi_regs mem_bist carrier_in tmcc_regen freq_deint time_il sdram_ctrl \
+  soft_demap bit_deint viterbi outer_codec reencoder freq_reint carrier_out
+.PHONY: flow-units
+flow-units:
+	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
+	UNIT_REPORT="$(UNITS)" yosys -c flow/synth.tcl > $(FLOW_BUILD)/logs/synth_units.log \
+	  || (tail -20 $(FLOW_BUILD)/logs/synth_units.log; exit 1)
+	@flow/count_cells.sh $(REPORT_DIR)/synth_units.txt > $(REPORT_DIR)/unit_cells.txt
+
 $(FLOW_BUILD)/floorplan.stamp: flow/floorplan.tcl flow/pads.tcl flow/macros.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/synth.v FORCE
 	$(call stamp,CORE_SIZE=$(CORE_SIZE))
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
@@ -94,12 +105,54 @@ $(FLOW_BUILD)/placed.stamp: flow/place.tcl flow/scan.tcl $(STAGE_SCRIPTS) $(FLOW
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/placed.stamp
 	$(call run_stage,place,$(FLOW_BUILD)/grid.odb)
 
-$(FLOW_BUILD)/cts.stamp: flow/cts.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/placed.odb FORCE
-	$(call stamp)
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
-	$(call run_stage,cts,$(FLOW_BUILD)/placed.odb)
+# Delay cells in front of the SDRAM pads, for the SDRAM's hold against the
+# forwarded clock (see cts.tcl)
+export SDRAM_COMMAND_DELAY_CELLS = 6
+export SDRAM_DATA_DELAY_CELLS = 7
+export SDRAM_ENABLE_DELAY_CELLS = 10
 
-# Floorplan and scan targets on the placed database
-.PHONY: check-floorplan
-check-floorplan: $(FLOW_BUILD)/placed.odb
-	CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+$(FLOW_BUILD)/cts.stamp: flow/cts.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/placed.odb FORCE
+	$(call stamp,$(SDRAM_COMMAND_DELAY_CELLS) $(SDRAM_DATA_DELAY_CELLS) $(SDRAM_ENABLE_DELAY_CELLS))
+$(FLOW_BUILD)/cts.stamp: flow/hold.tcl
+# The tree and setup repair at the slow corner, then hold repair at the fast
+# corner, then both corners again in the shift mode, where the car_clk, spi_sclk
+# and sdram_clk trees hang off core_clk and the crossings become hold paths
+SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(call run_stage,cts,$(FLOW_BUILD)/placed.odb,FLOW_CORNERS=slow)
+	$(call run_stage,hold,$(FLOW_BUILD)/cts_slow.odb,FLOW_CORNERS=fast HOLD_STAGE=cts_fast)
+	$(call run_stage,hold,$(FLOW_BUILD)/cts_fast.odb,FLOW_CORNERS=fast FLOW_SDC=$(SHIFT_SDC) HOLD_STAGE=cts_shift_fast)
+	$(call run_stage,hold,$(FLOW_BUILD)/cts_shift_fast.odb,FLOW_CORNERS=slow FLOW_SDC=$(SHIFT_SDC) HOLD_STAGE=cts)
+
+# Routing, the final database and the GDS
+include flow/backend.mk
+
+# Timing of a stage's database in each sign-off mode, with that mode's SDC,
+# one corner a session as sign-off reads it
+MODE_SDC_func = constraints/clocks.sdc constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc
+MODE_SDC_bist = constraints/clocks.sdc constraints/bist.sdc constraints/ports.sdc constraints/crossings.sdc
+MODE_SDC_shift = constraints/shift.sdc
+TIMING_STAGE ?= placed
+TIMING_THREADS ?= 2
+.PHONY: flow-timing
+flow-timing:
+	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
+	@for mode in func bist shift; do for corner in slow fast; do \
+	  case $$mode in func) sdc="$(MODE_SDC_func)";; bist) sdc="$(MODE_SDC_bist)";; shift) sdc="$(MODE_SDC_shift)";; esac; \
+	  log=$(FLOW_BUILD)/logs/timing_$${mode}_$${corner}_$(TIMING_STAGE).log; \
+	  MODE=$$mode STAGE=$(TIMING_STAGE) MODE_SDC="$$sdc" FLOW_CORNERS=$$corner THREADS=$(TIMING_THREADS) \
+	    STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(TIMING_STAGE).odb \
+	    CLOCK_TREE_BUILT=$(if $(filter placed global_place floorplan grid,$(TIMING_STAGE)),0,1) \
+	    openroad -no_init -no_splash -exit -threads $(TIMING_THREADS) -log $$log flow/timing.tcl > /dev/null || exit 1; \
+	  grep -h "^clock \|^worst\|^tns\|^units" $$log | sed "s/^/$$mode $$corner: /"; \
+	done; done
+
+# Picture of the placed design
+IMAGE_STAGE ?= placed
+.PHONY: flow-image
+flow-image:
+	STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(IMAGE_STAGE).odb DEF_OUT=$(CURDIR)/$(FLOW_BUILD)/$(IMAGE_STAGE).def \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/def_$(IMAGE_STAGE).log flow/def.tcl > /dev/null
+	klayout -zz -r flow/image.py -rd def_file=$(FLOW_BUILD)/$(IMAGE_STAGE).def -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(GDS_LAYOUTS)" -rd out_file=$(CURDIR)/$(FLOW_BUILD)/$(IMAGE_STAGE).png > $(FLOW_BUILD)/logs/image_$(IMAGE_STAGE).log 2>&1
+

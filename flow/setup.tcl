@@ -13,15 +13,26 @@ foreach macro $::env(MACROS) {
   read_lef $sram_views/lef/$macro.lef
 }
 
-# Timing views: setup is repaired at the slow corner, hold at both
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach macro $::env(MACROS) {
-  read_liberty -corner slow $sram_views/lib/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_views/lib/${macro}_fast_1p32V_m55C.lib
+# Timing views. A session that loads both corners gives a generated clock the
+# slow corner's latency at the fast corner as well, so the SDRAM clocks' hold
+# checks are wrong there. Repair stages therefore load one corner a session:
+# slow for setup, fast for hold.
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+foreach corner $corners {
+  lassign [dict get $corner_views $corner] cells pads sram
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  read_liberty -corner $corner $platform/lib/$pads.lib
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $sram_views/lib/${macro}_$sram.lib
+  }
 }
 
 # Design: the netlist for the first stage, the previous stage's database after that

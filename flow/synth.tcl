@@ -11,9 +11,20 @@ foreach lib $::env(SLOW_MACRO_LIBS) {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-read_slang -D SYNTHESIS --top $::env(DESIGN) {*}$::env(RTL_FILES)
+# A unit report keeps each unit of the core as a module of its own, so that
+# its cells can be counted, and writes no netlist
+set unit_report [expr {[info exists ::env(UNIT_REPORT)] && $::env(UNIT_REPORT) ne ""}]
+set slang_options {}
+if {$unit_report} {
+  set slang_options --keep-hierarchy
+}
+
+read_slang -D SYNTHESIS {*}$slang_options --top $::env(DESIGN) {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
+if {$unit_report} {
+  setattr -mod -set keep_hierarchy 1 {*}[lmap unit $::env(UNIT_REPORT) {string cat $unit {$*}}]
+}
 
 synth -flatten -top $::env(DESIGN) -run :fine
 
@@ -41,9 +52,11 @@ splitnets
 opt_clean
 
 # Scan enable into every clock gate's test enable
-foreach cell [tee -q -s result.string select -list t:sg13g2_slgcp_1] {
-  puts "clock gate $cell"
-  connect -port [lindex [split $cell /] end] SCE pad_scan_en
+if {!$unit_report} {
+  foreach cell [tee -q -s result.string select -list t:sg13g2_slgcp_1] {
+    puts "clock gate $cell"
+    connect -port [lindex [split $cell /] end] SCE pad_scan_en
+  }
 }
 
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
@@ -54,6 +67,10 @@ check -assert
 set area_libs [list -liberty $stdcell_lib]
 foreach lib $::env(SLOW_MACRO_LIBS) {
   lappend area_libs -liberty $lib
+}
+if {$unit_report} {
+  tee -o $::env(REPORT_DIR)/synth_units.txt stat -top $::env(DESIGN) {*}$area_libs
+  exit
 }
 tee -o $::env(REPORT_DIR)/synth_stat.txt stat {*}$area_libs
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

@@ -27,12 +27,12 @@ package oleander_pkg;
   localparam logic [2:0] RATE_5_6 = 3'd3;
   localparam logic [2:0] RATE_7_8 = 3'd4;
 
-  // One hierarchical layer as programmed over SPI
+  // One hierarchical layer, in the bit order of the LAYER registers
   typedef struct packed {
-    logic [3:0] segments;
-    logic [1:0] modulation;
-    logic [2:0] rate;
     logic [1:0] interleave;
+    logic [2:0] rate;
+    logic [1:0] modulation;
+    logic [3:0] segments;
   } layer_config_t;
 
   // Whole-chip configuration, held stable by spi_regs

@@ -229,9 +229,11 @@ module regen_core
   logic        deint_first;
   logic [4:0]  fdi_bist_fail;
 
+  // A symbol already in FDI is read out through a carrier reset, so freq_deint takes the
+  // stream reset
   freq_deint u_freq_deint (
     .clk(core_clk),
-    .rst_n(carrier_rst_n),
+    .rst_n(stream_rst_n),
     .mode(config_q.mode),
     .symbol_strobe(symbol_strobe),
     .data_valid(data_valid),
@@ -327,7 +329,7 @@ module regen_core
     .clk(core_clk),
     .rst_n(stream_rst_n),
     .sdram_clk(sdram_clk),
-    .sdram_rst_n(sdram_rst_n),
+    .count_rst_n(core_rst_n),
     .config_q(config_q),
     .symbol_strobe(symbol_strobe),
     .input_tag(input_tag),

@@ -325,13 +325,19 @@ module sdram_ctrl (
     end
   end
 
+  // Byte masks are released together with MODE REGISTER SET, the last step of the
+  // initialization, rather than after the tMRD wait that follows it
+  logic mask_next;
+
+  assign mask_next = ~ready & (init_count < INIT_MODE);
+
   for (genvar pad = 0; pad < 2; pad++) begin : g_dqm
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sdr_dqm[pad] <= 1'b1;
       end else begin
-        sdr_dqm[pad] <= ~ready;
+        sdr_dqm[pad] <= mask_next;
       end
     end
   end

@@ -53,7 +53,10 @@ module spi_regs
   end
 
   // Request hold registers and toggle. These are not cleared by spi_cs_n, because the
-  // core reads them after the transfer has ended.
+  // core reads them after the transfer has ended. The toggle and the read flag are
+  // cleared with the core reset instead, so that both ends of the handshake start at 0.
+  // The toggle moves only at bits 7 and 31 of a transfer, so a release can race it only
+  // when a transfer runs across the reset, and the core ignores that request.
   logic        request_toggle;
   logic        request_read;
   logic [6:0]  request_address;
@@ -65,16 +68,25 @@ module spi_regs
   assign header_done = (bit_count == 6'd7) & shift_in[6];
   assign write_done = (bit_count == 6'd31) & ~shift_in[30];
 
-  always_ff @(posedge spi_clk) begin
-    if (header_done) begin
+  always_ff @(posedge spi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_read <= 1'b0;
+      request_toggle <= 1'b0;
+    end else if (header_done) begin
       request_read <= 1'b1;
-      request_address <= {shift_in[5:0], spi_mosi};
       request_toggle <= ~request_toggle;
     end else if (write_done) begin
       request_read <= 1'b0;
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+  always_ff @(posedge spi_clk) begin
+    if (header_done) begin
+      request_address <= {shift_in[5:0], spi_mosi};
+    end else if (write_done) begin
       request_address <= shift_in[29:23];
       request_data <= {shift_in[14:0], spi_mosi};
-      request_toggle <= ~request_toggle;
     end
   end
 
@@ -85,7 +97,7 @@ module spi_regs
 
   sync_2ff u_acknowledge_sync (
     .clk(spi_clk),
-    .rst_n(1'b1),
+    .rst_n(rst_n),
     .data_in(acknowledge_toggle),
     .data_out(acknowledge_synced)
   );
@@ -188,6 +200,35 @@ module spi_regs
 
   assign clear = register_write & (request_address == 7'h1F);
 
+  // Events are registered here first, so that no counter adds straight from another unit
+  logic       decoded_bit_event;
+  logic       busy_cycle_event;
+  logic       packet_event;
+  logic [3:0] corrected_event;
+  logic       failed_event;
+  logic       tmcc_error_event;
+  logic       carrier_error_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoded_bit_event <= 1'b0;
+      busy_cycle_event <= 1'b0;
+      packet_event <= 1'b0;
+      corrected_event <= '0;
+      failed_event <= 1'b0;
+      tmcc_error_event <= 1'b0;
+      carrier_error_event <= 1'b0;
+    end else begin
+      decoded_bit_event <= count_decoded_bit;
+      busy_cycle_event <= count_busy_cycle;
+      packet_event <= count_packet;
+      corrected_event <= count_packet ? count_corrected : 4'd0;
+      failed_event <= count_failed;
+      tmcc_error_event <= count_tmcc_error;
+      carrier_error_event <= count_carrier_error;
+    end
+  end
+
   logic [31:0] decoded_bits;
   logic [31:0] busy_cycles;
   logic [15:0] packets;
@@ -200,7 +241,7 @@ module spi_regs
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .increment({3'b000, count_decoded_bit}),
+    .increment({3'b000, decoded_bit_event}),
     .value(decoded_bits)
   );
 
@@ -208,7 +249,7 @@ module spi_regs
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .increment({3'b000, count_busy_cycle}),
+    .increment({3'b000, busy_cycle_event}),
     .value(busy_cycles)
   );
 
@@ -216,7 +257,7 @@ module spi_regs
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .increment({3'b000, count_packet}),
+    .increment({3'b000, packet_event}),
     .value(packets)
   );
 
@@ -224,7 +265,7 @@ module spi_regs
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .increment(count_packet ? count_corrected : 4'd0),
+    .increment(corrected_event),
     .value(corrected)
   );
 
@@ -232,7 +273,7 @@ module spi_regs
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .increment({3'b000, count_failed}),
+    .increment({3'b000, failed_event}),
     .value(failed)
   );
 
@@ -240,7 +281,7 @@ module spi_regs
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .increment({3'b000, count_tmcc_error}),
+    .increment({3'b000, tmcc_error_event}),
     .value(tmcc_errors)
   );
 
@@ -248,7 +289,7 @@ module spi_regs
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .increment({3'b000, count_carrier_error}),
+    .increment({3'b000, carrier_error_event}),
     .value(carrier_errors)
   );
 

@@ -14,7 +14,7 @@ module time_il
   input  logic         clk,
   input  logic         rst_n,
   input  logic         sdram_clk,
-  input  logic         sdram_rst_n,
+  input  logic         count_rst_n,
   input  chip_config_t config_q,
 
   input  logic         symbol_strobe,
@@ -476,10 +476,6 @@ module time_il
       has_data <= 1'b0;
       first_of_pass <= 1'b0;
       wait_count <= '0;
-      counting <= 1'b0;
-      receive_row <= '0;
-      transmit_row <= '0;
-      tmcc_row <= '0;
       pass_tag <= '0;
       tag_valid <= 1'b0;
       segment <= '0;
@@ -498,8 +494,6 @@ module time_il
         pass_sdram <= 1'b0;
       end
 
-      // Rows of symbol N (counted from the first strobe): receive (N - 1) mod W,
-      // transmit read (N + 1) mod (D + 1), TMCC (N - 1) mod 4096
       if (pass_start) begin
         pass_state <= PASS_WAIT;
         pass_sdram <= ready_seen;
@@ -510,19 +504,11 @@ module time_il
         segment <= '0;
         carrier_index <= '0;
         delay_index <= '0;
-        counting <= 1'b1;
-        if (!counting) begin
-          receive_row <= receive_rows - 11'd1;
-          transmit_row <= (delay == 11'd0) ? 11'd0 : 11'd1;
-          tmcc_row <= 12'hFFF;
-        end else begin
-          receive_row <= (receive_row >= receive_rows - 11'd1) ? 11'd0 : receive_row + 11'd1;
-          transmit_row <= (transmit_row >= delay) ? 11'd0 : transmit_row + 11'd1;
-          tmcc_row <= tmcc_row + 12'd1;
-        end
       end
 
-      if (pass_edge & (pass_state == PASS_WAIT)) begin
+      // The wait counts only while the buffer is empty, because a carrier of a cut pass
+      // can stay held by its slot past the limit and the new first carrier comes after it
+      if (pass_edge & (pass_state == PASS_WAIT) & ~buffer_full) begin
         wait_count <= wait_count + 5'd1;
       end
       if (do_wait_found) begin
@@ -572,6 +558,29 @@ module time_il
       // A zero carrier waits for its place in the receive queue
       if (zero_pending & edge_ok & queue_open) begin
         zero_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Rows of symbol N (counted from the first strobe): receive (N - 1) mod W, transmit
+  // read (N + 1) mod (D + 1), TMCC (N - 1) mod 4096. Only rst_n clears them, so that after
+  // a BIST run the rows go on with the chip's symbol count.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      counting <= 1'b0;
+      receive_row <= '0;
+      transmit_row <= '0;
+      tmcc_row <= '0;
+    end else if (slot_edge & pass_start) begin
+      counting <= 1'b1;
+      if (!counting) begin
+        receive_row <= receive_rows - 11'd1;
+        transmit_row <= (delay == 11'd0) ? 11'd0 : 11'd1;
+        tmcc_row <= 12'hFFF;
+      end else begin
+        receive_row <= (receive_row >= receive_rows - 11'd1) ? 11'd0 : receive_row + 11'd1;
+        transmit_row <= (transmit_row >= delay) ? 11'd0 : transmit_row + 11'd1;
+        tmcc_row <= tmcc_row + 12'd1;
       end
     end
   end

@@ -226,12 +226,14 @@ module oleander_tb;
   int symbol_period;
   int case_length;
   int run_length;
+  int lost_blocks;
   int receive_rows;
   int transmit_rows;
   int layer_segments [3];
   int layer_modulation [3];
   int layer_bits [3];
   int layer_bytes [3];
+  int layer_interleave [3];
 
   function automatic int interleave_position(input int j);
     int segment;
@@ -302,6 +304,10 @@ module oleander_tb;
       layer_bits[layer] = information_bits(layer_segments[layer], layer_modulation[layer],
                                            int'(params[2 + layer][8:6]));
       layer_bytes[layer] = layer_bits[layer] / 8;
+      layer_interleave[layer] = 0;
+      if (params[2 + layer][10:9] != 2'd0 && mode >= 1) begin
+        layer_interleave[layer] = (2 << int'(params[2 + layer][10:9])) >> (mode - 1);
+      end
     end
     if (symbol_length != 13 * (segment_data + segment_tmcc) || params[12] != params[7]
         || params[9] != params[7] * params[8]) begin
@@ -629,12 +635,12 @@ module oleander_tb;
     bit     busy_fits;
     missing = case_length - run_length;
 
-    least = longint'(params[29]) - missing_bits(missing);
+    least = longint'(params[29]) - missing_bits(missing + lost_blocks);
     most = longint'(params[30]) - missing_bits(missing);
     check_range("BITS", counters.bits, least - slack_cycles, most);
 
     // BUSY is steps * 64 / ACS_UNITS for 16, 32 or 64 units
-    least = longint'(params[31]) - missing_steps(missing);
+    least = longint'(params[31]) - missing_steps(missing + lost_blocks);
     most = longint'(params[32]) - missing_steps(missing);
     busy_fits = 1'b0;
     for (int scale = 1; scale <= 4; scale *= 2) begin
@@ -740,6 +746,46 @@ module oleander_tb;
     end
   endtask
 
+  // Input strobe by which the first listed point of a layer is regenerated. A point of
+  // pre-interleave symbol s on carrier j lies in row (s + m * I + D) mod (D + 1), and s comes
+  // from the blocks of input symbol s + 95 * I, taken nearest to 0. The byte deinterleave
+  // holds 2,244 bytes, and the time deinterleave and the decoding take a symbol each.
+  function automatic int first_due_symbol(input int layer);
+    int first_carrier;
+    int lag;
+    int earliest;
+    int rows;
+    first_carrier = 0;
+    for (int other = 0; other < layer; other++) begin
+      first_carrier += layer_segments[other] * segment_data;
+    end
+    if (layer_bytes[layer] == 0) begin
+      return 1 << 30;
+    end
+    lag = (2244 + layer_bytes[layer] - 1) / layer_bytes[layer] + 2;
+    rows = transmit_rows;
+    earliest = 1 << 30;
+    foreach (u_sdram.expected_data[index]) begin
+      int word;
+      int carrier;
+      int shift;
+      int symbol;
+      word = index & 32'h3FFFFF;
+      carrier = word / rows;
+      if (word < TMCC_BASE && carrier_layer(carrier) == layer) begin
+        shift = (5 * ((carrier - first_carrier) % segment_data)) % 96 * layer_interleave[layer];
+        symbol = ((word % rows - shift - int'(params[5]) + 95 * layer_interleave[layer]) % rows + rows) % rows;
+        if (symbol >= rows / 2) begin
+          symbol -= rows;
+        end
+        if (symbol + lag < earliest) begin
+          earliest = symbol + lag;
+        end
+      end
+    end
+    return earliest;
+  endfunction
+
   // Listed transmit-ring writes: the TMCC words of every symbol but the last two, and for a case
   // run to its end the least number of regenerated points
   task automatic check_transmit_writes();
@@ -778,6 +824,17 @@ module oleander_tb;
     if (run_length >= 19 && layer_matches[0] + layer_matches[1] + layer_matches[2] == 0) begin
       fail("no listed transmit-ring point written correctly after the TMCC lock");
     end
+
+    // Layers with valid packets from the RS start
+    for (int layer = 0; layer < 3; layer++) begin
+      int due;
+      due = first_due_symbol(layer);
+      if (run_length >= 19 && layer_bytes[layer] >= 156 && due <= run_length - 1
+          && layer_matches[layer] == 0) begin
+        fail($sformatf("layer %c: no listed transmit-ring point written correctly, the first is due by strobe %0d of %0d",
+                       8'h41 + layer, due, run_length - 1));
+      end
+    end
     if (run_length == case_length && u_sdram.expected_matches < int'(params[16])) begin
       fail($sformatf("%0d listed transmit-ring addresses written correctly, expected at least %0d",
                      u_sdram.expected_matches, params[16]));
@@ -796,12 +853,19 @@ module oleander_tb;
   // Case run: every check of the case against the model, over the symbols sent
   task automatic run_case();
     counters_t counters;
+    counters_t held;
     start_traffic();
+    if (test_name == "interleave_mix") begin
+      hold_codec_reset(0, 100000.0, held);
+    end
     wait_for_symbol(run_length - 1, 0.0);
     if (run_length >= 19) begin
       wait_until_symbol_time(run_length, 0.0);
       read_counters(counters, 1'b0);
       check_end_counters(counters, 0);
+      if (lost_blocks > 0 && (counters.busy <= held.busy || counters.bits <= held.bits)) begin
+        fail("no trellis step or decoded bit after the codec reset ended");
+      end
     end else begin
       wait_output_done(chip_symbol);
       read_counters(counters, 1'b0);
@@ -927,20 +991,19 @@ module oleander_tb;
     end
   endtask
 
-  // Codec reset held over a strobe: no decoding and no transmit point writes while held
-  task automatic run_reset_codec();
+  // Codec reset from a time after a strobe, held over the next one and well into the
+  // decoding after it. The block that the reset cuts and the first block after the release
+  // give no decoded bits.
+  task automatic hold_codec_reset(input int number, input realtime offset, output counters_t held_end);
     counters_t held_start;
-    counters_t held_end;
-    counters_t released;
     int        writes_held;
     int        receive_held;
-    start_traffic();
-    wait_for_symbol(2, 20000.0);
+    wait_for_symbol(number, offset);
     u_spi.write_register(REG_CONTROL, CONTROL_CODEC);
     read_counters(held_start, 1'b0);
     writes_held = u_sdram.transmit_point_writes;
     receive_held = u_sdram.receive_matches;
-    wait_for_symbol(3, 30000.0);
+    wait_for_symbol(number + 1, 150000.0);
     read_counters(held_end, 1'b0);
     if (u_sdram.transmit_point_writes != writes_held) begin
       fail($sformatf("%0d transmit-ring point writes while the codec reset was held",
@@ -957,19 +1020,7 @@ module oleander_tb;
     end
     u_spi.write_register(REG_CONTROL, 16'h0000);
     write_check(REG_CONTROL, 16'h0000, "CONTROL in the first transfer after the codec reset");
-    wait_for_symbol(run_length - 1, 150000.0);
-    read_counters(released, 1'b0);
-    if (released.busy <= held_end.busy) begin
-      fail("no trellis step after the codec reset ended");
-    end
-    if (released.bits <= held_end.bits) begin
-      fail("no decoded bit in the second block after the codec reset ended");
-    end
-    check_range("CARRIER_ERRORS", released.carrier_errors, 0, 0);
-    wait_output_done(chip_symbol);
-    check_outputs_in_full();
-    check_outputs_follow(1, chip_symbol);
-    check_receive_complete();
+    lost_blocks = 2;
   endtask
 
   // SDRAM port reset: slots stop, the SDRAM is initialized again, slots resume at the next strobe
@@ -1114,6 +1165,7 @@ module oleander_tb;
   initial begin
     int symbols;
     errors = 0;
+    lost_blocks = 0;
     chip_symbol = -1;
     carrier_accepting = 1'b0;
     rst_n = 1'b1;
@@ -1133,7 +1185,6 @@ module oleander_tb;
       "virus", "interleave_mix": run_length = 20;
       "uncorrectable": run_length = 21;
       "reset_carrier": run_length = 6;
-      "reset_codec": run_length = 6;
       "reset_sdram": run_length = 5;
       "chip_reset_bist": run_length = 8;
       default: run_length = 3;
@@ -1151,7 +1202,6 @@ module oleander_tb;
       "qpsk_half", "mixed", "uncorrectable", "tmcc_change", "guard_quarter", "qam16", "interleave_mix":
         run_case();
       "reset_carrier": run_reset_carrier();
-      "reset_codec": run_reset_codec();
       "reset_sdram": run_reset_sdram();
       "chip_reset_bist": run_chip_reset_bist();
       default: fail($sformatf("unknown run test=%s", test_name));

@@ -1,0 +1,30 @@
+# Global route, then setup repair on its parasitics at the slow corner
+source $::env(FLOW_DIR)/setup.tcl
+load_design $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+protect_cells
+
+# Metal2 and Metal3 are derated most, since a crowded Metal2 slows the
+# detailed router down most
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_report global_route_start
+
+# The resizer reroutes the nets it changes, the legalizer's moves are rerouted
+# by the incremental router
+repair_design
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+stage_report global_route
+write_db $::env(STAGE_DIR)/global_route.odb

@@ -65,7 +65,11 @@ W3     medium   The frequency interleave rule ``13 * (k + s)``   Not fixed: the 
                 table
 W4     low      The TMCC parity of a regenerated frame needs     Not tested. The bench runs are too short         Open (bench runs listed in the testbench
                 more than 103 output symbols to be seen          to reach an output frame's parity bits           description)
-W5     medium   A carrier reset also cleared the frequency       Reported by the bench against the reset table;   ``test=reset_carrier``, ``test=chip_reset_bist``
-                deinterleaver, and the memory BIST restarted     open until the RTL fix lands (listed in the
-                the time-interleave row counters                 bench's pending list)
+W5     medium   A carrier reset also cleared the frequency       Fixed: ``freq_deint`` takes the stream reset,    ``test=reset_carrier``, ``test=chip_reset_bist``
+                deinterleaver, and the memory BIST restarted     and the row counters take the core reset alone
+                the time-interleave row counters
+W6     low      The output TMCC phase is not toggled by the      Not fixed. The first frame after lock falls in   Open: no bench run starts on a ``w1`` frame
+                unlocked bits B1 to B15 of the frame in which    the time the host keeps the modulator muted
+                lock is found, so it is inverted for the rest of
+                a first frame locked on ``w1``
 ====== ======== ================================================ ================================================ ================================================

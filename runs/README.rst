@@ -1,0 +1,25 @@
+====
+Runs
+====
+
+One line for each run of the physical flow that decided something, with its record.
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty
+on core_clk, in the func mode, from the flow's own timing sessions; hold is the worst
+over both corners where both were run. Area is the synthesized standard-cell area. A
+dash means the stage was not reached or the figure was not taken.
+
+====== ===== ================== ========= ========== ========= ======== ===== ============= ============================
+Run    Time  Stage reached      WNS (ns)  TNS (ns)   Hold (ns) Overflow DRC   Area (mm2)    Record
+====== ===== ================== ========= ========== ========= ======== ===== ============= ============================
+1      17:45 placement          -7.01     -1,404     -0.28     20% (1)  -     0.745         `r01_place.rst`_
+2      18:05 clock tree         -1.054    -40.3      -7.66 (2) -        -     0.78          `r02_place_cts.rst`_
+3      18:36 global route       -2.78 (3) -290.6     -0.17     0        -     0.803         `r03_place_route.rst`_
+====== ===== ================== ========= ========== ========= ======== ===== ============= ============================
+
+Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
+the generated SDRAM clock. (3) At global route, before any repair on its parasitics. At placement the same run
+had +0.065 ns.
+
+.. _r01_place.rst: r01_place.rst
+.. _r02_place_cts.rst: r02_place_cts.rst
+.. _r03_place_route.rst: r03_place_route.rst

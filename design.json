@@ -95,7 +95,8 @@
       "+test=interleave_mix",
       "+test=reset_carrier",
       "+test=reset_sdram",
-      "+test=chip_reset_bist"
+      "+test=chip_reset_bist",
+      "+test=mode_two"
     ]
   },
   "spec": "doc/specification.rst",

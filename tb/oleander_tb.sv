@@ -1159,6 +1159,103 @@ module oleander_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Mode 2 from the bench's own carriers
+  // ---------------------------------------------------------------------------
+
+  // No case of the model is in mode 2, so the bench makes the input and the transmit ring
+  // itself. Receive writes follow from the input, and the output data carriers from the
+  // preloaded transmit rows: the output after strobe n reads row n mod (D + 1).
+  localparam logic [15:0] MODE_TWO_LAYER_A = 16'h0065;
+  localparam logic [15:0] MODE_TWO_LAYER_B = 16'h0098;
+  localparam int MODE_TWO_DELAY = 2;
+  localparam int MODE_TWO_PERIOD = 16896;
+
+  task automatic make_mode_two();
+    int          carriers;
+    logic [15:0] word;
+    for (int index = 0; index < 64; index++) begin
+      params[index] = '0;
+    end
+    params[1] = 32'd2;
+    params[2] = {16'd0, MODE_TWO_LAYER_A};
+    params[3] = {16'd0, MODE_TWO_LAYER_B};
+    params[4] = '0;
+    params[5] = MODE_TWO_DELAY;
+    mode = 2;
+    segment_data = 192;
+    segment_tmcc = 2;
+    data_carriers = 13 * segment_data;
+    symbol_length = 13 * (segment_data + segment_tmcc);
+    symbol_period = MODE_TWO_PERIOD;
+    case_length = 30;
+    receive_rows = 761;
+    transmit_rows = MODE_TWO_DELAY + 1;
+    for (int layer = 0; layer < 3; layer++) begin
+      layer_segments[layer] = int'(params[2 + layer][3:0]);
+      layer_modulation[layer] = int'(params[2 + layer][5:4]);
+      layer_bits[layer] = information_bits(layer_segments[layer], layer_modulation[layer],
+                                           int'(params[2 + layer][8:6]));
+      layer_bytes[layer] = layer_bits[layer] / 8;
+      layer_interleave[layer] = 0;
+    end
+
+    // Input: random carriers, the TMCC carriers after each segment's data carriers
+    carriers = symbol_length * 3;
+    for (int index = 0; index < carriers; index++) begin
+      u_demod.carriers[index] = {(index % symbol_length) % (segment_data + segment_tmcc) >= segment_data,
+                                 16'($urandom)};
+    end
+
+    // Transmit rows with valid labels, and the output symbols they give
+    for (int position = 0; position < data_carriers; position++) begin
+      u_monitor.position_modulation[position] = 0;
+    end
+    u_monitor.expected_first = 1;
+    u_monitor.expected_count = 2;
+    u_monitor.length = symbol_length;
+    u_monitor.data_carriers = data_carriers;
+    for (int index = 0; index < 2 * symbol_length; index++) begin
+      u_monitor.expected[index] = {2'b01, 8'h00};
+    end
+    for (int j = 0; j < data_carriers; j++) begin
+      int modulation;
+      modulation = layer_modulation[carrier_layer(j)];
+      u_monitor.position_modulation[interleave_position(j)] = modulation;
+      for (int row = 0; row < transmit_rows; row++) begin
+        word = {8'h00, 2'(modulation), 6'($urandom) & 6'((1 << (2 * modulation)) - 1)};
+        u_sdram.memory[(1 << 22) | (j * transmit_rows + row)] = word;
+        if (row >= 1) begin
+          u_monitor.expected[(row - 1) * symbol_length + interleave_position(j)] = {2'b10, word[7:0]};
+        end
+      end
+    end
+    u_sdram.receive_rows = receive_rows;
+    $display("oleander_tb: mode 2 from the bench, layers 0x%03h 0x%03h, delay %0d, symbols of %0d cycles",
+             params[2], params[3], params[5], symbol_period);
+  endtask
+
+  task automatic run_mode_two();
+    counters_t counters;
+    start_traffic();
+    wait_for_symbol(run_length - 1, 0.0);
+    wait_output_done(chip_symbol);
+    read_counters(counters, 1'b0);
+    if (counters.busy == 0) begin
+      fail("BUSY is 0, the decoder took no trellis step");
+    end
+    check_range("PACKETS", counters.packets, 0, 0);
+    check_range("TMCC_ERRORS", counters.tmcc_errors, 0, 0);
+    check_range("CARRIER_ERRORS", counters.carrier_errors, 0, 0);
+    check_lock();
+    check_outputs_in_full();
+    check_outputs_follow(1, chip_symbol);
+    if (u_monitor.output_after(0)) begin
+      fail("output symbol after the first strobe, expected from the second strobe after SDRAM initialization");
+    end
+    check_receive_complete();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -1177,7 +1274,11 @@ module oleander_tb;
       "interleave_mix": case_name = test_name;
       default: case_name = "mixed";
     endcase
-    load_case();
+    if (test_name == "mode_two") begin
+      make_mode_two();
+    end else begin
+      load_case();
+    end
 
     // Symbols sent in each run. The SDRAM schedule fixes a symbol at about 30,000 core cycles,
     // so only three runs go past the TMCC lock on symbol 16.
@@ -1204,6 +1305,7 @@ module oleander_tb;
       "reset_carrier": run_reset_carrier();
       "reset_sdram": run_reset_sdram();
       "chip_reset_bist": run_chip_reset_bist();
+      "mode_two": run_mode_two();
       default: fail($sformatf("unknown run test=%s", test_name));
     endcase
     finish_run();

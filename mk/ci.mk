@@ -5,37 +5,51 @@
 CI_BUILD ?= build/ci
 CI_CONFIG = signoff/oleander_regen.toml
 CI_PLACED = $(or $(FLOW_BUILD),build/flow)/placed.odb
-CI_CORES ?= 4
+CI_CORES ?= 6
 CI_SECONDS ?= 3600
 comma := ,
 
-# Mutants join from the first landing whose bench passes: make check CI_MUTANTS=1
-CI_MUTANTS ?= 0
+# Mutants run from the first landing whose bench passes; CI_MUTANTS=0 leaves them out
+CI_MUTANTS ?= 1
 CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 CI_EARLY_CHECKS = lock,placement,sdc,constrained,exceptions
 
-# Steps run in this order. A failed step does not stop the ones after it,
+# The function checks run beside the flow, which takes 8 threads; the steps on
+# the placed database follow the flow. A failed step does not stop the others,
 # except that nothing is judged on the placed database when the flow failed.
-CI_STEPS = ci-function flow-ci ci-early check-floorplan
+CI_AFTER_FLOW = ci-early check-floorplan
 
 .PHONY: check ci-function ci-early
 check:
-	@passed=0; failed=0; placed=yes; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_BUILD); passed=0; failed=0; \
+	start=$$(date +%s); \
+	( $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-function > $(CI_BUILD)/function.log 2>&1; \
+	  echo $$? > $(CI_BUILD)/function.status ) & \
+	function_job=$$!; \
+	echo "==== flow-ci"; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-ci; then \
+	  passed=$$((passed + 1)); placed=yes; echo "check: flow-ci passed after $$(( $$(date +%s) - start )) s"; \
+	else \
+	  failed=$$((failed + 1)); placed=no; echo "check: flow-ci FAILED after $$(( $$(date +%s) - start )) s"; \
+	fi; \
+	wait $$function_job; \
+	echo "==== ci-function"; cat $(CI_BUILD)/function.log; \
+	if [ "$$(cat $(CI_BUILD)/function.status)" = 0 ]; then \
+	  passed=$$((passed + 1)); echo "check: ci-function passed after $$(( $$(date +%s) - start )) s"; \
+	else \
+	  failed=$$((failed + 1)); echo "check: ci-function FAILED"; \
+	fi; \
+	for step in $(CI_AFTER_FLOW); do \
 	  echo "==== $$step"; \
-	  if [ $$placed = no ] && [ $$step != ci-function ]; then \
+	  if [ $$placed = no ]; then \
 	    echo "check: $$step not run, since the flow failed"; \
 	    failed=$$((failed + 1)); \
 	    continue; \
 	  fi; \
-	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then \
-	    passed=$$((passed + 1)); \
-	    echo "check: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    passed=$$((passed + 1)); echo "check: $$step passed after $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    failed=$$((failed + 1)); \
-	    echo "check: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
-	    if [ $$step = flow-ci ]; then placed=no; fi; \
+	    failed=$$((failed + 1)); echo "check: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
 	  fi; \
 	done; \
 	echo "check: $$passed passed, $$failed failed"; \

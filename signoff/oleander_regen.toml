@@ -55,13 +55,14 @@ reason = "an output pad drives the board load, which lies beyond the pad's Liber
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regen_core.u_carrier_in.u_fifo.write_gray", "u_regen_core.u_carrier_in.u_fifo.read_gray",
-        "u_regen_core.u_carrier_out.u_fifo.write_gray", "u_regen_core.u_carrier_out.u_fifo.read_gray"]
-reason = "Gray pointers of the carrier FIFOs, each through a two-stage synchronizer"
+from = ["u_regen_core.u_carrier_in.u_fifo.write_gray[*]_reg", "u_regen_core.u_carrier_in.u_fifo.read_gray[*]_reg",
+        "u_regen_core.u_carrier_out.u_fifo.write_gray[*]_reg", "u_regen_core.u_carrier_out.u_fifo.read_gray[*]_reg",
+        "u_regen_core.u_carrier_in.symbol_mark_reg"]
+reason = "Gray pointers of the carrier FIFOs and the input symbol mark, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regen_core.u_carrier_in.u_fifo.storage", "u_regen_core.u_carrier_out.u_fifo.storage"]
+from = ["u_regen_core.u_carrier_in.u_fifo.storage[*][*]_reg", "u_regen_core.u_carrier_out.u_fifo.storage[*][*]_reg"]
 reason = "FIFO words, read only once the synchronized write pointer shows them"
 
 [[crossing]]
@@ -80,6 +81,20 @@ scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_n"]
 reason = "chip reset, asserted asynchronously and released through one synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["u_regen_core.u_clock_reset.carrier_rst_q_reg"]
+reason = "carrier soft reset from the CONTROL register, asserted asynchronously and released through the car_clk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["u_regen_core.u_clock_reset.u_core_reset_sync.second_stage_reg"]
+to = ["u_regen_core.u_spi_regs.request_read_reg", "u_regen_core.u_spi_regs.request_toggle_reg",
+      "u_regen_core.u_spi_regs.u_acknowledge_sync.data_out_reg", "u_regen_core.u_spi_regs.u_acknowledge_sync.first_stage_reg"]
+reason = "the core reset clears both ends of the SPI handshake; its release can meet spi_sclk only in a transfer that runs across the reset, whose request the core ignores"
 
 [[crossing]]
 scheme = "other"

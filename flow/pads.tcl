@@ -74,3 +74,19 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
 remove_io_rows
+
+# Signal ports go on the bond pads' Metal5 rather than their TopMetal2 opening:
+# signals stay on Metal1 to Metal5, port pins included, and the bond pad's own
+# stack joins the two. Supply ports stay on TopMetal2 with the grid.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      odb::dbBox_destroy $box
+    }
+  }
+}

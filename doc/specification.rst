@@ -16,6 +16,9 @@ SPI registers are specified in the interface document. The reference model in
 ``model/`` is the executable form of this document and gives the testbench its expected
 values.
 
+The RTL was frozen at commit 6f16dc8, after the first full pass to GDS. From then on an
+RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
 Signal structure
 ================
 
@@ -441,16 +444,19 @@ Floorplan
 =========
 
 The macros take 1.79 mm2: nine 512x64 of 784.5 x 191.3 um, one 64x64 of 784.5 x 64.4 um
-and four 256x32 of 702.8 x 137.0 um. With about 0.75 mm2 of standard cells after scan,
-the clock tree and repair (an estimate until the first placed run), 56% utilization of
-standard cells and macros over the core needs 4.5 mm2, a core of about 2,150 um square.
+and four 256x32 of 702.8 x 137.0 um. The plan assumed about 0.75 mm2 of standard cells
+after scan, the clock tree and repair, which at 56% utilization of standard cells and
+macros over the core gave a core of about 2,150 um square. The first routed run (run 3 in
+``runs/``) measured 2.98 mm2 of cells and macros, 64% of that core. At RTL freeze the
+core was therefore set from 56% of 2.98 mm2 (5.33 mm2): a core of 2,308 um square.
+
 The core edge lies 400 um inside the die edge: 140 um to the I/O row, 180 um of pad and
 80 um for the core ring and its clearance to the pads' own supply buses. The die is
-therefore about 2,950 um square, and each side has 2,310 um between the corner cells for
-23 pads of 80 um.
+therefore about 3,108 um square (9.66 mm2), and each side has about 2,468 um between the
+corner cells for 23 pads of 80 um.
 
 The macros stand in two columns of horizontal strips, flush with the west and east core
-edges, with a logic spine of about 580 um between them. Their pins are on one long edge,
+edges, with a logic spine of about 740 um between them (580 um in the first core). Their pins are on one long edge,
 so macros come in pairs that face one logic band across their pin edges, and pairs stand
 back to back with a 10 um blocked gap. Only R0 (pins down) and MX (pins up) are used.
 
@@ -464,9 +470,9 @@ east   band E4 at the south edge (RS, interleave), BYI R0, BYD MX, band E3 (Vite
        band E1 (traceback), SRV0 R0 at the north edge
 ====== ===================================================================================
 
-In the west column seven macros (1,339 um) and three gaps leave 781 um for four bands of
-about 195 um. In the east column the macros take 995 um, which with three gaps leaves
-1,125 um for four bands of about 281 um. The add-compare-select array sits in the spine
+In the west column seven macros (1,339 um) and three gaps leave 939 um for four bands of
+about 235 um. In the east column the macros take 995 um, which with three gaps leaves
+1,283 um for four bands of about 321 um. The add-compare-select array sits in the spine
 beside band E1, the RS decoder beside E3 and E4, and SPI, BIST, clocks and resets at the
 south of the spine near their pads. SDRAM port registers sit beside their pads. Standard
 cells are kept out of the back-to-back gaps and out of a 10 um halo on the pin-less

@@ -96,7 +96,7 @@
       "+test=reset_carrier",
       "+test=reset_sdram",
       "+test=chip_reset_bist",
-      "+test=mode_two"
+      "+test=mode_two_three"
     ]
   },
   "spec": "doc/specification.rst",

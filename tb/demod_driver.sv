@@ -17,10 +17,12 @@ module demod_driver #(
 
   logic [16:0] carriers [0:CAPACITY-1];
 
-  // Symbol number and start time of the last burst, and the start of every burst
+  // Symbol number and start time of the last burst, and the start time and first vector of
+  // every burst
   int      symbol_number;
   realtime symbol_time;
   realtime start_time [int];
+  int      symbol_start [int];
   bit      running;
 
   initial begin
@@ -54,20 +56,26 @@ module demod_driver #(
   task automatic send(input int first, input int count, input int length, input int period);
     running = 1'b1;
     for (int symbol = first; symbol < first + count; symbol++) begin
-      for (int index = 0; index < length; index++) begin
-        launch(carriers[symbol * length + index], 1'b1, index == 0);
-        if (index == 0) begin
-          symbol_time = $realtime;
-          start_time[symbol] = $realtime;
-          symbol_number = symbol;
-        end
-      end
-      launch('0, 1'b0, 1'b0);
-
-      // Idle to the end of the period in one wait; the next launch realigns to the edge
-      #((real'(period - length) - 0.5) * CAR_PERIOD);
+      send_symbol(symbol, symbol * length, length, period);
     end
     running = 1'b0;
+  endtask
+
+  // One symbol from the vectors at start, then idle to the end of its period
+  task automatic send_symbol(input int number, input int start, input int length, input int period);
+    for (int index = 0; index < length; index++) begin
+      launch(carriers[start + index], 1'b1, index == 0);
+      if (index == 0) begin
+        symbol_time = $realtime;
+        start_time[number] = $realtime;
+        symbol_start[number] = start;
+        symbol_number = number;
+      end
+    end
+    launch('0, 1'b0, 1'b0);
+
+    // Idle to the end of the period in one wait; the next launch realigns to the edge
+    #((real'(period - length) - 0.5) * CAR_PERIOD);
   endtask
 
 endmodule

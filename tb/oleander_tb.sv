@@ -276,6 +276,19 @@ module oleander_tb;
     return segments * segment_data * 2 * modulation * numerator / denominator;
   endfunction
 
+  // Modulation of every data carrier, by output position for the monitor and by j for the
+  // transmit-ring points
+  task automatic set_carrier_tables();
+    for (int j = 0; j < data_carriers; j++) begin
+      u_monitor.position_modulation[interleave_position(j)] = layer_modulation[carrier_layer(j)];
+      u_sdram.carrier_modulation[j] = layer_modulation[carrier_layer(j)];
+    end
+    u_monitor.data_carriers = data_carriers;
+    u_sdram.data_carriers = data_carriers;
+    u_sdram.receive_rows = receive_rows;
+    u_sdram.transmit_rows = transmit_rows;
+  endtask
+
   task automatic load_case();
     string folder;
     int    lines;
@@ -316,14 +329,7 @@ module oleander_tb;
 
     u_demod.load({folder, "input.mem"}, int'(params[9]));
     u_monitor.load({folder, "expect_out.mem"}, int'(params[10]), int'(params[11]), int'(params[12]));
-    for (int position = 0; position < data_carriers; position++) begin
-      u_monitor.position_modulation[position] = 0;
-    end
-    for (int j = 0; j < data_carriers; j++) begin
-      u_monitor.position_modulation[interleave_position(j)] = layer_modulation[carrier_layer(j)];
-    end
-    u_monitor.data_carriers = data_carriers;
-    u_sdram.receive_rows = receive_rows;
+    set_carrier_tables();
 
     lines = int'(params[14]);
     if (lines > PRELOAD_CAPACITY) begin
@@ -380,7 +386,8 @@ module oleander_tb;
   task automatic expect_receive(input int chip_number, input int driver_number);
     int base;
     int address;
-    base = driver_number * symbol_length;
+    base = u_demod.symbol_start.exists(driver_number) ? u_demod.symbol_start[driver_number]
+                                                       : driver_number * symbol_length;
     for (int j = 0; j < data_carriers; j++) begin
       address = j * receive_rows + chip_number % receive_rows;
       u_sdram.expect_receive(address, u_demod.carriers[base + stream_index(interleave_position(j))][15:0]);
@@ -704,21 +711,21 @@ module oleander_tb;
     end
   endtask
 
-  // Every output symbol after strobes 1 to L - 1 compared in full
-  task automatic check_outputs_in_full();
+  // Every output symbol after strobes first to last compared in full
+  task automatic check_outputs_in_full(input int first, input int last);
     int data_expected;
     int tmcc_expected;
-    if (u_monitor.symbols_checked != run_length - 1) begin
+    if (u_monitor.symbols_checked != last - first + 1) begin
       fail($sformatf("%0d expected output symbols compared in full, expected %0d", u_monitor.symbols_checked,
-                     run_length - 1));
+                     last - first + 1));
     end
-    data_expected = u_monitor.flagged(1, run_length - 1, 1'b0);
-    tmcc_expected = u_monitor.flagged(1, run_length - 1, 1'b1);
+    data_expected = u_monitor.flagged(first, last, 1'b0);
+    tmcc_expected = u_monitor.flagged(first, last, 1'b1);
     if (u_monitor.data_checked != data_expected || u_monitor.tmcc_checked != tmcc_expected) begin
       fail($sformatf("%0d data and %0d TMCC carriers compared, expected %0d and %0d", u_monitor.data_checked,
                      u_monitor.tmcc_checked, data_expected, tmcc_expected));
     end
-    if (run_length == case_length
+    if (run_length == case_length && params[0] == FORMAT_TAG
         && (data_expected != int'(params[36]) || tmcc_expected != int'(params[37]))) begin
       fail($sformatf("expect_out.mem flags %0d data and %0d TMCC carriers, params.mem %0d and %0d", data_expected,
                      tmcc_expected, params[36], params[37]));
@@ -878,7 +885,7 @@ module oleander_tb;
       check_range("CARRIER_ERRORS", counters.carrier_errors, 0, 0);
     end
     check_lock();
-    check_outputs_in_full();
+    check_outputs_in_full(1, run_length - 1);
     check_outputs_follow(1, chip_symbol);
     if (u_monitor.output_after(0)) begin
       fail("output symbol after the first strobe, expected from the second strobe after SDRAM initialization");
@@ -924,7 +931,7 @@ module oleander_tb;
     whole.carrier_errors = first.carrier_errors + window.carrier_errors;
     check_end_counters(whole, gap_cycles);
     check_lock();
-    check_outputs_in_full();
+    check_outputs_in_full(1, run_length - 1);
     check_outputs_follow(1, chip_symbol);
     check_receive_complete();
     check_transmit_writes();
@@ -1159,37 +1166,61 @@ module oleander_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Mode 2 from the bench's own carriers
+  // Modes 2 and 3 and a TMCC frame from the bench's own carriers
   // ---------------------------------------------------------------------------
 
-  // No case of the model is in mode 2, so the bench makes the input and the transmit ring
-  // itself. Receive writes follow from the input, and the output data carriers from the
+  // No case of the model is in mode 2 or 3, so the bench makes the input and the transmit
+  // ring itself. Receive writes follow from the input, and the output data carriers from the
   // preloaded transmit rows: the output after strobe n reads row n mod (D + 1).
-  localparam logic [15:0] MODE_TWO_LAYER_A = 16'h0065;
-  localparam logic [15:0] MODE_TWO_LAYER_B = 16'h0098;
+  // Mode 2 with 12 segments 64QAM 7/8, whose 1,512 bytes a symbol fill the byte
+  // deinterleaver soon after the codec starts, and 1 segment QPSK 1/2
+  localparam logic [15:0] MODE_TWO_LAYER_A = 16'h013C;
+  localparam logic [15:0] MODE_TWO_LAYER_B = 16'h0011;
   localparam int MODE_TWO_DELAY = 2;
-  localparam int MODE_TWO_PERIOD = 16896;
+  localparam logic [15:0] MODE_THREE_LAYER_A = 16'h0333;
+  localparam logic [15:0] MODE_THREE_LAYER_B = 16'h045A;
+  localparam int MODE_THREE_DELAY = 5;
+  localparam int MODE_THREE_FIRST = 300;
 
-  task automatic make_mode_two();
-    int          carriers;
-    logic [15:0] word;
+  // TMCC frames of 204 symbols, w0 in even frames and w1 in odd ones
+  localparam logic [15:0] SYNC_WORD = 16'b0011010111101110;
+  localparam int FRAME_SYMBOLS = 204;
+  localparam int PARITY_TERMS [17] = '{77, 76, 71, 67, 66, 56, 52, 48, 40, 36, 34, 24, 22, 18, 10, 4, 0};
+
+  // In test=mode_two_three the symbols of frame 0 carry only their TMCC carriers, 800 car_clk
+  // cycles apart, while the codec and the SDRAM port are held. The last one is long enough
+  // for the SDRAM initialization, and frame 1 is sent in whole symbols.
+  localparam int SHORT_PERIOD = 800;
+  localparam int FRAME_END_PERIOD = 4600;
+  localparam int FRAME_ERROR_POSITION = 150;
+  localparam int FRAME_RUN_SYMBOLS = FRAME_SYMBOLS + 3;
+  localparam realtime FRAME_LAST_WAIT = 200000.0;
+
+  bit tmcc_bits [int];
+  bit tmcc_phase [52];
+  int plan_start [int];
+  int plan_length [int];
+  int plan_period [int];
+  int vector_fill;
+
+  task automatic set_bench_mode(input int new_mode, input logic [15:0] layer_a, input logic [15:0] layer_b,
+                                input int delay);
     for (int index = 0; index < 64; index++) begin
       params[index] = '0;
     end
-    params[1] = 32'd2;
-    params[2] = {16'd0, MODE_TWO_LAYER_A};
-    params[3] = {16'd0, MODE_TWO_LAYER_B};
-    params[4] = '0;
-    params[5] = MODE_TWO_DELAY;
-    mode = 2;
-    segment_data = 192;
-    segment_tmcc = 2;
+    params[1] = 32'(new_mode);
+    params[2] = {16'd0, layer_a};
+    params[3] = {16'd0, layer_b};
+    params[5] = 32'(delay);
+    mode = new_mode;
+    segment_data = 96 << (mode - 1);
+    segment_tmcc = 1 << (mode - 1);
     data_carriers = 13 * segment_data;
     symbol_length = 13 * (segment_data + segment_tmcc);
-    symbol_period = MODE_TWO_PERIOD;
+    symbol_period = 8448 << (mode - 1);
     case_length = 30;
-    receive_rows = 761;
-    transmit_rows = MODE_TWO_DELAY + 1;
+    receive_rows = 95 * (16 >> (mode - 1)) + 1;
+    transmit_rows = delay + 1;
     for (int layer = 0; layer < 3; layer++) begin
       layer_segments[layer] = int'(params[2 + layer][3:0]);
       layer_modulation[layer] = int'(params[2 + layer][5:4]);
@@ -1197,62 +1228,278 @@ module oleander_tb;
                                            int'(params[2 + layer][8:6]));
       layer_bytes[layer] = layer_bits[layer] / 8;
       layer_interleave[layer] = 0;
+      if (params[2 + layer][10:9] != 2'd0) begin
+        layer_interleave[layer] = (2 << int'(params[2 + layer][10:9])) >> (mode - 1);
+      end
     end
-
-    // Input: random carriers, the TMCC carriers after each segment's data carriers
-    carriers = symbol_length * 3;
-    for (int index = 0; index < carriers; index++) begin
-      u_demod.carriers[index] = {(index % symbol_length) % (segment_data + segment_tmcc) >= segment_data,
-                                 16'($urandom)};
-    end
-
-    // Transmit rows with valid labels, and the output symbols they give
-    for (int position = 0; position < data_carriers; position++) begin
-      u_monitor.position_modulation[position] = 0;
-    end
-    u_monitor.expected_first = 1;
-    u_monitor.expected_count = 2;
+    set_carrier_tables();
     u_monitor.length = symbol_length;
-    u_monitor.data_carriers = data_carriers;
+    u_monitor.expected_count = 0;
+    vector_fill = 0;
+    for (int c = 0; c < 52; c++) begin
+      tmcc_phase[c] = 1'($urandom);
+    end
+  endtask
+
+  // TMCC bits of frame f, from driver symbol 204 * f: sync word, B17 to B19 set, random
+  // information bits and their parity, the remainder of x^82 u(x) by g(x), found here by
+  // long division. error_position flips one bit of the frame.
+  task automatic make_tmcc_frame(input int frame, input int error_position);
+    bit word [184];
+    int base;
+    base = frame * FRAME_SYMBOLS;
+    tmcc_bits[base] = 1'b0;
+    for (int k = 1; k <= 16; k++) begin
+      tmcc_bits[base + k] = SYNC_WORD[16 - k] ^ frame[0];
+    end
+    for (int k = 17; k <= 19; k++) begin
+      tmcc_bits[base + k] = 1'b1;
+    end
+
+    // Term x^e of the codeword is bit B(203 - e)
+    for (int e = 0; e < 184; e++) begin
+      word[e] = e >= 82 ? 1'($urandom) : 1'b0;
+    end
+    for (int k = 20; k <= 121; k++) begin
+      tmcc_bits[base + k] = word[203 - k];
+    end
+    for (int e = 183; e >= 82; e--) begin
+      if (word[e]) begin
+        word[e] = 1'b0;
+        for (int t = 0; t < 17; t++) begin
+          word[e - 82 + PARITY_TERMS[t]] ^= 1'b1;
+        end
+      end
+    end
+    for (int k = 122; k <= 203; k++) begin
+      tmcc_bits[base + k] = word[203 - k];
+    end
+    if (error_position >= 0) begin
+      tmcc_bits[base + error_position] ^= 1'b1;
+    end
+  endtask
+
+  // One input symbol into the driver's vectors: random data carriers, or none, and TMCC
+  // carriers at I = +-32 from their DBPSK phases. Up to 1.5 * Nt carriers a symbol are sent
+  // against their phase, which turns at most 3 * Nt of the 13 * Nt votes on a bit.
+  task automatic make_symbol(input int number, input bit tmcc_only, input int period);
+    int tmcc_carriers;
+    int carriers;
+    bit flip [52];
+    tmcc_carriers = 13 * segment_tmcc;
+    carriers = tmcc_only ? tmcc_carriers : symbol_length;
+    for (int c = 0; c < tmcc_carriers; c++) begin
+      if (number > 0 && tmcc_bits.exists(number)) begin
+        tmcc_phase[c] ^= tmcc_bits[number];
+      end
+      flip[c] = 1'b0;
+    end
+    for (int count = $urandom_range(3 * segment_tmcc / 2, 0); count > 0; count--) begin
+      flip[$urandom_range(tmcc_carriers - 1, 0)] = 1'b1;
+    end
+    for (int index = 0; index < carriers; index++) begin
+      int place;
+      int c;
+      place = tmcc_only ? segment_data + index : index % (segment_data + segment_tmcc);
+      c = tmcc_only ? index : (index / (segment_data + segment_tmcc)) * segment_tmcc + place - segment_data;
+      if (place >= segment_data) begin
+        u_demod.carriers[vector_fill + index] = {1'b1, 2'($urandom), 7'($urandom),
+                                                 (tmcc_phase[c] ^ flip[c]) ? 7'h60 : 7'h20};
+      end else begin
+        u_demod.carriers[vector_fill + index] = {1'b0, 16'($urandom)};
+      end
+    end
+    plan_start[number] = vector_fill;
+    plan_length[number] = carriers;
+    plan_period[number] = period;
+    vector_fill += carriers;
+  endtask
+
+  task automatic send_plan(input int first, input int count);
+    u_demod.running = 1'b1;
+    for (int number = first; number < first + count; number++) begin
+      u_demod.send_symbol(number, plan_start[number], plan_length[number], plan_period[number]);
+    end
+    u_demod.running = 1'b0;
+  endtask
+
+  // Transmit rows of a bench-made run filled with valid labels
+  task automatic preload_transmit_rows();
+    logic [15:0] word;
+    for (int j = 0; j < data_carriers; j++) begin
+      int modulation;
+      modulation = layer_modulation[carrier_layer(j)];
+      for (int row = 0; row < transmit_rows; row++) begin
+        word = {8'h00, 2'(modulation), 6'($urandom) & 6'((1 << (2 * modulation)) - 1)};
+        u_sdram.memory[(1 << 22) | (j * transmit_rows + row)] = word;
+      end
+    end
+  endtask
+
+  task automatic check_lock_bit(input logic expected, input string when);
+    logic [15:0] status;
+    u_spi.read_register(REG_STATUS, status);
+    if (status[STATUS_LOCKED] !== expected) begin
+      fail($sformatf("STATUS bit 0 (TMCC locked) is %b %s, expected %b", status[STATUS_LOCKED], when, expected));
+    end
+  endtask
+
+  task automatic make_tmcc_frame_run();
+    set_bench_mode(2, MODE_TWO_LAYER_A, MODE_TWO_LAYER_B, MODE_TWO_DELAY);
+    case_length = FRAME_RUN_SYMBOLS;
+    make_tmcc_frame(0, FRAME_ERROR_POSITION);
+    make_tmcc_frame(1, -1);
+    for (int number = 0; number < FRAME_SYMBOLS; number++) begin
+      make_symbol(number, 1'b1, number == FRAME_SYMBOLS - 1 ? FRAME_END_PERIOD : SHORT_PERIOD);
+    end
+    for (int number = FRAME_SYMBOLS; number < FRAME_RUN_SYMBOLS; number++) begin
+      make_symbol(number, 1'b0, symbol_period);
+    end
+    preload_transmit_rows();
+
+    // The output after strobe n comes from row n mod (D + 1), read during symbol n - 1.
+    // Rows 1 and 2 are read during symbols 204 and 205, before any regenerated point.
+    u_monitor.expected_first = FRAME_SYMBOLS + 1;
+    u_monitor.expected_count = 2;
     for (int index = 0; index < 2 * symbol_length; index++) begin
       u_monitor.expected[index] = {2'b01, 8'h00};
     end
     for (int j = 0; j < data_carriers; j++) begin
-      int modulation;
-      modulation = layer_modulation[carrier_layer(j)];
-      u_monitor.position_modulation[interleave_position(j)] = modulation;
-      for (int row = 0; row < transmit_rows; row++) begin
-        word = {8'h00, 2'(modulation), 6'($urandom) & 6'((1 << (2 * modulation)) - 1)};
-        u_sdram.memory[(1 << 22) | (j * transmit_rows + row)] = word;
-        if (row >= 1) begin
-          u_monitor.expected[(row - 1) * symbol_length + interleave_position(j)] = {2'b10, word[7:0]};
-        end
+      for (int number = FRAME_SYMBOLS + 1; number <= FRAME_SYMBOLS + 2; number++) begin
+        u_monitor.expected[(number - FRAME_SYMBOLS - 1) * symbol_length + interleave_position(j)] =
+          {2'b10, u_sdram.memory[(1 << 22) | (j * transmit_rows + number % transmit_rows)][7:0]};
       end
     end
-    u_sdram.receive_rows = receive_rows;
-    $display("oleander_tb: mode 2 from the bench, layers 0x%03h 0x%03h, delay %0d, symbols of %0d cycles",
-             params[2], params[3], params[5], symbol_period);
+
+    // TMCC-ring words of the symbols whose next strobe the SDRAM sees: bit, lock, frame, position
+    for (int number = FRAME_SYMBOLS - 1; number < FRAME_RUN_SYMBOLS - 1; number++) begin
+      u_sdram.expect_write((TMCC_BASE + number) | (1 << 22), 16'hFFFF,
+                           {2'b00, tmcc_bits[number], 1'b1, 4'(number / FRAME_SYMBOLS),
+                            8'(number % FRAME_SYMBOLS)});
+    end
+    $display("oleander_tb: TMCC frame in mode 2 from the bench, layers 0x%03h 0x%03h, parity error at B%0d",
+             params[2], params[3], FRAME_ERROR_POSITION);
   endtask
 
-  task automatic run_mode_two();
+  // Frame 0 as TMCC carriers alone while the codec and the SDRAM port are held, then frame 1
+  // in whole symbols, decoded and regenerated
+  task automatic run_tmcc_frame();
     counters_t counters;
-    start_traffic();
-    wait_for_symbol(run_length - 1, 0.0);
-    wait_output_done(chip_symbol);
-    read_counters(counters, 1'b0);
-    if (counters.busy == 0) begin
-      fail("BUSY is 0, the decoder took no trellis step");
+    int        point_writes;
+    int        lower;
+    int        upper;
+    power_up();
+    program_chip();
+    wait_sdram_ready(200000.0);
+    u_spi.write_register(REG_CONTROL, CONTROL_CODEC | CONTROL_SDRAM);
+    #(200.0);
+    u_sdram.hold_reset();
+    for (int number = 0; number < FRAME_SYMBOLS; number++) begin
+      ignore_receive_symbol(number);
     end
-    check_range("PACKETS", counters.packets, 0, 0);
-    check_range("TMCC_ERRORS", counters.tmcc_errors, 0, 0);
-    check_range("CARRIER_ERRORS", counters.carrier_errors, 0, 0);
-    check_lock();
-    check_outputs_in_full();
+    set_check(0, FRAME_SYMBOLS - 1, u_monitor.CHECK_CUT);
+    set_check(FRAME_SYMBOLS, FRAME_SYMBOLS, u_monitor.CHECK_LENGTH);
+    fork
+      send_plan(0, run_length);
+    join_none
+
+    // Lock on w0 at B16, whose bit is decided at strobe 17
+    wait_for_symbol(12, 2000.0);
+    check_lock_bit(1'b0, "before the sync word has ended");
+    wait_for_symbol(18, 2000.0);
+    check_lock_bit(1'b1, "after the sync word of frame 0");
+
+    // SDRAM port and codec released in the last symbol of frame 0
+    wait_for_symbol(FRAME_SYMBOLS - 1, 2000.0);
+    u_spi.write_register(REG_CONTROL, 16'h0000);
+    u_sdram.release_reset(u_spi.last_edge_time);
+    point_writes = u_sdram.transmit_point_writes;
+    wait_sdram_ready(130000.0);
+    if (u_demod.symbol_number != FRAME_SYMBOLS - 1) begin
+      fail("SDRAM initialization did not end within the last symbol of frame 0");
+    end
+
+    // The parity error of frame 0 is counted as its last bit is decided, at the first strobe
+    // of frame 1, and every short symbol has counted one carrier error
+    wait_for_symbol(FRAME_SYMBOLS, 2000.0);
+    read_counters(counters, 1'b0);
+    check_range("TMCC_ERRORS after frame 0", counters.tmcc_errors, 1, 1);
+    check_range("CARRIER_ERRORS after frame 0", counters.carrier_errors, FRAME_SYMBOLS, FRAME_SYMBOLS);
+
+    wait_for_symbol(FRAME_RUN_SYMBOLS - 1, FRAME_LAST_WAIT);
+    read_counters(counters, 1'b0);
+    check_lock_bit(1'b1, "in frame 1");
+    check_range("TMCC_ERRORS in frame 1", counters.tmcc_errors, 1, 1);
+    check_range("CARRIER_ERRORS in frame 1", counters.carrier_errors, FRAME_SYMBOLS, FRAME_SYMBOLS);
+    if (counters.packets == 0) begin
+      fail("PACKETS is 0 in frame 1");
+    end
+    lower = 0;
+    upper = 0;
+    foreach (u_sdram.point_carrier_seen[carrier]) begin
+      if (carrier < data_carriers / 2) begin
+        lower++;
+      end else begin
+        upper++;
+      end
+    end
+    $display("oleander_tb: %0d transmit point writes in frame 1, on %0d carriers of the lower and %0d of the upper half",
+             u_sdram.transmit_point_writes - point_writes, lower, upper);
+    if (lower == 0 || upper == 0) begin
+      fail("no regenerated transmit point in one half of the symbol in frame 1");
+    end
     check_outputs_follow(1, chip_symbol);
     if (u_monitor.output_after(0)) begin
       fail("output symbol after the first strobe, expected from the second strobe after SDRAM initialization");
     end
+    check_outputs_in_full(FRAME_SYMBOLS + 1, FRAME_SYMBOLS + 2);
     check_receive_complete();
+    for (int number = FRAME_SYMBOLS - 1; number < FRAME_RUN_SYMBOLS - 1; number++) begin
+      if (!u_sdram.transmit_written((TMCC_BASE + number) | (1 << 22))) begin
+        fail($sformatf("TMCC-ring word of symbol %0d (frame %0d, position %0d) not written correctly", number,
+                       number / FRAME_SYMBOLS, number % FRAME_SYMBOLS));
+      end
+    end
+  endtask
+
+  // Mode 3 after rst_n: symbol 0 is sent while the SDRAM initializes, so the slots start at
+  // strobe 1 and write symbol 0 to the receive ring. Its first writes are judged, more of
+  // them than the 1,248 carriers of a mode 1 symbol.
+  task automatic run_mode_three();
+    int          matched;
+    logic [15:0] status;
+    wait (!u_demod.running);
+    set_bench_mode(3, MODE_THREE_LAYER_A, MODE_THREE_LAYER_B, MODE_THREE_DELAY);
+    make_symbol(MODE_THREE_FIRST, 1'b0, symbol_length + 40);
+    make_symbol(MODE_THREE_FIRST + 1, 1'b0, symbol_period);
+    chip_reset(200.0);
+    u_monitor.restart_numbering();
+    program_chip();
+    matched = u_sdram.receive_matches;
+
+    // The chip sends an output symbol after strobe 1 as well, from a buffer that no transmit
+    // read has filled; it is not judged
+    set_check(1, 1, u_monitor.CHECK_CUT);
+    fork
+      send_plan(MODE_THREE_FIRST, 2);
+    join_none
+    wait_for_symbol(MODE_THREE_FIRST + 1, 320000.0);
+    if (!u_sdram.ready() || u_sdram.ready_time > u_demod.symbol_time) begin
+      fail("SDRAM not initialized by the second strobe in mode 3");
+    end
+    u_spi.read_register(REG_STATUS, status);
+    if (status[STATUS_SDRAM_READY] !== 1'b1) begin
+      fail("STATUS bit 1 (SDRAM ready) not set in mode 3");
+    end
+    $display("oleander_tb: mode 3, SDRAM ready at %0.1f us, %0d receive writes of symbol 0 matched",
+             u_sdram.ready_time / 1000.0, u_sdram.receive_matches - matched);
+    if (u_sdram.receive_matches - matched < 1400) begin
+      fail($sformatf("%0d receive writes of symbol 0 in mode 3 within 320 us of strobe 1, expected 1400",
+                     u_sdram.receive_matches - matched));
+    end
+    if (u_monitor.output_after(0)) begin
+      fail("output symbol in mode 3 after the first strobe");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1274,8 +1521,8 @@ module oleander_tb;
       "interleave_mix": case_name = test_name;
       default: case_name = "mixed";
     endcase
-    if (test_name == "mode_two") begin
-      make_mode_two();
+    if (test_name == "mode_two_three") begin
+      make_tmcc_frame_run();
     end else begin
       load_case();
     end
@@ -1283,7 +1530,9 @@ module oleander_tb;
     // Symbols sent in each run. The SDRAM schedule fixes a symbol at about 30,000 core cycles,
     // so only three runs go past the TMCC lock on symbol 16.
     case (test_name)
-      "virus", "interleave_mix": run_length = 20;
+      "virus": run_length = 22;
+      "interleave_mix": run_length = 20;
+      "mode_two_three": run_length = FRAME_RUN_SYMBOLS;
       "uncorrectable": run_length = 21;
       "reset_carrier": run_length = 6;
       "reset_sdram": run_length = 5;
@@ -1298,6 +1547,9 @@ module oleander_tb;
     end
     $display("oleander_tb: run %s, %0d input symbols", test_name, run_length);
     watchdog_limit = (real'(run_length) + 4.0) * real'(symbol_period) * CAR_PERIOD + 500000.0;
+    if (test_name == "mode_two_three") begin
+      watchdog_limit = 10.0e6;
+    end
     case (test_name)
       "virus": run_virus();
       "qpsk_half", "mixed", "uncorrectable", "tmcc_change", "guard_quarter", "qam16", "interleave_mix":
@@ -1305,7 +1557,10 @@ module oleander_tb;
       "reset_carrier": run_reset_carrier();
       "reset_sdram": run_reset_sdram();
       "chip_reset_bist": run_chip_reset_bist();
-      "mode_two": run_mode_two();
+      "mode_two_three": begin
+        run_tmcc_frame();
+        run_mode_three();
+      end
       default: fail($sformatf("unknown run test=%s", test_name));
     endcase
     finish_run();

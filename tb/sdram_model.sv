@@ -124,6 +124,13 @@ module sdram_model (
   bit          transmit_check;
   int          transmit_point_writes;
 
+  // Form of every transmit-ring point: {8'h00, mod, label} with the modulation of its
+  // carrier's layer, and the carriers that received one
+  int          transmit_rows;
+  int          data_carriers;
+  int          carrier_modulation [0:4991];
+  bit          point_carrier_seen [int];
+
   // Receive-ring writes expected by ring address, each consumed by its write. Rows of
   // symbols whose reception a reset broke are ignored.
   logic [15:0] receive_data [int];
@@ -180,6 +187,8 @@ module sdram_model (
     unexpected_writes = 0;
     transmit_check = 1'b1;
     transmit_point_writes = 0;
+    transmit_rows = 1;
+    data_carriers = 0;
     receive_rows = 1;
     receive_matches = 0;
     receive_ignored = 0;
@@ -399,6 +408,7 @@ module sdram_model (
   task automatic check_transmit_write(input int index, input logic [15:0] value);
     if ((index & 22'h3fffff) < 22'h3ff000) begin
       transmit_point_writes++;
+      check_point_form(index & 22'h3fffff, value);
     end
     if (!expected_data.exists(index)) begin
       unexpected_writes++;
@@ -416,6 +426,26 @@ module sdram_model (
       expected_seen[index] = 1'b1;
       expected_matches++;
     end
+  endtask
+
+  task automatic check_point_form(input int word, input logic [15:0] value);
+    int carrier;
+    int modulation;
+    if (data_carriers == 0 || !transmit_check) begin
+      return;
+    end
+    carrier = word / transmit_rows;
+    if (carrier >= data_carriers) begin
+      fail($sformatf("transmit point write to ring word 0x%06h, carrier %0d of %0d", word, carrier, data_carriers));
+      return;
+    end
+    modulation = carrier_modulation[carrier];
+    if (value[15:8] != 8'h00 || int'(value[7:6]) != modulation || (modulation == 1 && value[5:2] != 4'd0)
+        || (modulation == 2 && value[5:4] != 2'd0)) begin
+      fail($sformatf("transmit point 0x%04h on carrier %0d row %0d, the layer has mod %0d", value, carrier,
+                     word % transmit_rows, modulation));
+    end
+    point_carrier_seen[carrier] = 1'b1;
   endtask
 
   task automatic check_receive_write(input int address, input logic [15:0] value);

@@ -72,4 +72,8 @@ W6     low      The output TMCC phase is not toggled by the      Not fixed. The 
                 unlocked bits B1 to B15 of the frame in which    the time the host keeps the modulator muted
                 lock is found, so it is inverted for the rest of
                 a first frame locked on ``w1``
+W7     low      After ``rst_n``, a strobe that comes while the   Not fixed: found after the RTL freeze. The       ``test=chip_reset_bist`` (the symbol is not
+                SDRAM is still being initialized makes the chip  host keeps the modulator muted after a reset     judged, as the testbench description says)
+                send one output symbol a strobe early, from a
+                buffer that no transmit read has filled
 ====== ======== ================================================ ================================================ ================================================

@@ -7,9 +7,11 @@ flow-route: $(FLOW_BUILD)/routed.odb
 flow-final: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 
-# Routing in two sessions, each with one corner loaded (see setup.tcl): global
-# route and setup repair at the slow corner, then hold repair at the fast
-# corner, antennas, filler cells and detailed route
+# Routing in two sessions: global route and setup repair at the slow corner,
+# then hold repair, antennas, filler cells and detailed route. The hold repair
+# loads both corners, so that it never spends the slow corner's setup slack.
+# The SDRAM clocks' hold then reads pessimistic at the fast corner (see
+# setup.tcl).
 $(FLOW_BUILD)/global_route.stamp: flow/global_route.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/cts.odb FORCE
 	$(call stamp)
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp
@@ -18,7 +20,7 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp
 $(FLOW_BUILD)/routed.stamp: flow/route.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/global_route.odb FORCE
 	$(call stamp)
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.stamp
-	$(call run_stage,route,$(FLOW_BUILD)/global_route.odb,FLOW_CORNERS=fast)
+	$(call run_stage,route,$(FLOW_BUILD)/global_route.odb)
 
 # Final database, DEF, netlist and SPEF
 $(FLOW_BUILD)/final.stamp: flow/final.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/routed.odb FORCE

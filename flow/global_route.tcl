@@ -16,13 +16,21 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR
 estimate_parasitics -global_routing
 stage_report global_route_start
 
-# The resizer reroutes the nets it changes, the legalizer's moves are rerouted
-# by the incremental router
-repair_design
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+# Repair reads the router's parasitics from a SPEF. With them live, the
+# resizer legalizes the whole design after every buffer it adds, about a
+# minute each at this size. Nets that it changes get placement estimates,
+# which miss the detours around the SRAM strips, so a few rounds are run.
+set spef $::env(STAGE_DIR)/global_route.spef
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -global_routing -spef_file $spef
+  estimate_parasitics -placement
+  read_spef $spef
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -1,4 +1,5 @@
-# Routing: global route, antennas, filler cells, detailed route
+# Hold repair on global-route parasitics, antennas, filler cells and detailed
+# route
 source $::env(FLOW_DIR)/setup.tcl
 load_design $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -6,19 +7,25 @@ read_constraints
 set_propagated_clock [all_clocks]
 protect_cells
 
-# Metal2 and Metal3 are derated most, since a crowded Metal2 slows the
-# detailed router down most
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+
+# Router parasitics from a SPEF, as in global_route.tcl
+set spef $::env(STAGE_DIR)/route_hold.spef
+estimate_parasitics -global_routing -spef_file $spef
+estimate_parasitics -placement
+read_spef $spef
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_hold.rpt
 estimate_parasitics -global_routing
-stage_report global_route
+stage_report route_hold
 
 repair_antennas -iterations 5 -ratio_margin 10
 check_placement -verbose
-write_db $::env(STAGE_DIR)/global_route.odb
 
 # Plain filler cells, placed before detailed routing: the decap cells break
 # Metal1 spacing (M1.b) beside some neighbours

@@ -5,54 +5,92 @@ demodulator and a modulator, undoes frequency and time interleaving of the recei
 carriers, decodes up to three hierarchical layers (Viterbi, then RS(204,188)), and
 encodes the corrected packets again, so that the modulator sends the broadcaster's own
 signal, corrected and delayed by a programmed number of symbols. A 16-bit SDR SDRAM holds
-the time-interleave delay lines. The chip is one flat level, `oleander_regen`, in IHP
-SG13G2: 92 pads, about 31,000 standard cells, 14 SRAM macros and a 120 MHz core clock.
+the time-interleave delay lines and the TMCC delay ring. The chip is one flat level,
+`oleander_regen`, in IHP SG13G2: 92 pads, 14 SRAM macros and a 120 MHz core clock.
 
 The design is described in `doc/specification.rst` (function, memories, floorplan, pads,
 grid, clocks), `doc/interface.rst` (ports and SPI registers), `doc/model.rst` (the
 reference model and the bench vectors) and `doc/design_review.rst` (the review findings
-with their fixes and covering tests).
+and the weaknesses found while building, with their fixes and covering tests). The run
+records are in `runs/`.
+
+**The chip is not signed off.** The RTL is frozen at commit 6f16dc8. The chip has been
+placed, routed and streamed to GDS, and the full sign-off run on the routed database
+still fails timing, electrical, clock and port-budget checks (see Status).
 
 ## Layout
 
-Not placed yet on the complete RTL; the picture of the placed chip will stand here with
-the run that made it.
+![placed chip, run 3](runs/r03_placed.png)
+
+The placed chip of run 3 (core 2,150 um): SRAM strips in the west and east columns, the
+logic spine between them, the pad ring outside.
 
 ## Tools
 
-The project needs, on the machine's PATH: `signoff` (the sign-off command: only its
+The project needs, on the machine's PATH: `signoff` (the sign-off command; only its
 `SIGNOFF PASS` signs the chip off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, KLayout and Python 3 with numpy, and the IHP SG13G2 kit under `$PDK_ROOT` with the
-flow platform under `$FLOW_HOME`.
+Verilog, KLayout and Python 3 with numpy, and the IHP SG13G2 kit under `$PDK_ROOT` with
+the flow platform under `$FLOW_HOME`.
 
 ## Test command
 
     make check
 
-This runs what CI runs (`.ci/run` calls it): the sign-off command's lock, design and bench
-checks, the flow through global placement, the sign-off command's early run on the placed
-database, and the project's own floorplan and scan-settings check.
+This is what CI runs (`.ci/run` calls it): the sign-off command's lock, design, bench and
+mutants checks, beside the flow through global placement, then the sign-off command's
+early run on the placed database and the project's own floorplan and scan-settings check.
+It ends with a line `check: N passed, N failed`.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make flow-place` | synthesis, floorplan, pads, macros, power grid, placement (a database a stage under `build/flow/`) |
-| `make check-floorplan` | the project's floorplan and scan-settings check on the placed database |
+| `make flow-place` | synthesis with clock gating and scan, floorplan, pads, macros, power grid, placement (a database a stage in `build/flow/`) |
+| `make flow-cts` | clock tree, with setup repair at the slow corner and hold repair at the fast corner and in shift |
+| `make flow-gds` | global route with repair, detailed route, final database and SPEF, GDS with seal ring and metal fill |
+| `make check-floorplan` | utilization, keep-outs, pad sides and order, macro columns and orientation, scan chains, routing layers |
+| `make check-selftest` | shows each of the project's own checks failing on a bad input |
+| `make check-fourstate` | four-state Icarus run: no control output unknown after reset |
+| `make test-directed` | chip-level runs of each reset alone and of the TMCC delay ring |
 | `python3 model/selftest.py` | the reference model's own checks |
-| `python3 model/make_cases.py` | regenerates `tests/cases/` |
+| `python3 model/make_cases.py` | writes `tests/cases/` again |
+
+A stage of the flow reruns when the content of its inputs changes. `build/` is local and
+is not committed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.333 ns | not yet measured | |
-| Worst setup slack at placement, core_clk | no worse than -0.42 ns | not yet measured | |
-| Standard cells | about 31,000 | not yet measured | |
-| Decoded rate, power virus | at least 54 Mbit/s | not yet measured | |
-| Static IR drop per rail | 1.6% at virus power | not yet measured | |
+| Core clock | 8.333 ns | 8.333 ns in every flow stage | runs 1 to 4 |
+| Placed setup WNS, core_clk, slow corner, 5% OCV, 0.25 ns uncertainty | no worse than -0.42 ns | +0.065 ns (func and bist) | run 3, 768dfa4 with the SPI counter fix |
+| Routed setup WNS, slow corner (sign-off) | at least 0 | -8.65 ns, 658 endpoints | run 3 routed, sign-off run |
+| Routed hold WNS (sign-off) | at least 0 | -2.52 ns (slow), -0.91 ns (fast) | run 3 routed, sign-off run |
+| Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 44,610 | run 4, 19e48c1 |
+| ACS_UNITS | 16, 32 or 64 | 32 | 6f16dc8 |
+| Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523 |
+| Coverage, lines and branches | 90% each | 98.4% and 96.4% | sign-off coverage, 7fc8523 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, 7fc8523 |
+| Utilization, cells and macros over the core | 56% | 53% placed, 56% after the clock tree | run 4 |
+| core_clk insertion and skew | 3.5 ns and 0.7 ns | median 3.45 ns, 5.30 ns at most (slow, after the tree) | run 4 |
+| Global route overflow | 0 | 0 | runs 3 and 4 |
+| Static IR drop per rail | 1.6% at virus power | see Status | run 3 routed |
 
 ## Status
 
-Open: the trial netlist (full RTL, bench and placement), and everything after placement
-(clock tree, routing, GDS, the full sign-off run). The chip is not signed off.
+Closed: the specification, interface and review documents; the reference model; every
+unit of the plan in RTL, each tested against the model on its own; the top-level bench
+(12 runs, all passing on RTL, with the power-virus run); coverage and mutants above their
+bars; the full chip placed at 8.333 ns within the trial target; a routed GDS.
+
+Open, each with its figure above or in `runs/`:
+
+- Routed timing. Detailed routing lengthens nets around the SRAM strips beyond what
+  placement and global routing saw, and nothing repairs timing after detailed route yet.
+- Clock insertion and skew miss 3.5 ns and 0.7 ns.
+- Port budgets at the pads count from the clock's edge at its pin; the constraints
+  still count from the mean arrival at the registers, so the sign-off sdc check fails.
+- Slew, capacitance and fanout limits on the routed database.
+- The full sign-off run of run 4, DRC and LVS of the GDS, and Activ and poly fill.
+- The scan-shift simulation of the final netlist has not been run on the chip.
+- Weaknesses W2 to W7 of the review list.

@@ -20,8 +20,9 @@ set_load 8.0 [get_ports sdr_*]
 set_load 5.0 [get_ports {core_clk rst_n test_mode scan_en car_* spi_*}]
 set_input_transition 1.0 [all_inputs]
 
-# Every port keeps at least its functional budget and at least 10 ns, from 0
-set outside [at_mean_arrival core_clk]
+# Every port keeps at least its functional budget and at least 10 ns, from the
+# edge of core_clk at its pin
+set outside [list -clock core_clk]
 
 set car_inputs [get_ports {car_clk car_in_data[*] car_in_valid car_in_tmcc car_in_sym}]
 set_input_delay {*}$outside -max 13.8 $car_inputs

@@ -12,3 +12,17 @@ include mk/ci.mk
 test-directed:
 	tests/directed/run.sh resets
 	tests/directed/run.sh tmcc_ring +delay=37 +symbols=4200
+
+# The whole chip from a clean checkout to GDS, the sign-off run, and the
+# project's own checks on the routed database. It takes hours.
+SIGNOFF_OUT ?= build/signoff/oleander_regen
+.PHONY: signoff
+signoff: flow-gds
+	signoff run signoff/oleander_regen.toml --out $(SIGNOFF_OUT) -j 8; \
+	status=$$?; \
+	$(MAKE) --no-print-directory check-fourstate; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_SPEF_SLOW=$(FLOW_BUILD)/final.spef; \
+	$(MAKE) --no-print-directory check-ir-map IR_DIR=$(SIGNOFF_OUT)/ir; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_BUILD)/final.odb; \
+	exit $$status

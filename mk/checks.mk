@@ -21,7 +21,9 @@ SCAN_LENGTHS ?=
 .PHONY: checks check-floorplan check-fourstate check-clocks check-ir-map check-scan check-selftest
 checks: check-floorplan check-fourstate check-clocks check-ir-map check-scan
 
-check-floorplan: $(CHECKS_FLOW)/placed.odb
+# The placed database by default; the routed one with FLOORPLAN_DB
+FLOORPLAN_DB ?= $(CHECKS_FLOW)/placed.odb
+check-floorplan: $(FLOORPLAN_DB)
 	CHECK_DB=$(CURDIR)/$< FLOW_DIR=$(CURDIR)/flow \
 	  timeout 1200 openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 

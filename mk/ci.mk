@@ -9,9 +9,10 @@ CI_CORES ?= 6
 CI_SECONDS ?= 3600
 comma := ,
 
-# Mutants run from the first landing whose bench passes; CI_MUTANTS=0 leaves them out
+# Coverage runs from the RTL freeze on, and mutants from the first landing whose
+# bench passed; CI_MUTANTS=0 leaves the mutants out
 CI_MUTANTS ?= 1
-CI_FUNCTION_CHECKS = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_FUNCTION_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 CI_EARLY_CHECKS = lock,placement,sdc,constrained,exceptions
 
 # The function checks run beside the flow, which takes 8 threads; the steps on

@@ -18,18 +18,32 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
 # The SDRAM clock divider and the test inputs of the three clock muxes are
 # sinks of core_clk too, so the tree builder gives them a leaf's latency, and
 # the trees behind them then end 1 to 2.5 ns after core_clk's leaves (sdram_clk
-# in every mode, all three in shift). Fed from the pad net instead, each of
-# them with its own tree takes about as long as a core_clk leaf.
+# in every mode, all three in shift). They go on the output of the first
+# buffer after the pad instead, each with its own tree then taking about as
+# long as a core_clk leaf. On the pad's own net they slowed that buffer by
+# 0.7 ns, which every core_clk leaf inherited.
 set block [ord::get_db_block]
 set pad_clock [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set first_buffer {}
+foreach iterm [$pad_clock getITerms] {
+  if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+    lappend first_buffer [$iterm getInst]
+  }
+}
+if {[llength $first_buffer] != 1} {
+  utl::error FLW 20 "core_clk pad drives [llength $first_buffer] buffers, not one"
+}
+set root_clock [[lindex $first_buffer 0] findITerm X]
+set root_clock [$root_clock getNet]
 set early_pins [list [[$block findInst u_regen_core.u_clock_reset.sdram_divider_reg] findITerm CLK]]
 foreach mux {sdram car spi} {
   lappend early_pins [[$block findInst u_regen_core.u_clock_reset.u_${mux}_clock_mux.u_mux] findITerm A1]
 }
 foreach pin $early_pins {
   $pin disconnect
-  $pin connect $pad_clock
+  $pin connect $root_clock
 }
+utl::info FLW 21 "divider and clock mux inputs on [$root_clock getName], after [[lindex $first_buffer 0] getName]"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -29,7 +29,7 @@ export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan. The core side follows from the synthesized area: see the
 # floorplan section of the specification.
-export CORE_SIZE ?= 2150.4
+export CORE_SIZE ?= 2308
 
 # Power grid: TopMetal straps across the core
 export GRID_TM1_WIDTH = 8.0

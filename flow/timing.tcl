@@ -11,7 +11,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Extracted parasitics where the stage has them (final), else placement estimates
+set spef $::env(STAGE_DIR)/$::env(STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set name $::env(MODE)_$::env(FLOW_CORNERS)_$::env(STAGE)
 set out $::env(REPORT_DIR)/timing_$name.rpt

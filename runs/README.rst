@@ -8,18 +8,23 @@ on core_clk, in the func mode, from the flow's own timing sessions; hold is the 
 over both corners where both were run. Area is the synthesized standard-cell area. A
 dash means the stage was not reached or the figure was not taken.
 
-====== ===== ================== ========= ========== ========= ======== ===== ============= ============================
-Run    Time  Stage reached      WNS (ns)  TNS (ns)   Hold (ns) Overflow DRC   Area (mm2)    Record
-====== ===== ================== ========= ========== ========= ======== ===== ============= ============================
-1      17:45 placement          -7.01     -1,404     -0.28     20% (1)  -     0.745         `r01_place.rst`_
-2      18:05 clock tree         -1.054    -40.3      -7.66 (2) -        -     0.78          `r02_place_cts.rst`_
-3      18:36 global route       -2.78 (3) -290.6     -0.17     0        -     0.803         `r03_place_route.rst`_
-====== ===== ================== ========= ========== ========= ======== ===== ============= ============================
+=== ===== ================= ========== ======== ========= ======== ======= ========== ======================
+Run Time  Stage reached     WNS (ns)   TNS (ns) Hold (ns) Overflow DRC     Area (mm2) Record
+=== ===== ================= ========== ======== ========= ======== ======= ========== ======================
+1   17:45 placement         -7.01      -1,404   -0.28     20% (1)  -       0.745      `r01_place.rst`_
+2   18:05 clock tree        -1.054     -40.3    -7.66 (2) -        -       0.78       `r02_place_cts.rst`_
+3   18:36 global route      -2.78 (3)  -290.6   -0.17     0        -       0.803      `r03_place_route.rst`_
+3s  20:57 sign-off (routed) -8.65      -860     -2.52     0        n/a (4) 0.803      `r03_signoff.rst`_
+4   20:53 GDS               -1.476 (5) -23.7    -0.918    0        0 (6)   0.784      `r04_route.rst`_
+=== ===== ================= ========== ======== ========= ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
 the generated SDRAM clock. (3) At global route, before any repair on its parasitics. At placement the same run
-had +0.065 ns.
+had +0.065 ns. (4) The sign-off DRC run had not finished when this was written. (5) Flow timing on
+the extracted nominal SPEF, slow corner. (6) The detailed router's own count.
 
 .. _r01_place.rst: r01_place.rst
 .. _r02_place_cts.rst: r02_place_cts.rst
 .. _r03_place_route.rst: r03_place_route.rst
+.. _r03_signoff.rst: r03_signoff.rst
+.. _r04_route.rst: r04_route.rst

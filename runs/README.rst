@@ -2,7 +2,7 @@
 Runs
 ====
 
-One line for each run of the physical flow that decided something, with its record.
+The cell counts and the choice of ACS_UNITS are in `r00_cells.rst`_. One line for each run of the physical flow that decided something, with its record.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty
 on core_clk, in the func mode, from the flow's own timing sessions; hold is the worst
 over both corners where both were run. Area is the synthesized standard-cell area. A
@@ -23,6 +23,7 @@ the generated SDRAM clock. (3) At global route, before any repair on its parasit
 had +0.065 ns. (4) The sign-off DRC run had not finished when this was written. (5) Flow timing on
 the extracted nominal SPEF, slow corner. (6) The detailed router's own count.
 
+.. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
 .. _r02_place_cts.rst: r02_place_cts.rst
 .. _r03_place_route.rst: r03_place_route.rst

@@ -15,15 +15,17 @@ and the weaknesses found while building, with their fixes and covering tests). T
 records are in `runs/`.
 
 **The chip is not signed off.** The RTL is frozen at commit 6f16dc8. The chip has been
-placed, routed and streamed to GDS, and the full sign-off run on the routed database
-still fails timing, electrical, clock and port-budget checks (see Status).
+placed, routed and streamed to GDS. The sign-off runs on the routed databases pass LVS,
+IR drop, the power grid, crossings, equivalence and antennas, and still fail timing,
+electrical limits and clock skew (see Status and `signoff/pending`).
 
 ## Layout
 
-![placed chip, run 3](runs/r03_placed.png)
+![routed chip, run 4](runs/r04_routed.png)
 
-The placed chip of run 3 (core 2,150 um): SRAM strips in the west and east columns, the
-logic spine between them, the pad ring outside.
+The routed chip of run 4 (core 2,308 um, die 3,111 um), with fill cells over the core:
+SRAM strips in the west and east columns, the logic spine between them, the pad ring
+outside. The placed cells of run 3 are easier to see in `runs/r03_placed.png`.
 
 ## Tools
 
@@ -64,17 +66,19 @@ is not committed.
 |---|---|---|---|
 | Core clock | 8.333 ns | 8.333 ns in every flow stage | runs 1 to 4 |
 | Placed setup WNS, core_clk, slow corner, 5% OCV, 0.25 ns uncertainty | no worse than -0.42 ns | +0.065 ns (func and bist) | run 3, 768dfa4 with the SPI counter fix |
-| Routed setup WNS, slow corner (sign-off) | at least 0 | -8.65 ns, 658 endpoints | run 3 routed, sign-off run |
-| Routed hold WNS (sign-off) | at least 0 | -2.52 ns (slow), -0.91 ns (fast) | run 3 routed, sign-off run |
+| Routed setup WNS, slow corner | at least 0 | -1.476 ns, 97 endpoints (flow, extracted); -8.65 ns in run 3 (sign-off) | run 4, 19e48c1; run 3 |
+| Routed hold WNS | at least 0 | -0.918 ns (spi_mosi, slow), -0.098 ns (fast), -2.19 ns in shift | run 4 |
 | Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 44,610 | run 4, 19e48c1 |
 | ACS_UNITS | 16, 32 or 64 | 32 | 6f16dc8 |
 | Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523 |
 | Coverage, lines and branches | 90% each | 98.4% and 96.4% | sign-off coverage, 7fc8523 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, 7fc8523 |
 | Utilization, cells and macros over the core | 56% | 53% placed, 56% after the clock tree | run 4 |
-| core_clk insertion and skew | 3.5 ns and 0.7 ns | median 3.45 ns, 5.30 ns at most (slow, after the tree) | run 4 |
+| core_clk insertion and skew | 3.5 ns and 0.7 ns | median 2.56 ns, 4.24 ns at most, skew about 1.8 ns (slow, extracted) | run 4 |
 | Global route overflow | 0 | 0 | runs 3 and 4 |
-| Static IR drop per rail | 1.6% at virus power | see Status | run 3 routed |
+| Static IR drop per rail | 1.6% at virus power | VDD 0.28%, VSS 0.25% | run 3 routed, sign-off |
+| LVS | clean | 27 of 27 items | run 3 routed, sign-off |
+| Scan | six chains by location | 6 chains of 1,602, 3 lockup latches; shift simulation passes | run 3 final netlist |
 
 ## Status
 
@@ -83,14 +87,14 @@ unit of the plan in RTL, each tested against the model on its own; the top-level
 (12 runs, all passing on RTL, with the power-virus run); coverage and mutants above their
 bars; the full chip placed at 8.333 ns within the trial target; a routed GDS.
 
-Open, each with its figure above or in `runs/`:
+Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- Routed timing. Detailed routing lengthens nets around the SRAM strips beyond what
-  placement and global routing saw, and nothing repairs timing after detailed route yet.
-- Clock insertion and skew miss 3.5 ns and 0.7 ns.
-- Port budgets at the pads count from the clock's edge at its pin; the constraints
-  still count from the mean arrival at the registers, so the sign-off sdc check fails.
-- Slew, capacitance and fanout limits on the routed database.
-- The full sign-off run of run 4, DRC and LVS of the GDS, and Activ and poly fill.
-- The scan-shift simulation of the final netlist has not been run on the chip.
+- Routed timing. Small cells drive routed wire that global routing underestimated, and
+  the BIST nets run between SRAM strips; nothing repairs timing after detailed route
+  yet (a scripted ECO stage is the next step). Input hold at spi_mosi, and in shift at
+  the carrier inputs and rst_n, is not repaired against the pin-referenced budgets.
+- Clock skew misses 0.7 ns (falling-edge SRAM interface registers come latest), and
+  the tree breaks Liberty's fanout limit of 8 at the roots of small gated trees.
+- Slew and capacitance limits on the routed database.
+- DRC of the GDS, and Activ and poly fill (the kit's filler ran on metal only).
 - Weaknesses W2 to W7 of the review list.

@@ -59,7 +59,14 @@ module modulator_monitor #(
   // Output symbols started, by the input strobe they follow
   realtime start_time [int];
 
+  // The bench arms the monitor once rst_n has acted, since a gate-level start
+  // leaves the outputs at random values until then
+  bit armed = 1'b0;
+
   function automatic void fail(input string text);
+    if (!armed) begin
+      return;
+    end
     errors++;
     if (errors <= 20) begin
       $display("ERROR modulator_monitor at %0.3f ns: %s", $realtime, text);

@@ -52,7 +52,14 @@ module sdram_model (
   bit dqm_reported;
   bit clock_reported;
 
+  // Started by the bench once rst_n has acted; until then the pins are random in
+  // a gate-level start
+  bit started = 1'b0;
+
   function automatic void fail(input string text);
+    if (!started) begin
+      return;
+    end
     errors++;
     if (errors <= 20) begin
       $display("ERROR sdram_model at %0.3f ns: %s", $realtime, text);

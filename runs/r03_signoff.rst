@@ -34,7 +34,16 @@ clocks      fail   port skew of car_clk 1.19 ns (0.92 allowed), clock slew 1.1 n
                    SDRAM divider, shift-mode port skew 2.96 ns
 sdc         fail   pad port budgets counted from the mean register arrival, not the pin
 routing     fail   76 signal ports on the pads' TopMetal2, above Metal5
+gatesim     fail   every run from seeds 2, 3 and all ones failed at 0 ns: the bench judged
+                   the outputs before rst_n had acted (a bench fault, fixed in 272cfc2)
+drc         none   stopped by the run's own time limit of 10,000 s before a verdict
 =========== ====== ====================================================================
+
+The DRC tables that had been written by then, read as information and not as a verdict:
+the metal layers showed 1,050 markers, all ``Pad.fR`` where the kit's bond pad meets its
+I/O cell; the density table 37 (Metal2 to Metal5 fill ``*Fil.h`` in some tiles, and no
+Activ or poly fill, since the filler ran on metal only); the front-end, well and extra
+tables that had finished were clean.
 
 .. image:: r03_ir_vdd.png
    :width: 400

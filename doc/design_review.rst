@@ -76,4 +76,8 @@ W7     low      After ``rst_n``, a strobe that comes while the   Not fixed: foun
                 SDRAM is still being initialized makes the chip  host keeps the modulator muted after a reset     judged, as the testbench description says)
                 send one output symbol a strobe early, from a
                 buffer that no transmit read has filled
+W8     medium   From some random power-up states, a few          Open, not diagnosed. State without a reset in    Sign-off gate-level runs (listed in
+                transmit points after reset differ from the      the transmit path is suspected: the              ``signoff/pending``)
+                model in their low label bits (gate-level runs   re-encoder's lane delay registers have none
+                of run 4)
 ====== ======== ================================================ ================================================ ================================================

@@ -16,11 +16,12 @@ Run Time  Stage reached     WNS (ns)   TNS (ns) Hold (ns) Overflow DRC     Area 
 3   18:36 global route      -2.78 (3)  -290.6   -0.17     0        -       0.803      `r03_place_route.rst`_
 3s  20:57 sign-off (routed) -8.65      -860     -2.52     0        n/a (4) 0.803      `r03_signoff.rst`_
 4   20:53 GDS               -1.476 (5) -23.7    -0.918    0        0 (6)   0.784      `r04_route.rst`_
+4s  23:00 sign-off (routed) -2.41      -73.7    -2.33     0        n/a (4) 0.784      `r04_route.rst`_
 === ===== ================= ========== ======== ========= ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
 the generated SDRAM clock. (3) At global route, before any repair on its parasitics. At placement the same run
-had +0.065 ns. (4) The sign-off DRC run had not finished when this was written. (5) Flow timing on
+had +0.065 ns. (4) Sign-off DRC was stopped by the run's time limit (run 3) or left out (run 4). (5) Flow timing on
 the extracted nominal SPEF, slow corner. (6) The detailed router's own count.
 
 .. _r00_cells.rst: r00_cells.rst

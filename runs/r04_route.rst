@@ -43,3 +43,49 @@ registers are clocked 1.58 ns after the pin.
 The median insertion now meets 3.5 ns. The latest 5% of core_clk sinks are the
 falling-edge SRAM interface registers behind their inverter, so the 0.7 ns skew target
 is missed by about 1.1 ns at the slow corner.
+
+Sign-off run on this database
+-----------------------------
+
+``signoff run`` with every check but bench, coverage and mutants (run on their own),
+rtl and drc, on run 4's synthesized netlist, routed database and GDS, in every mode at
+the three corners:
+
+=========== ====== ====================================================================
+Check       Result Figure
+=========== ====== ====================================================================
+lock        pass
+design      pass
+size        pass   logic_cells 44,626, synth_cells 44,691
+equiv       pass   6 of 6, synthesized against final netlist (scan_en and test_mode 0)
+structure   pass
+crossings   pass   14 of 14
+placement   pass
+macros      pass
+grid        pass
+routing     pass   5 of 5 (ports now on the pads' Metal5)
+antenna     pass
+power       pass   100.6 mW on the power-virus run (clock 35.6 mW, pads 40.2 mW)
+ir          pass   VDD 3.62 mV (0.30%), VSS 3.22 mV (0.27%) against 1.6%
+lvs         pass
+corners     pass
+parasitics  pass
+sdc         pass   31 of 31 with the pin-referenced pad budgets
+constrained pass
+exceptions  pass
+slack       fail   setup -2.41 ns (slow, 160 endpoints); hold -0.92 ns (spi_mosi);
+                   shift hold -2.33 ns and rst_n removal -1.44 ns
+clocks      fail   clock-pin slew 311 ps at the SDRAM divider (typical); shift port skew
+                   2.02 ns; latency 3.21 ns, skew 3.64 ns as sign-off reports them
+electrical  fail   219 slew, 24 capacitance and 7 fanout pins over (slow)
+gatesim     fail   21 of 24; see ``signoff/pending``
+goals       error  bench_decoded_mbps is measured by the bench, which this run left out
+=========== ====== ====================================================================
+
+.. image:: r04_ir_vdd.png
+   :width: 400
+
+The worst VDD drop sits in the spine east of the centre, at the Viterbi and outer-codec
+logic between the east strips, as in run 3; the VSS map is ``r04_ir_vss.png``. The
+sign-off setup figure is 0.9 ns worse than the flow's own, because sign-off times the
+slow corner with the maximum RC (1.12 times the nominal capacitance).

@@ -15,9 +15,10 @@ and the weaknesses found while building, with their fixes and covering tests). T
 records are in `runs/`.
 
 **The chip is not signed off.** The RTL is frozen at commit 6f16dc8. The chip has been
-placed, routed and streamed to GDS. The sign-off runs on the routed databases pass LVS,
-IR drop, the power grid, crossings, equivalence and antennas, and still fail timing,
-electrical limits and clock skew (see Status and `signoff/pending`).
+placed, routed and streamed to GDS. The sign-off run on the routed database of run 4
+passes 19 checks, LVS, IR drop, the power grid, routing, crossings, equivalence and the
+port budgets among them, and still fails timing, electrical limits, clock slew and skew,
+and three gate-level runs (see Status and `signoff/pending`). DRC has no verdict yet.
 
 ## Layout
 
@@ -66,18 +67,21 @@ is not committed.
 |---|---|---|---|
 | Core clock | 8.333 ns | 8.333 ns in every flow stage | runs 1 to 4 |
 | Placed setup WNS, core_clk, slow corner, 5% OCV, 0.25 ns uncertainty | no worse than -0.42 ns | +0.065 ns (func and bist) | run 3, 768dfa4 with the SPI counter fix |
-| Routed setup WNS, slow corner | at least 0 | -1.476 ns, 97 endpoints (flow, extracted); -8.65 ns in run 3 (sign-off) | run 4, 19e48c1; run 3 |
-| Routed hold WNS | at least 0 | -0.918 ns (spi_mosi, slow), -0.098 ns (fast), -2.19 ns in shift | run 4 |
+| Routed setup WNS, slow corner | at least 0 | -2.41 ns, 160 endpoints (sign-off, max RC); -1.476 ns in the flow (nominal RC) | run 4, 19e48c1 |
+| Routed hold WNS | at least 0 | -0.92 ns (spi_mosi), -2.33 ns in shift (sign-off) | run 4 |
+| SDRAM output hold (-1.2 ns budget) | at least 0 | +0.092 ns at the fast corner | run 4, sign-off |
 | Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 44,610 | run 4, 19e48c1 |
 | ACS_UNITS | 16, 32 or 64 | 32 | 6f16dc8 |
 | Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523 |
 | Coverage, lines and branches | 90% each | 98.4% and 96.4% | sign-off coverage, 7fc8523 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, 7fc8523 |
-| Utilization, cells and macros over the core | 56% | 53% placed, 56% after the clock tree | run 4 |
+| Utilization, cells and macros over the core | 56% | 53% placed, 56% after the clock tree and repair | run 4 |
+| Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,308 x 2,310 um, die 3,111 um square (9.68 mm2) | run 4 |
 | core_clk insertion and skew | 3.5 ns and 0.7 ns | median 2.56 ns, 4.24 ns at most, skew about 1.8 ns (slow, extracted) | run 4 |
 | Global route overflow | 0 | 0 | runs 3 and 4 |
-| Static IR drop per rail | 1.6% at virus power | VDD 0.28%, VSS 0.25% | run 3 routed, sign-off |
-| LVS | clean | 27 of 27 items | run 3 routed, sign-off |
+| Static IR drop per rail | 1.6% at virus power | VDD 0.30%, VSS 0.27% at 100.6 mW | run 4, sign-off |
+| LVS | clean | pass | runs 3 and 4, sign-off |
+| Gate-level runs | every run from four starts, two netlists | 21 of 24 | run 4, sign-off |
 | Scan | six chains by location | 6 chains of 1,602, 3 lockup latches; shift simulation passes | run 3 final netlist |
 
 ## Status
@@ -96,5 +100,8 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 - Clock skew misses 0.7 ns (falling-edge SRAM interface registers come latest), and
   the tree breaks Liberty's fanout limit of 8 at the roots of small gated trees.
 - Slew and capacitance limits on the routed database.
-- DRC of the GDS, and Activ and poly fill (the kit's filler ran on metal only).
+- DRC of the GDS: the run on run 3 was stopped by its time limit; its finished tables
+  showed only `Pad.fR` markers where the kit's bond pad meets its I/O cell, and fill
+  density. Activ and poly fill are missing (the kit's filler ran on metal only).
+- Three gate-level runs from random starts (W8).
 - Weaknesses W2 to W7 of the review list.

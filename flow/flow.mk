@@ -126,6 +126,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 
 # Routing, the final database and the GDS
 include flow/backend.mk
+include flow/eco.mk
 
 # Timing of a stage's database in each sign-off mode, with that mode's SDC,
 # one corner a session as sign-off reads it

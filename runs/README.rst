@@ -17,6 +17,7 @@ Run Time  Stage reached     WNS (ns)   TNS (ns) Hold (ns) Overflow DRC     Area 
 3s  20:57 sign-off (routed) -8.65      -860     -2.52     0        n/a (4) 0.803      `r03_signoff.rst`_
 4   20:53 GDS               -1.476 (5) -23.7    -0.918    0        0 (6)   0.784      `r04_route.rst`_
 4s  23:00 sign-off (routed) -2.41      -73.7    -2.33     0        n/a (4) 0.784      `r04_route.rst`_
+5   23:27 ECO, two rounds   -0.162 (5) -1.07    -0.10     0        0 (6)   0.784      `r05_eco.rst`_
 === ===== ================= ========== ======== ========= ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -30,3 +31,4 @@ the extracted nominal SPEF, slow corner. (6) The detailed router's own count.
 .. _r03_place_route.rst: r03_place_route.rst
 .. _r03_signoff.rst: r03_signoff.rst
 .. _r04_route.rst: r04_route.rst
+.. _r05_eco.rst: r05_eco.rst

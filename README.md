@@ -51,6 +51,7 @@ Other targets:
 | `make flow-place` | synthesis with clock gating and scan, floorplan, pads, macros, power grid, placement (a database a stage in `build/flow/`) |
 | `make flow-cts` | clock tree, with setup repair at the slow corner and hold repair at the fast corner and in shift |
 | `make flow-gds` | global route with repair, detailed route, final database and SPEF, GDS with seal ring and metal fill |
+| `make flow-eco` | timing ECO on the routed database: repair on its extracted parasitics, incremental route (not yet streamed to GDS) |
 | `make check-floorplan` | utilization, keep-outs, pad sides and order, macro columns and orientation, scan chains, routing layers |
 | `make check-selftest` | shows each of the project's own checks failing on a bad input |
 | `make check-fourstate` | four-state Icarus run: no control output unknown after reset |
@@ -68,6 +69,7 @@ is not committed.
 | Core clock | 8.333 ns | 8.333 ns in every flow stage | runs 1 to 4 |
 | Placed setup WNS, core_clk, slow corner, 5% OCV, 0.25 ns uncertainty | no worse than -0.42 ns | +0.065 ns (func and bist) | run 3, 768dfa4 with the SPI counter fix |
 | Routed setup WNS, slow corner | at least 0 | -2.41 ns, 160 endpoints (sign-off, max RC); -1.476 ns in the flow (nominal RC) | run 4, 19e48c1 |
+| Setup WNS after the timing ECO, slow | at least 0 | -0.162 ns, 12 endpoints (flow, nominal RC; not signed off) | run 5, 24592c6 |
 | Routed hold WNS | at least 0 | -0.92 ns (spi_mosi), -2.33 ns in shift (sign-off) | run 4 |
 | SDRAM output hold (-1.2 ns budget) | at least 0 | +0.092 ns at the fast corner | run 4, sign-off |
 | Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 44,610 | run 4, 19e48c1 |
@@ -94,8 +96,8 @@ bars; the full chip placed at 8.333 ns within the trial target; a routed GDS.
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
 - Routed timing. Small cells drive routed wire that global routing underestimated, and
-  the BIST nets run between SRAM strips; nothing repairs timing after detailed route
-  yet (a scripted ECO stage is the next step). Input hold at spi_mosi, and in shift at
+  the BIST nets run between SRAM strips. The ECO stage (run 5) brought setup to
+  -0.162 ns in the flow's own timing; it has not been streamed to GDS or signed off. Input hold at spi_mosi, and in shift at
   the carrier inputs and rst_n, is not repaired against the pin-referenced budgets.
 - Clock skew misses 0.7 ns (falling-edge SRAM interface registers come latest), and
   the tree breaks Liberty's fanout limit of 8 at the roots of small gated trees.

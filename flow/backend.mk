@@ -1,10 +1,10 @@
-# Back end: routing, the final database and the GDS, each on the previous
+# Back end: routing, extraction and the GDS, each on the previous
 # stage's database. Included by flow/flow.mk, whose settings and macros it uses.
 
-.PHONY: flow-route flow-final flow-gds
+.PHONY: flow-route flow-extract flow-gds
 
 flow-route: $(FLOW_BUILD)/routed.odb
-flow-final: $(FLOW_BUILD)/final.odb
+flow-extract: $(FLOW_BUILD)/extracted.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 
 # Routing in two sessions: global route and setup repair at the slow corner,
@@ -22,15 +22,15 @@ $(FLOW_BUILD)/routed.stamp: flow/route.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/global
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.stamp
 	$(call run_stage,route,$(FLOW_BUILD)/global_route.odb)
 
-# Final database, DEF, netlist and SPEF
-$(FLOW_BUILD)/final.stamp: flow/final.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/routed.odb FORCE
+# Routed database, DEF, netlist and SPEF, which the ECO rounds in eco.mk start from
+$(FLOW_BUILD)/extracted.stamp: flow/extract.tcl flow/parasitics.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/routed.odb FORCE
 	$(call stamp)
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
-	$(call run_stage,final,$(FLOW_BUILD)/routed.odb,FLOW_CORNERS=slow)
+$(FLOW_BUILD)/extracted.odb: $(FLOW_BUILD)/extracted.stamp
+	$(call run_stage,extract,$(FLOW_BUILD)/routed.odb,FLOW_CORNERS=slow)
 
 # GDS: the final DEF over the kit's layouts, then the seal ring at the die edge,
-# then metal fill. Activ and poly fill on a die this size runs for hours, so the
-# filler is limited to metal.
+# the kit's metal fill, and our own Activ and GatPoly fill (fill.py), because
+# the kit's Activ and poly fill runs for hours on a die this size.
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -39,7 +39,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 GDS_LAYOUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
   $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(foreach macro,$(MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
 
-$(FLOW_BUILD)/gds.stamp: flow/stream.py $(FLOW_BUILD)/final.odb FORCE
+$(FLOW_BUILD)/gds.stamp: flow/stream.py flow/fill.py $(FLOW_BUILD)/final.odb FORCE
 	$(call stamp)
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp
 	klayout -zz -r flow/stream.py -rd def_file=$(FLOW_BUILD)/final.def -rd out_file=$(FLOW_BUILD)/stream.gds \
@@ -50,6 +50,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp
 	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
 	  -rd input=$(FLOW_BUILD)/stream.gds -rd output=$(FLOW_BUILD)/sealed.gds > $(FLOW_BUILD)/logs/sealring.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/logs/sealring.log; exit 1)
-	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ \
+	$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$(FLOW_BUILD)/metal_fill.gds -rd no_activ \
 	  $(FLOW_BUILD)/sealed.gds > $(FLOW_BUILD)/logs/fill.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/logs/fill.log; exit 1)
+	rm -f $@
+	$(KLAYOUT_KIT) -r flow/fill.py -rd input=$(FLOW_BUILD)/metal_fill.gds -rd output=$@ \
+	  > $(FLOW_BUILD)/logs/front_fill.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/front_fill.log; exit 1)

@@ -1,14 +1,38 @@
-# Timing ECO on the final database. Included by flow/flow.mk, whose settings
-# and macros it uses.
+# ECO rounds on the routed database, then the sign-off views. Included by
+# flow/flow.mk, whose settings and macros it uses.
 
-.PHONY: flow-eco
+.PHONY: flow-eco flow-final
+flow-eco: $(FLOW_BUILD)/eco_finish.odb
+flow-final: $(FLOW_BUILD)/final.odb
 
-flow-eco: $(FLOW_BUILD)/eco.odb
+ECO_FUNC_SDC = $(addprefix $(CURDIR)/constraints/,clocks.sdc func.sdc ports.sdc crossings.sdc)
+ECO_SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
+ECO_SCRIPTS = flow/eco.tcl flow/parasitics.tcl flow/scale_spef.py flow/setup.tcl
 
-# The final database and its SPEF are hashed into the stamp rather than made
-# prerequisites, so that the ECO also runs on a copy of them in a folder
-# without the earlier stages. Run flow-final first.
-$(FLOW_BUILD)/eco.stamp: flow/eco.tcl $(STAGE_SCRIPTS) FORCE
-	$(call stamp,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef)
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp
-	$(call run_stage,eco,$(FLOW_BUILD)/final.odb,FLOW_CORNERS=slow)
+# One round: $(1) its name, $(2) the database it starts from, $(3) the mode's
+# constraints, $(4) corners, $(5) the repairs
+define eco_round
+$(FLOW_BUILD)/$(1).stamp: $(ECO_SCRIPTS) $(3) $(FLOW_BUILD)/$(2).odb FORCE
+	$$(call stamp,$(4) $(5))
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp
+	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
+	ECO_STAGE=$(1) ECO_EDITS="$(5)" FLOW_CORNERS="$(4)" FLOW_SDC="$(3)" STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(2).odb \
+	  $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > $(FLOW_BUILD)/logs/$(1).out \
+	  || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
+	@grep "^eco " $(FLOW_BUILD)/logs/$(1).log
+endef
+
+# Functional mode at the slow corner: port delay chains, the clock tree's
+# fanout and slow edges, slew and capacitance on extracted wires, setup and
+# hold. Then hold at the fast corner alone, since with both corners loaded the
+# generated SDRAM clocks take the slow latency at the fast corner too. Then the
+# shift mode, which has no generated clock, at both corners. Last, the
+# functional mode at the slow corner again, on the wires of the rounds before.
+$(eval $(call eco_round,eco_setup,extracted,$(ECO_FUNC_SDC),slow,ports clocks electrical design setup hold))
+$(eval $(call eco_round,eco_hold,eco_setup,$(ECO_FUNC_SDC),fast,hold))
+$(eval $(call eco_round,eco_shift,eco_hold,$(ECO_SHIFT_SDC),slow fast,hold))
+$(eval $(call eco_round,eco_finish,eco_shift,$(ECO_FUNC_SDC),slow,electrical design setup hold))
+
+# Sign-off views: the last round's
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_finish.odb
+	for view in odb def v spef; do cp $(FLOW_BUILD)/eco_finish.$$view $(FLOW_BUILD)/final.$$view; done

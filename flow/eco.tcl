@@ -1,10 +1,16 @@
-# Timing and electrical ECO on the routed database, with its extracted parasitics
+# Timing and electrical ECO on the routed database, in one sign-off mode with
+# its own constraints (FLOW_SDC) and corners (FLOW_CORNERS). ECO_EDITS names
+# the repairs of this round: ports, clocks, electrical, design, setup, hold.
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 load_design $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 protect_cells
+set edits $::env(ECO_EDITS)
+set stage $::env(ECO_STAGE)
+set block [ord::get_db_block]
 
 # Fillers come out before the parasitics are read: removing them later stops
 # the repairs with EST-0104
@@ -15,12 +21,19 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Nets that the repairs create or change get placement estimates, and every
-# other net keeps its extracted parasitics. The global-routing estimate comes
-# first because the incremental router stops with EST-0104 without it.
+# Input parasitics, extracted by the stage before. Extraction in this session
+# would drop the router's patches and leave wires that the detailed router
+# refuses (DRT-1010). Nets that the repairs create or change get placement
+# estimates, and every other net keeps its extracted parasitics. The
+# global-routing estimate comes first because the incremental router stops
+# with EST-0104 without it.
+set input_spef [file rootname $::env(STAGE_INPUT)].spef
+if {![file exists $input_spef]} {
+  utl::error FLW 42 "no parasitics $input_spef beside the input database"
+}
 estimate_parasitics -global_routing
 estimate_parasitics -placement
-read_spef [file rootname $::env(STAGE_INPUT)].spef
+read_corner_spef $input_spef
 
 # Worst and total slack at each corner, and electrical violators
 proc eco_summary {label} {
@@ -36,31 +49,140 @@ proc eco_summary {label} {
         set total [expr {$total + $slack}]
         incr count
       }
-      puts [format "eco %-6s %-4s %-5s wns %7.3f tns %9.3f endpoints %d" \
-              $label $corner $check $worst $total $count]
+      puts [format "eco %-10s %-6s %-4s %-5s wns %7.3f tns %9.3f endpoints %d" \
+              $::stage $label $corner $check $worst $total $count]
     }
   }
 
   # Pad pins into board loads are counted apart
-  set report $::env(REPORT_DIR)/eco_electrical_$label.rpt
+  set report $::env(REPORT_DIR)/${::stage}_electrical_$label.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set counts [dict create]
+  foreach {check pin} [electrical_violators $report] {
+    dict incr counts $check[expr {[string match */pad $pin] ? "_pad" : ""}]
+  }
+  puts "eco $::stage $label electrical $counts"
+}
+
+# Pins of a violator report, as check and pin pairs
+proc electrical_violators {report} {
+  set violators {}
+  set check ""
   set stream [open $report]
   while {[gets $stream line] >= 0} {
     if {[regexp {^max (slew|fanout|capacitance)} $line -> check]} {
       continue
     }
     if {[regexp {^(\S+)\s.*VIOLATED} $line -> pin]} {
-      dict incr counts $check[expr {[string match */pad $pin] ? "_pad" : ""}]
+      lappend violators $check $pin
     }
   }
   close $stream
-  puts "eco $label electrical $counts"
+  return $violators
 }
+
+proc microns {dbu} {
+  return [expr {$dbu / double([$::block getDbUnitsPerMicron])}]
+}
+
+# Centre of a set of instance pins, in microns
+proc pin_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+    }
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $iterms]
+  return [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# The database escapes the brackets in flat instance names, the timer not
+proc db_name {sta_name} {
+  set slash [string last / $sta_name]
+  set inst [string map {\\ ""} [string range $sta_name 0 [expr {$slash - 1}]]]
+  return [string map {[ \\[ ] \\]} $inst]/[string range $sta_name [expr {$slash + 1}] end]
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [iterm_name $iterm]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# One buffer in front of some loads of a net, placed at a given point
+set eco_buffers 0
+proc buffer_loads {iterms cell location} {
+  set name eco_${::stage}_[incr ::eco_buffers]
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [iterm_pin $iterm]
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                -buffer_name $name -net_name ${name}_net]
+  return [get_full_name $buffer]
+}
+
+# Loads split by place into groups of at most size, by halving the longer side
+proc split_by_place {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list {*}[pin_centre [list $iterm]] $iterm]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}]
+  set second [lmap point [lrange $points $half end] {lindex $point 2}]
+  return [concat [split_by_place $first $size] [split_by_place $second $size]]
+}
+
+# A tree of buffers under a net's driver, 8 loads a buffer
+proc buffer_tree {net} {
+  set loads [net_loads $net]
+  while {[llength $loads] > 8} {
+    set inputs {}
+    foreach group [split_by_place $loads 8] {
+      set buffer [buffer_loads $group sg13g2_buf_4 [pin_centre $group]]
+      lappend inputs [[$::block findInst $buffer] findITerm A]
+    }
+    set loads $inputs
+  }
+}
+
 eco_summary before
 
 # Cells and connections before the repairs
-set block [ord::get_db_block]
 set cell_places [dict create]
 foreach inst [$block getInsts] {
   dict set cell_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -72,7 +194,7 @@ foreach net [$block getNets] {
   }
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend pins [iterm_name $iterm]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -80,14 +202,163 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [lsort $pins]
 }
 
-# Repairs
 global_route -start_incremental
-repair_design
-eco_summary design
-repair_timing -setup -setup_margin 0.05
-eco_summary setup
-repair_timing -hold -hold_margin 0.03
-eco_summary hold
+
+# Port delay chains
+# In shift mode every input may change at the clock edge at its pin, while the
+# tree reaches the flops 2 to 5 ns later. The scan enable tree then misses
+# hold at 2,600 SCE pins by up to 1.75 ns (slow corner) and rst_n misses
+# removal by up to 1.44 ns. A chain of delay cells after each pad, ahead of
+# its buffer tree, gives every load the same delay at once. The chains cost
+# nothing in func and bist, where scan_en is held and rst_n is bounded by
+# an 8.333 ns maximum delay.
+if {"ports" in $edits} {
+  foreach {port count} {scan_en 5 rst_n 4} {
+    set chained 0
+    foreach inst [$block getInsts] {
+      if {[string match ${port}_delay* [$inst getName]]} {
+        set chained 1
+        break
+      }
+    }
+    if {$chained} {
+      continue
+    }
+    set pad_output [[[$block findInst u_pad_$port] findITerm p2c] getNet]
+    set loads [net_loads $pad_output]
+    set location [pin_centre $loads]
+    set pins {}
+    foreach iterm $loads {
+      lappend pins [iterm_pin $iterm]
+    }
+    for {set cell 0} {$cell < $count} {incr cell} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins -location $location \
+        -buffer_name ${port}_delay$cell -net_name ${port}_delay${cell}_net
+    }
+    puts "eco $stage $port: $count delay cells ahead of [llength $loads] loads"
+  }
+}
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too, and the builder left roots
+# of small gated trees with up to 32 sinks: their sinks are split by place
+# into groups of 8 or fewer, each behind a buffer. Sinks whose clock edge is
+# slower than 0.16 ns at the slow corner (0.15 ns at the typical one, the
+# sign-off limit) get a buffer of their own beside them.
+if {"clocks" in $edits} {
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    set cell sg13g2_buf_8
+    if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set cell [[[$driver getInst] getMaster] getName]
+    }
+    set ordered {}
+    foreach iterm $loads {
+      lassign [pin_centre [list $iterm]] x y
+      lappend ordered [list $x $y $iterm]
+    }
+    set ordered [lsort -real -index 0 $ordered]
+    set groups [expr {([llength $ordered] + 7) / 8}]
+    set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+      set group [lsort -real -index 1 [lrange $ordered $first [expr {$first + $size - 1}]]]
+      set iterms {}
+      foreach entry $group {
+        lappend iterms [lindex $entry 2]
+      }
+      buffer_loads $iterms $cell [pin_centre $iterms]
+    }
+    puts "eco $stage clock net [$net getName]: [llength $loads] sinks in $groups groups"
+    incr splits
+  }
+
+  set slow_sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 0.16} {
+      set iterm [$block findITerm [db_name [get_full_name $pin]]]
+      dict lappend slow_sinks [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net_name iterms} $slow_sinks {
+    buffer_loads $iterms sg13g2_buf_8 [pin_centre $iterms]
+    puts "eco $stage clock net $net_name: [llength $iterms] slow sinks buffered"
+  }
+  puts "eco $stage clock nets split $splits, slow-sink nets [dict size $slow_sinks]"
+}
+
+# Slew and capacitance on the extracted wires
+# The resizer judges the nets that it visits by placement estimates, which
+# miss the long detours around the SRAM strips, so it leaves these alone.
+# An SRAM input over its limit gets a buffer at the pin. Any other violator
+# gets a strong buffer beside its driver, which then drives only that, or a
+# tree of buffers where the net has more than 8 loads.
+if {"electrical" in $edits} {
+  set report $::env(REPORT_DIR)/${stage}_electrical_input.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set macro_pins [dict create]
+  set driven_nets [dict create]
+  foreach {check pin} [electrical_violators $report] {
+    if {[string match */pad $pin]} {
+      continue
+    }
+    set iterm [$block findITerm [db_name $pin]]
+    if {$iterm eq "NULL"} {
+      utl::warn FLW 41 "no pin $pin in the database"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+      dict set macro_pins $pin $iterm
+    } else {
+      dict set driven_nets [$net getName] $net
+    }
+  }
+  dict for {pin iterm} $macro_pins {
+    buffer_loads [list $iterm] sg13g2_buf_4 [pin_centre [list $iterm]]
+  }
+  dict for {name net} $driven_nets {
+    set driver [net_driver $net]
+    set loads [net_loads $net]
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] > 8} {
+      buffer_tree $net
+    } else {
+      buffer_loads $loads sg13g2_buf_8 [pin_centre [list $driver]]
+    }
+  }
+  puts "eco $stage electrical: [dict size $macro_pins] SRAM pins, [dict size $driven_nets] nets buffered at the driver"
+}
+
+# Resizer repairs. Buffer removal is left out, as in global_route.tcl.
+if {"design" in $edits} {
+  repair_design
+  eco_summary design
+}
+if {"setup" in $edits} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+  eco_summary setup
+}
+if {"hold" in $edits} {
+  repair_timing -hold -hold_margin 0.04
+  eco_summary hold
+}
 
 # Only new and resized cells move: the rest are locked while they are legalized
 set locked {}
@@ -140,32 +411,31 @@ foreach net [$block getNets] {
     incr rewired
   }
 }
-puts "eco cells changed or moved [dict size $moved], nets rewired $rewired"
+puts "eco $stage cells changed or moved [dict size $moved], nets rewired $rewired"
 
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
-set route_options [list -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/${stage}_congestion.rpt
+set route_options [list -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
-# One round of antenna repair on the rerouted nets
-if {[check_antennas]} {
+# Antennas on the rerouted nets
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
   detailed_route {*}$route_options
 }
-check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.rpt
+check_antennas -report_file $::env(REPORT_DIR)/${stage}_antenna.rpt
 
 # Plain filler cells only, as in route.tcl
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-# Written before extraction, as in final.tcl
-write_db $::env(STAGE_DIR)/eco.odb
-write_def $::env(STAGE_DIR)/eco.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(STAGE_DIR)/eco.v
+# Written before extraction, as in extract.tcl
+set views $::env(STAGE_DIR)/$stage
+write_db $views.odb
+write_def $views.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views.v
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/eco.spef
-read_spef $::env(STAGE_DIR)/eco.spef
+extract_design $views.spef
+read_corner_spef $views.spef
 eco_summary after
-stage_report eco
+stage_report $stage

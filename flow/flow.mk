@@ -51,7 +51,7 @@ STAGE_SCRIPTS = flow/setup.tcl $(FLOW_SDC)
 # $(3) settings for the session alone
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
-	$(3) STAGE_INPUT=$(CURDIR)/$(2) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
+	$(3) STAGE_INPUT=$(CURDIR)/$(2) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).out \
 	  || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
 endef
 

@@ -20,6 +20,8 @@ stage_report global_route_start
 # resizer legalizes the whole design after every buffer it adds, about a
 # minute each at this size. Nets that it changes get placement estimates,
 # which miss the detours around the SRAM strips, so a few rounds are run.
+# Buffer removal is left out: with the incremental router open it crashed
+# in GlobalRouter::removeNet (run 6).
 set spef $::env(STAGE_DIR)/global_route.spef
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -global_routing -spef_file $spef
@@ -27,7 +29,7 @@ for {set round 0} {$round < 4} {incr round} {
   read_spef $spef
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 }

@@ -13,10 +13,18 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Router parasitics from a SPEF, as in global_route.tcl
+# With both corners loaded the estimate is written a file a corner
 set spef $::env(STAGE_DIR)/route_hold.spef
+file delete {*}[glob -nocomplain [file rootname $spef]*.spef]
 estimate_parasitics -global_routing -spef_file $spef
 estimate_parasitics -placement
-read_spef $spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  foreach corner $::corners {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.03
 detailed_placement

@@ -18,8 +18,16 @@ IR_MAPS ?= $(CHECKS_BUILD)/ir_maps
 SCAN_NETLIST ?= $(CHECKS_FLOW)/final.v
 SCAN_LENGTHS ?=
 
+# Routed database and the parasitics folder of a sign-off run, for the SRAM pins
+SRAM_PIN_DB ?= $(CHECKS_FLOW)/final.odb
+SRAM_PIN_SPEF ?= build/signoff/oleander_regen/parasitics
+SRAM_PIN_SDC ?= constraints/clocks.sdc constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc
+sram_pin_spef_slow = slow_1p08V_125C.spef
+sram_pin_spef_fast = fast_1p32V_m40C.spef
+
 .PHONY: checks check-floorplan check-fourstate check-clocks check-ir-map check-scan check-selftest
-checks: check-floorplan check-fourstate check-clocks check-ir-map check-scan
+.PHONY: check-sram-pins check-sram-pins-slow check-sram-pins-fast
+checks: check-floorplan check-fourstate check-clocks check-ir-map check-scan check-sram-pins
 
 # The placed database by default; the routed one with FLOORPLAN_DB
 FLOORPLAN_DB ?= $(CHECKS_FLOW)/placed.odb
@@ -40,6 +48,13 @@ check-ir-map:
 check-scan:
 	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --build $(CHECKS_BUILD)/scan_shift --threads 3 \
 	  $(if $(SCAN_LENGTHS),--lengths $(SCAN_LENGTHS))
+
+# Hold and setup at every SRAM input pin, one corner a session
+check-sram-pins: check-sram-pins-slow check-sram-pins-fast
+check-sram-pins-slow check-sram-pins-fast: check-sram-pins-%:
+	ODB=$(SRAM_PIN_DB) SPEF=$(SRAM_PIN_SPEF)/$(sram_pin_spef_$*) CORNER=$* MODE_SDC="$(SRAM_PIN_SDC)" \
+	  OUT=$(CHECKS_BUILD)/sram_pins/func_$*.txt \
+	  timeout 600 openroad -no_init -no_splash -exit -threads 1 scripts/sram_pin_timing.tcl
 
 # Every check above on a good input and on the bad ones in tests/cases/checks
 check-selftest:

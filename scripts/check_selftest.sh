@@ -95,6 +95,10 @@ expect fail clocks_missing "check-clocks: FAIL: cannot read" \
   env CLOCK_DB="$build/missing.odb" $openroad_run "$root/scripts/clock_tree_report.tcl"
 expect fail ir_map_missing "check-ir-map: FAIL" \
   python3 "$root/scripts/ir_map.py" "$build/missing_ir" --out "$build/ir_maps"
+expect fail sram_pins_missing "sram-pin-timing: FAIL: cannot read" \
+  env ODB="$build/good.odb" SPEF="$build/missing.spef" CORNER=fast OUT="$build/sram_pins.txt" \
+  MODE_SDC="constraints/clocks.sdc constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc" \
+  $openroad_run "$root/scripts/sram_pin_timing.tcl"
 
 echo "check-selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -2,10 +2,14 @@ include = "signoff/oleander_regen.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's folder; a frozen copy of a run is judged with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 # Corners: the kit's, with the pads' Liberty beside the cells'
 [[corner]]
@@ -114,3 +118,8 @@ reason = "scan flip-flops, chains and lockup latches are added after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes to another clock branch"
+
+# The kit's main rules, as a release of over 10,000 cells runs them; the
+# extra rules add over an hour on this die
+[decks]
+extra_rules = false

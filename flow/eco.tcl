@@ -346,6 +346,92 @@ if {"electrical" in $edits} {
   puts "eco $stage electrical: [dict size $macro_pins] SRAM pins, [dict size $driven_nets] nets buffered at the driver"
 }
 
+# TopMetal2 spacing at the pad straps
+# Lines wider than 2.5 um that run side by side for more than 50 um need 5 um
+# between them (TM2.bR). Where a supply pad's strap to the ring meets a core
+# stripe of the other supply 4.71 um away, the stripe is narrowed along the
+# strap, and the shorter strap stays. Over the ring the stripe's via keeps its
+# full width for 30 um.
+if {"straps" in $edits} {
+  set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+  set space [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set run [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
+  set shapes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $top_metal} {
+          lappend shapes [list $net_name $swire $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set narrowed 0
+  foreach stripe $shapes {
+    lassign $stripe stripe_net swire box x1 y1 x2 y2
+    if {[$box getWireShapeType] ne "STRIPE"} {
+      continue
+    }
+    set length [expr {max($x2 - $x1, $y2 - $y1)}]
+    set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+    if {!$horizontal} {
+      lassign [list $y1 $x1 $y2 $x2] x1 y1 x2 y2
+    }
+
+    # Stretches along the stripe to narrow, with the side and depth of each
+    set stretches {}
+    foreach other $shapes {
+      lassign $other other_net other_swire other_box u1 v1 u2 v2
+      if {$other_net eq $stripe_net || max($u2 - $u1, $v2 - $v1) >= $length} {
+        continue
+      }
+      if {!$horizontal} {
+        lassign [list $v1 $u1 $v2 $u2] u1 v1 u2 v2
+      }
+      set from [expr {max($x1, $u1)}]
+      set to [expr {min($x2, $u2)}]
+      if {$to - $from <= $run} {
+        continue
+      }
+      foreach {gap side} [list [expr {$v1 - $y2}] high [expr {$y1 - $v2}] low] {
+        if {$gap > 0 && $gap < $space} {
+          lappend stretches [list $from $to $side [expr {$space - $gap + 10}]]
+          puts "eco $stage TopMetal2 stripe of $stripe_net narrowed beside the $other_net strap at ([expr {$u1 / 1000.0}] [expr {$v1 / 1000.0}])"
+        }
+      }
+    }
+    if {![llength $stretches]} {
+      continue
+    }
+
+    # The stripe again, in pieces along its length
+    set pieces {}
+    set cursor $x1
+    foreach stretch [lsort -integer -index 0 $stretches] {
+      lassign $stretch from to side cut
+      lappend pieces [list $cursor $y1 $from $y2]
+      lappend pieces [list $from [expr {$side eq "low" ? $y1 + $cut : $y1}] $to [expr {$side eq "high" ? $y2 - $cut : $y2}]]
+      set cursor $to
+    }
+    lappend pieces [list $cursor $y1 $x2 $y2]
+    set direction [$box getDirection]
+    odb::dbSBox_destroy $box
+    foreach piece $pieces {
+      lassign $piece p1 q1 p2 q2
+      if {$p2 <= $p1 || $q2 <= $q1} {
+        continue
+      }
+      if {$horizontal} {
+        odb::dbSBox_create $swire $top_metal $p1 $q1 $p2 $q2 STRIPE $direction
+      } else {
+        odb::dbSBox_create $swire $top_metal $q1 $p1 $q2 $p2 STRIPE $direction
+      }
+    }
+    incr narrowed
+  }
+  puts "eco $stage stripes narrowed $narrowed"
+}
+
 # Resizer repairs. Buffer removal is left out, as in global_route.tcl.
 if {"design" in $edits} {
   repair_design

@@ -1,10 +1,12 @@
 #!/bin/sh
-# Rewrites a stage's stamp only when the content of its inputs or settings changed
+# Rewrites a stage's stamp only when the content of its inputs or settings
+# changed. Paths are written from the project's root, so that a checkout in
+# another folder keeps its stamps.
 out=$1
 shift
 for arg in "$@"; do
   if [ -f "$arg" ]; then
-    sha256sum "$arg"
+    sha256sum "$arg" | sed "s|  $PWD/|  |"
   else
     echo "$arg"
   fi

@@ -28,11 +28,12 @@ endef
 # generated SDRAM clocks take the slow latency at the fast corner too. Then the
 # shift mode, which has no generated clock, at both corners. Last, the
 # functional mode at the slow corner again, on the wires of the rounds before,
-# with the TopMetal2 stripes narrowed beside the pad straps.
+# with a delay cell after each input pad that drives a flip-flop, and the
+# TopMetal2 stripes narrowed beside the pad straps.
 $(eval $(call eco_round,eco_setup,extracted,$(ECO_FUNC_SDC),slow,ports clocks electrical design setup hold))
 $(eval $(call eco_round,eco_hold,eco_setup,$(ECO_FUNC_SDC),fast,hold))
 $(eval $(call eco_round,eco_shift,eco_hold,$(ECO_SHIFT_SDC),slow fast,hold))
-$(eval $(call eco_round,eco_finish,eco_shift,$(ECO_FUNC_SDC),slow,straps electrical design setup hold))
+$(eval $(call eco_round,eco_finish,eco_shift,$(ECO_FUNC_SDC),slow,inputs straps electrical design setup hold))
 
 # Sign-off views: the last round's
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_finish.odb

@@ -346,6 +346,44 @@ if {"electrical" in $edits} {
   puts "eco $stage electrical: [dict size $macro_pins] SRAM pins, [dict size $driven_nets] nets buffered at the driver"
 }
 
+# Input pads into flip-flops
+# In shift mode an input may change at the clock edge at its pin. After the
+# shift round's hold repair and routing, the SDRAM data and carrier inputs
+# still missed hold by up to 0.47 ns (slow) and 0.40 ns (fast): the resizer
+# does not buffer a bidirectional pad's net, and its estimates missed the
+# routed wire. Two delay cells go in front of the first flip-flop behind each
+# input pad, past any buffers on the way.
+if {"inputs" in $edits} {
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPadIn* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set nets [list [[$inst findITerm p2c] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach iterm [net_loads $net] {
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          foreach cell {0 1} {
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [iterm_pin $iterm] \
+              -buffer_name eco_${stage}_input_delay -net_name eco_${stage}_input_delay_net
+          }
+          incr delayed
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+          lappend nets [[$load findITerm X] getNet]
+        }
+      }
+    }
+  }
+  puts "eco $stage flip-flops behind input pads delayed $delayed"
+}
+
 # TopMetal2 spacing at the pad straps
 # Lines wider than 2.5 um that run side by side for more than 50 um need 5 um
 # between them (TM2.bR). Where a supply pad's strap to the ring meets a core

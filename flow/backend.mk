@@ -29,8 +29,9 @@ $(FLOW_BUILD)/extracted.odb: $(FLOW_BUILD)/extracted.stamp
 	$(call run_stage,extract,$(FLOW_BUILD)/routed.odb,FLOW_CORNERS=slow)
 
 # GDS: the final DEF over the kit's layouts, then the seal ring at the die edge,
-# the kit's metal fill, and our own Activ and GatPoly fill (fill.py), because
-# the kit's Activ and poly fill runs for hours on a die this size.
+# the kit's metal fill, and our own fill (fill.py): Activ and GatPoly, because
+# the kit's runs for hours on a die this size, and a Metal1 to Metal5 top-up,
+# because the kit's 5 um grid leaves the central 800 um windows at 14 to 22%.
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -55,5 +56,5 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp
 	  || (tail -20 $(FLOW_BUILD)/logs/fill.log; exit 1)
 	rm -f $@
 	$(KLAYOUT_KIT) -r flow/fill.py -rd input=$(FLOW_BUILD)/metal_fill.gds -rd output=$@ \
-	  > $(FLOW_BUILD)/logs/front_fill.log 2>&1 \
-	  || (tail -20 $(FLOW_BUILD)/logs/front_fill.log; exit 1)
+	  > $(FLOW_BUILD)/logs/own_fill.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/own_fill.log; exit 1)

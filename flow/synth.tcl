@@ -26,9 +26,46 @@ if {$unit_report} {
   setattr -mod -set keep_hierarchy 1 {*}[lmap unit $::env(UNIT_REPORT) {string cat $unit {$*}}]
 }
 
-synth -flatten -top $::env(DESIGN) -run :fine
+# Register arrays become words at once. The memory passes would otherwise widen
+# an array into one word or move a data register to the address side, and the
+# rtl check could no longer pair those registers with the RTL's.
+yosys proc
+memory_collect
+memory_map
 
-synth -top $::env(DESIGN) -run fine:check
+# Coarse and fine optimization, with no FSM recoding. Every step keeps undefined
+# values (-keepdc), so a flip-flop without reset is neither merged with an equal
+# one nor tied to the constant that it loads, and keeps a partner in the RTL.
+flatten
+opt_expr -keepdc
+opt_clean
+opt -keepdc -nodffe -nosdff
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+opt_clean
+
+opt -keepdc -fast -full
+opt -keepdc -full
+techmap
+opt -keepdc -fast
+
+# SRAM wrapper inputs
+# These copy one write word and mask into every byte lane and macro. The rtl
+# check pairs such copies by behaviour, so they are merged and constants folded.
+set sram_inputs {w:*macro_* %ci1 t:$_*DFF* %i}
+opt_merge {*}$sram_inputs
+opt_dff {*}$sram_inputs
+opt_merge {*}$sram_inputs
+opt_clean
+
+abc
+opt -keepdc -fast
+check
 
 # Clock gates on shared enables; the test enable is tied low here and moved to
 # scan_en below, once the netlist is mapped
@@ -37,7 +74,8 @@ clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLO
 # Registers keep the names of the RTL's signals
 splitnets
 yosys rename -wire -suffix _reg {t:$*DFF*} {t:$_DLATCH*}
-opt -purge
+# A flip-flop that gained an enable here would be rebuilt without its name
+opt -keepdc -nodffe -nosdff -purge
 
 set dont_use {}
 foreach cell $::env(DONT_USE_CELLS) {

@@ -18,9 +18,9 @@ R2        high     A synchronizer on the SPI clock loses the first  SPI shift lo
 R3        high     Layers at different ``I`` need up to 1.98 M      Transmit ring of ``D + 1`` symbol rows in the    The run with layers at different ``I`` from a
                    words of realignment, beyond the on-chip SRAM    transmit banks of a 128 Mbit SDRAM               preloaded SDRAM, and the ring sizes in the
                                                                                                                      specification
-R4        high     SRAM input hold at the slow corner (up to 1.2    Every SRAM input, functional and BIST, is        Placed and routed timing at both corners with
-                   ns) exceeds the skew budget                      launched from a falling-edge register in the     the hold slack at SRAM pins in the run record
-                                                                    wrapper; DOUT goes straight into a flip-flop
+R4        high     SRAM input hold at the slow corner (up to 1.2    Every SRAM input, functional and BIST, is        ``make check-sram-pins`` on the routed
+                   ns) exceeds the skew budget                      launched from a falling-edge register in the     database (run 6: worst hold +4.86 ns slow,
+                                                                    wrapper; DOUT goes straight into a flip-flop     +4.76 ns fast, none negative)
 R5        medium   ``bist`` mode left ``car_clk`` and ``sdram_clk`` ``bist`` has the same five clocks as ``func``    ``signoff run`` timing in the bist mode
                    untimed
 R6        medium   8 pF board load on ``sdr_dq`` loaded a buffer    Board input transition of 1.0 ns instead of a    Sign-off electrical check and SDRAM port slack

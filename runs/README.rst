@@ -18,12 +18,18 @@ Run Time  Stage reached     WNS (ns)   TNS (ns) Hold (ns) Overflow DRC     Area 
 4   20:53 GDS               -1.476 (5) -23.7    -0.918    0        0 (6)   0.784      `r04_route.rst`_
 4s  23:00 sign-off (routed) -2.41      -73.7    -2.33     0        n/a (4) 0.784      `r04_route.rst`_
 5   23:27 ECO, two rounds   -0.162 (5) -1.07    -0.10     0        0 (6)   0.784      `r05_eco.rst`_
+6   00:53 ECO, four rounds  -0.444 (7) -4.24    -1.07 (8) 0        0       0.784      `r06_eco_signoff.rst`_
+6s  04:42 sign-off (GDS)    -0.444     -4.24    -1.07 (8) 0        0       0.784      `r06_eco_signoff.rst`_
+7   00:54 global route      -1.11 (9)  -751.7   0.05      0        -       0.784      `r07_rebuild.rst`_
 === ===== ================= ========== ======== ========= ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
 the generated SDRAM clock. (3) At global route, before any repair on its parasitics. At placement the same run
 had +0.065 ns. (4) Sign-off DRC was stopped by the run's time limit (run 3) or left out (run 4). (5) Flow timing on
-the extracted nominal SPEF, slow corner. (6) The detailed router's own count.
+the extracted nominal SPEF, slow corner. (6) The detailed router's own count. (7) Flow timing on an extraction with the kit's via
+resistances and sign-off's capacitance scaling, equal to sign-off's figure. (8) Shift mode,
+slow corner, at the SDRAM data inputs; func and bist hold are met at every corner. (9) Every
+path starts at scan_en, under the flow's own functional bound on it (see the record).
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -32,3 +38,5 @@ the extracted nominal SPEF, slow corner. (6) The detailed router's own count.
 .. _r03_signoff.rst: r03_signoff.rst
 .. _r04_route.rst: r04_route.rst
 .. _r05_eco.rst: r05_eco.rst
+.. _r06_eco_signoff.rst: r06_eco_signoff.rst
+.. _r07_rebuild.rst: r07_rebuild.rst

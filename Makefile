@@ -8,21 +8,12 @@ include mk/checks.mk
 include mk/ci.mk
 
 # Directed chip-level runs of the reset table, the TMCC delay ring and the outer
-# codec's byte frames from a negative start position
+# codec's byte frames from a negative start position (weakness W8, fixed in c52d40e)
 .PHONY: test-directed
 test-directed:
 	tests/directed/run.sh resets
 	tests/directed/run.sh tmcc_ring +delay=37 +symbols=4200
 	tests/directed/start_state.sh
-
-# The outer codec's start-position fix, applied to a copy of the RTL, under the
-# same directed run. The frozen RTL fails that run (weakness W8).
-ECO_RTL = build/eco_rtl
-.PHONY: test-eco-rtl
-test-eco-rtl:
-	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL) && cp -r rtl $(ECO_RTL)/
-	patch -d $(ECO_RTL) -p1 < eco/outer_start_position.patch
-	OBJ=build/directed/start_obj_eco tests/directed/start_state.sh $(ECO_RTL)/rtl
 
 # The whole chip from a clean checkout to GDS, the sign-off run, and the
 # project's own checks on the routed database. It takes hours.

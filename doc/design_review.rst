@@ -76,13 +76,13 @@ W7     low      After ``rst_n``, a strobe that comes while the   Not fixed: foun
                 SDRAM is still being initialized makes the chip  host keeps the modulator muted after a reset     judged, as the testbench description says)
                 send one output symbol a strobe early, from a
                 buffer that no transmit read has filled
-W8     medium   From some random power-up states, a few          Diagnosed, fixed in ``eco/`` for the next        Sign-off gate-level runs (listed in
-                transmit points after reset differ from the      layout. ``output_position`` in the outer codec   ``signoff/pending``); ``make test-directed``
-                model (gate-level runs of run 4). A negative     has no reset, and its wrap step ran whenever it  (``start_state.sh``) fails on the frozen RTL,
-                start value of ``output_position``, with         was negative, overriding the frame load. The     and ``make test-eco-rtl`` passes with the
-                ``output_read_layer`` on a layer of size 0,      patch wraps only the byte under way. The RTL     patch
-                sends the first byte with a wrong frame, so its  of the layout is the frozen one, so the
-                points land in another symbol's row              layout keeps the fault
+W8     medium   From some random power-up states, a few          Fixed in the RTL at c52d40e, a change after the  Sign-off gate-level runs; ``make
+                transmit points after reset differ from the      freeze for this failing test.                    test-directed`` (``start_state.sh``) failed on
+                model (gate-level runs of run 4). A negative     ``output_position`` in the outer codec has no    the RTL of 6f16dc8 and passes on c52d40e
+                start value of ``output_position``, with         reset, and its wrap step ran whenever it was
+                ``output_read_layer`` on a layer of size 0,      negative, overriding the frame load. It now
+                sends the first byte with a wrong frame, so its  wraps only the byte under way. Layouts before
+                points land in another symbol's row              run 9 keep the fault
 W9     low      The kit's Liberty gives ``A_BIST_EN`` and        Not fixed. The wrappers launch it from a         ``make check-sram-pins`` lists the 18 pins as
                 ``B_BIST_EN`` no setup or hold check, though     falling-edge register like every other SRAM      having no Liberty check
                 the model uses them to select the BIST address,  input, so it changes while the macro clocks

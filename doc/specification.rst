@@ -18,6 +18,8 @@ values.
 
 The RTL was frozen at commit 6f16dc8, after the first full pass to GDS. From then on an
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
+One change has been made since: the outer codec's output position wraps only while a byte
+is under way (c52d40e, weakness W8, for the failing gate-level and directed runs).
 
 Signal structure
 ================

@@ -14,7 +14,7 @@ reference model and the bench vectors) and `doc/design_review.rst` (the review f
 and the weaknesses found while building, with their fixes and covering tests). The run
 records are in `runs/`.
 
-**The chip is not signed off.** The RTL is frozen at commit 6f16dc8. The database put
+**The chip is not signed off.** The RTL was frozen at commit 6f16dc8 and changed once since, at c52d40e, for weakness W8. The database put
 through sign-off is run 6: run 4's routed chip after four scripted ECO rounds, streamed
 to GDS with seal ring and fill. Its sign-off run passes 24 checks, DRC, LVS and IR drop
 among them, fails the rtl check, and leaves slack, clocks, electrical limits and two
@@ -23,9 +23,8 @@ gate-level runs open. These are listed under Status and in `signoff/pending`.
 Run 6's stages up to detailed route were made by the flow at 7714a5d, before the port
 budgets were referenced to the clock at each pin, and from run 4's synthesis. `make` from
 this checkout rebuilds the chip with the current constraints and the synthesis of
-3c0234d, so it does not reproduce run 6's database. The next layout (run 8) is that rebuild with
-the outer codec's start-position patch in `eco/` (weakness W8) applied to the RTL. It was
-started and had not finished when these figures were written.
+3c0234d, so it does not reproduce run 6's database. The next layout (run 9) is that rebuild, with the
+outer codec's start-position fix (weakness W8) in the RTL at c52d40e.
 
 ## Layout
 
@@ -64,8 +63,7 @@ Other targets:
 | `make check-fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make check-clocks` | core_clk insertion and skew at both corners, register sinks and SRAM clock pins apart |
 | `make check-sram-pins` | hold and setup slack at every SRAM input pin, both corners (review item R4) |
-| `make test-directed` | chip-level runs of each reset alone, of the TMCC delay ring, and of the outer codec from a negative start position (fails on the frozen RTL, weakness W8) |
-| `make test-eco-rtl` | the same directed run on a copy of the RTL with the patch in `eco/` |
+| `make test-directed` | chip-level runs of each reset alone, of the TMCC delay ring, and of the outer codec from a negative start position (weakness W8: failed on the RTL of 6f16dc8, passes since c52d40e) |
 | `python3 model/selftest.py` | the reference model's own checks |
 | `python3 model/make_cases.py` | writes `tests/cases/` again |
 
@@ -126,7 +124,7 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 - core_clk insertion 4.50 ns and skew 3.56 ns at the slow corner (project's clock
   script), against 3.5 ns and 0.7 ns.
 - Gate-level runs: 22 of 24. The outer codec's start-position fault (W8) is diagnosed,
-  and its fix is a patch in `eco/` that the next layout takes.
+  and fixed in the RTL at c52d40e; run 6's database predates the fix.
 - The rtl check fails on this database's netlist because synthesis recoded state
   machines and merged or moved registers. The synthesis at 3c0234d passes it on the same
   RTL, and the next layout uses it.

@@ -26,14 +26,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # refuses (DRT-1010). Nets that the repairs create or change get placement
 # estimates, and every other net keeps its extracted parasitics. The
 # global-routing estimate comes first because the incremental router stops
-# with EST-0104 without it.
+# with EST-0104 without it. The placement estimate and the extracted
+# parasitics follow the clock-tree moves below.
 set input_spef [file rootname $::env(STAGE_INPUT)].spef
 if {![file exists $input_spef]} {
   utl::error FLW 42 "no parasitics $input_spef beside the input database"
 }
 estimate_parasitics -global_routing
-estimate_parasitics -placement
-read_corner_spef $input_spef
 
 # Worst and total slack at each corner, and electrical violators
 proc eco_summary {label} {
@@ -180,8 +179,6 @@ proc buffer_tree {net} {
   }
 }
 
-eco_summary before
-
 # Cells and connections before the repairs
 set cell_places [dict create]
 foreach inst [$block getInsts] {
@@ -203,6 +200,83 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Clock tree, before any parasitics are read: a connection that changes
+# after read_spef stops the next repair with EST-0104.
+if {"clocks" in $edits} {
+  # Falling-edge registers (the SRAM wrappers' input registers) hang on the
+  # tree's leaves through an inverter each, and core_clk's pad is 1.23 ns
+  # slower falling than rising at the slow corner. In shift mode, where every
+  # register is on a port path, they came 1.66 ns after the mean arrival
+  # (run 6: 95 registers over the 1.5 ns limit). The leaf buffers that drive
+  # these inverters move up to five levels up the tree, each level about
+  # 0.14 ns, while the net there keeps at most 8 loads. A leaf that is its
+  # driver's only load takes that driver along, so that no buffer is left
+  # without a load.
+  set early_leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$input getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [net_loads $output]
+    set clock_pins [llength $loads]
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        set clock_pins 0
+      }
+    }
+    set leaf [net_driver $input]
+    if {$clock_pins && $leaf ne "" && [string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} {
+      dict set early_leaves [[$leaf getInst] getName] [$leaf getInst]
+    }
+  }
+  set levels_up 0
+  set moved_leaves 0
+  dict for {name leaf} $early_leaves {
+    # A leaf that is its driver's only load takes that driver along
+    set node $leaf
+    while {[llength [net_loads [[$node findITerm A] getNet]]] < 2} {
+      set driver [net_driver [[$node findITerm A] getNet]]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set node [$driver getInst]
+    }
+    set input [$node findITerm A]
+    set target [$input getNet]
+    if {[llength [net_loads $target]] < 2} {
+      continue
+    }
+    for {set level 0} {$level < 5} {incr level} {
+      set driver [net_driver $target]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {$upper eq "NULL" || [llength [net_loads $upper]] >= 8} {
+        break
+      }
+      set target $upper
+      incr levels_up
+    }
+    if {$target ne [$input getNet]} {
+      $input disconnect
+      $input connect $target
+      incr moved_leaves
+    }
+  }
+  puts "eco $stage falling-edge leaves [dict size $early_leaves], moved $moved_leaves, levels $levels_up"
+}
+
+estimate_parasitics -placement
+read_corner_spef $input_spef
+
+eco_summary before
 
 # Port delay chains
 # In shift mode every input may change at the clock edge at its pin, while the
@@ -246,6 +320,18 @@ if {"ports" in $edits} {
 # slower than 0.16 ns at the slow corner (0.15 ns at the typical one, the
 # sign-off limit) get a buffer of their own beside them.
 if {"clocks" in $edits} {
+  # The SDRAM divider is on the root of the tree (see cts.tcl), 0.95 ns at
+  # the slow corner, where the mean arrival in shift mode is 2.75 ns and the
+  # limit 1.5 ns either side. A delay cell ahead of its clock pin takes it to
+  # about 1.6 ns. The SDRAM clock, forwarded clock and port budgets move
+  # with it; its trees in shift mode start from the mux, not the divider.
+  set divider_clock [[$block findInst u_regen_core.u_clock_reset.sdram_divider_reg] findITerm CLK]
+  if {[$block findInst sdram_divider_clock_delay] eq "NULL"} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [iterm_pin $divider_clock] \
+      -buffer_name sdram_divider_clock_delay -net_name sdram_divider_clock_delay_net
+    puts "eco $stage SDRAM divider clock delayed"
+  }
+
   set splits 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -353,12 +439,60 @@ if {"electrical" in $edits} {
 # does not buffer a bidirectional pad's net, and its estimates missed the
 # routed wire. Two delay cells go in front of the first flip-flop behind each
 # input pad, past any buffers on the way.
+#
+# The SDRAM data inputs cannot take that. In func their setup budget after
+# sdr_clk left 0.33 to 0.48 ns with the two cells in (run 6), while shift mode
+# still missed hold by 0.96 ns at the slow corner. The pad is asymmetric: a
+# rising input passes it in 0.20 ns and a falling one in 1.43 ns, so hold is
+# missed on the rising edge and setup is bound by the falling one. Their
+# flip-flops get a chain of pairs of a NAND4 and a NOR4 instead, the other
+# inputs tied off: a pair delays a rising edge about three times as much as
+# a falling one (0.43 against 0.15 ns at the slow corner). Pairs go in while
+# the functional setup slack at the flip-flop is expected to stay above
+# 0.1 ns, and the chain is kept from later repairs.
+proc tie_cell {master pin name} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  [$inst findITerm $pin] connect $net
+  return [list $inst $net]
+}
+
+proc rise_delay_pair {iterm name} {
+  set db [ord::get_db]
+  set input_net [$iterm getNet]
+  lassign [tie_cell sg13g2_tiehi L_HI ${name}_hi] high high_net
+  lassign [tie_cell sg13g2_tielo L_LO ${name}_lo] low low_net
+  set nand [odb::dbInst_create $::block [$db findMaster sg13g2_nand4_1] ${name}_nand]
+  set nor [odb::dbInst_create $::block [$db findMaster sg13g2_nor4_1] ${name}_nor]
+  set middle [odb::dbNet_create $::block ${name}_middle]
+  set output [odb::dbNet_create $::block ${name}_output]
+  [$nand findITerm A] connect $input_net
+  [$nand findITerm Y] connect $middle
+  [$nor findITerm A] connect $middle
+  [$nor findITerm Y] connect $output
+  foreach pin {B C D} {
+    [$nand findITerm $pin] connect $high_net
+    [$nor findITerm $pin] connect $low_net
+  }
+  $iterm disconnect
+  $iterm connect $output
+  lassign [[$iterm getInst] getLocation] x y
+  set cells [list $high $low $nand $nor]
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  return [list $cells [list $high_net $low_net $middle $output] $input_net]
+}
+
 if {"inputs" in $edits} {
   set delayed 0
+  set pairs 0
   foreach inst [$block getInsts] {
     if {![string match sg13g2_IOPadIn* [[$inst getMaster] getName]]} {
       continue
     }
+    set inout [string match sg13g2_IOPadInOut* [[$inst getMaster] getName]]
     set nets [list [[$inst findITerm p2c] getNet]]
     while {[llength $nets]} {
       set net [lindex $nets 0]
@@ -369,7 +503,21 @@ if {"inputs" in $edits} {
       foreach iterm [net_loads $net] {
         set load [$iterm getInst]
         set master [[$load getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "D"} {
+        if {[[$iterm getMTerm] getName] eq "D" && $inout} {
+          # The first pair is taken to cost 0.25 ns of setup slack, each
+          # later one what the one before cost
+          set slack [get_property [iterm_pin $iterm] slack_max]
+          set cost 0.25
+          for {set count 0} {$count < 12 && $slack - $cost >= 0.1} {incr count} {
+            set pair [rise_delay_pair $iterm eco_${stage}_rise_[incr pairs]]
+            set_dont_touch [get_cells [lmap cell [lindex $pair 0] {$cell getName}]]
+            set after [get_property [iterm_pin $iterm] slack_max]
+            set cost [expr {max($slack - $after, 0.05)}]
+            set slack $after
+          }
+          puts "eco $stage [iterm_name $iterm]: $count rise-delay pairs, setup slack [format %.3f $slack] ns"
+          incr delayed
+        } elseif {[[$iterm getMTerm] getName] eq "D"} {
           foreach cell {0 1} {
             insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [iterm_pin $iterm] \
               -buffer_name eco_${stage}_input_delay -net_name eco_${stage}_input_delay_net
@@ -381,7 +529,7 @@ if {"inputs" in $edits} {
       }
     }
   }
-  puts "eco $stage flip-flops behind input pads delayed $delayed"
+  puts "eco $stage flip-flops behind input pads delayed $delayed, rise-delay pairs $pairs"
 }
 
 # TopMetal2 spacing at the pad straps

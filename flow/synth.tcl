@@ -56,11 +56,29 @@ opt -keepdc -fast
 
 # SRAM wrapper inputs
 # These copy one write word and mask into every byte lane and macro. The rtl
-# check pairs such copies by behaviour, so they are merged and constants folded.
-set sram_inputs {w:*macro_* %ci1 t:$_*DFF* %i}
-opt_merge {*}$sram_inputs
-opt_dff {*}$sram_inputs
-opt_merge {*}$sram_inputs
+# check pairs such copies by behaviour, so they are merged and constants folded,
+# each wrapper on its own. Merged across wrappers, one register drove the BIST
+# strobes and address of SRAMs in both strips, and those paths missed setup by
+# 0.44 ns after routing (run 6) and 0.47 ns at global route (run 9).
+set listing $out/sram_macros.txt
+tee -q -o $listing select -list t:RM_IHPSG13*
+set stream [open $listing]
+set wrappers {}
+foreach line [split [read $stream] \n] {
+  if {[regexp {/\\?(\S+)\.u_macro$} $line -> wrapper]} {
+    lappend wrappers $wrapper
+  }
+}
+close $stream
+if {!$unit_report && [llength $wrappers] != 14} {
+  error "found [llength $wrappers] SRAM wrappers, not 14"
+}
+foreach wrapper $wrappers {
+  set sram_inputs [list w:$wrapper.macro_* %ci1 t:\$_*DFF* %i]
+  opt_merge {*}$sram_inputs
+  opt_dff {*}$sram_inputs
+  opt_merge {*}$sram_inputs
+}
 opt_clean
 
 abc

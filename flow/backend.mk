@@ -20,13 +20,13 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp
 $(FLOW_BUILD)/routed.stamp: flow/route.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/global_route.odb FORCE
 	$(call stamp)
 $(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/routed.stamp
-	$(call run_stage,route,$(FLOW_BUILD)/global_route.odb)
+	$(call run_stage,route,$(FLOW_BUILD)/global_route.odb,,$(ROUTE_THREADS))
 
 # Routed database, DEF, netlist and SPEF, which the ECO rounds in eco.mk start from
 $(FLOW_BUILD)/extracted.stamp: flow/extract.tcl flow/parasitics.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/routed.odb FORCE
 	$(call stamp)
 $(FLOW_BUILD)/extracted.odb: $(FLOW_BUILD)/extracted.stamp
-	$(call run_stage,extract,$(FLOW_BUILD)/routed.odb,FLOW_CORNERS=slow)
+	$(call run_stage,extract,$(FLOW_BUILD)/routed.odb,FLOW_CORNERS=slow,$(ROUTE_THREADS))
 
 # GDS: the final DEF over the kit's layouts, then the seal ring at the die edge,
 # the kit's metal fill, and our own fill (fill.py): Activ and GatPoly, because

@@ -16,8 +16,8 @@ $(FLOW_BUILD)/$(1).stamp: $(ECO_SCRIPTS) $(3) $(FLOW_BUILD)/$(2).odb FORCE
 	$$(call stamp,$(4) $(5))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp
 	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
-	ECO_STAGE=$(1) ECO_EDITS="$(5)" FLOW_CORNERS="$(4)" FLOW_SDC="$(3)" STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(2).odb \
-	  $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > $(FLOW_BUILD)/logs/$(1).out \
+	THREADS=$(ROUTE_THREADS) ECO_STAGE=$(1) ECO_EDITS="$(5)" FLOW_CORNERS="$(4)" FLOW_SDC="$(3)" STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(2).odb \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > $(FLOW_BUILD)/logs/$(1).out \
 	  || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
 	@grep "^eco " $(FLOW_BUILD)/logs/$(1).log
 endef

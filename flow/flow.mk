@@ -4,6 +4,9 @@
 FLOW_BUILD ?= build/flow
 THREADS ?= 8
 export THREADS
+# Detailed routing and the ECO rounds, most of the run's time, take more cores.
+# Each stage's count is fixed, so that a run repeats exactly.
+ROUTE_THREADS ?= 14
 
 export DESIGN = oleander_regen
 export FLOW_DIR = $(CURDIR)/flow
@@ -48,10 +51,11 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 STAGE_SCRIPTS = flow/setup.tcl $(FLOW_SDC)
 
 # One OpenROAD session: $(1) the stage's script, $(2) its input database,
-# $(3) settings for the session alone
+# $(3) settings for the session alone, $(4) its thread count if not THREADS
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
-	$(3) STAGE_INPUT=$(CURDIR)/$(2) $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).out \
+	$(3) THREADS=$(or $(4),$(THREADS)) STAGE_INPUT=$(CURDIR)/$(2) openroad -no_init -no_splash -exit -threads $(or $(4),$(THREADS)) \
+	  -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).out \
 	  || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
 endef
 

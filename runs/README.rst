@@ -21,6 +21,8 @@ Run Time  Stage reached     WNS (ns)   TNS (ns) Hold (ns) Overflow DRC     Area 
 6   00:53 ECO, four rounds  -0.444 (7) -4.24    -1.07 (8) 0        0       0.784      `r06_eco_signoff.rst`_
 6s  04:42 sign-off (GDS)    -0.444     -4.24    -1.07 (8) 0        0       0.784      `r06_eco_signoff.rst`_
 7   00:54 global route      -1.11 (9)  -751.7   0.05      0        -       0.784      `r07_rebuild.rst`_
+8   05:19 detailed route    -1.32 (10) -112.5   -0.98     0        -       0.811      `r08_rebuild_w8.rst`_
+9a  07:12 global route      -0.47 (11) -        -         -        -       0.811      `r08_rebuild_w8.rst`_
 === ===== ================= ========== ======== ========= ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -30,6 +32,10 @@ the extracted nominal SPEF, slow corner. (6) The detailed router's own count. (7
 resistances and sign-off's capacitance scaling, equal to sign-off's figure. (8) Shift mode,
 slow corner, at the SDRAM data inputs; func and bist hold are met at every corner. (9) Every
 path starts at scan_en, under the flow's own functional bound on it (see the record).
+(10) At the end of global route, after four repair rounds, which started from 10,449 failing
+endpoints at scan enable pins; the run was stopped by the end of its session in detailed
+route. (11) The repair rounds' own worst figure, at SRAM BIST strobes driven across the
+strips; stopped, and restarted as run 9.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -40,3 +46,4 @@ path starts at scan_en, under the flow's own functional bound on it (see the rec
 .. _r05_eco.rst: r05_eco.rst
 .. _r06_eco_signoff.rst: r06_eco_signoff.rst
 .. _r07_rebuild.rst: r07_rebuild.rst
+.. _r08_rebuild_w8.rst: r08_rebuild_w8.rst

@@ -619,8 +619,12 @@ if {"straps" in $edits} {
 }
 
 # Resizer repairs. Buffer removal is left out, as in global_route.tcl.
+# Slew and capacitance on the nets that the repairs make are judged on
+# placement estimates, which fall short of the routed wire: run 6's last round
+# left 12 pins at 2.72 ns against 2.51 ns and one output at 302 fF against
+# 300 fF. Margins of 20% are taken for that.
 if {"design" in $edits} {
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   eco_summary design
 }
 if {"setup" in $edits} {
@@ -630,6 +634,11 @@ if {"setup" in $edits} {
 if {"hold" in $edits} {
   repair_timing -hold -hold_margin 0.04
   eco_summary hold
+}
+# The nets that setup and hold repair made get the same margins
+if {"design" in $edits} {
+  repair_design -slew_margin 20 -cap_margin 20
+  eco_summary design_last
 }
 
 # Only new and resized cells move: the rest are locked while they are legalized

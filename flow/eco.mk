@@ -2,7 +2,7 @@
 # flow/flow.mk, whose settings and macros it uses.
 
 .PHONY: flow-eco flow-final
-flow-eco: $(FLOW_BUILD)/eco_finish.odb
+flow-eco: $(FLOW_BUILD)/eco_last_hold.odb
 flow-final: $(FLOW_BUILD)/final.odb
 
 ECO_FUNC_SDC = $(addprefix $(CURDIR)/constraints/,clocks.sdc func.sdc ports.sdc crossings.sdc)
@@ -10,14 +10,14 @@ ECO_SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
 ECO_SCRIPTS = flow/eco.tcl flow/parasitics.tcl flow/scale_spef.py flow/setup.tcl
 
 # One round: $(1) its name, $(2) the database it starts from, $(3) the mode's
-# constraints, $(4) corners, $(5) the repairs
+# constraints, $(4) corners, $(5) the repairs, $(6) its script if not eco.tcl
 define eco_round
-$(FLOW_BUILD)/$(1).stamp: $(ECO_SCRIPTS) $(3) $(FLOW_BUILD)/$(2).odb FORCE
+$(FLOW_BUILD)/$(1).stamp: $(ECO_SCRIPTS) $(6) $(3) $(FLOW_BUILD)/$(2).odb FORCE
 	$$(call stamp,$(4) $(5))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp
 	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
 	THREADS=$(ROUTE_THREADS) ECO_STAGE=$(1) ECO_EDITS="$(5)" FLOW_CORNERS="$(4)" FLOW_SDC="$(3)" STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(2).odb \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/$(1).log flow/eco.tcl > $(FLOW_BUILD)/logs/$(1).out \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(or $(6),flow/eco.tcl) > $(FLOW_BUILD)/logs/$(1).out \
 	  || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
 	@grep "^eco " $(FLOW_BUILD)/logs/$(1).log
 endef
@@ -35,6 +35,13 @@ $(eval $(call eco_round,eco_hold,eco_setup,$(ECO_FUNC_SDC),fast,hold))
 $(eval $(call eco_round,eco_shift,eco_hold,$(ECO_SHIFT_SDC),slow fast,hold))
 $(eval $(call eco_round,eco_finish,eco_shift,$(ECO_FUNC_SDC),slow,inputs straps electrical design setup hold))
 
+# Two last rounds for what the detailed router's wires of eco_finish undid:
+# functional setup and hold at the slow corner, then hold at the fast corner.
+# flow/eco_last.tcl adds delay cells at the load pins that the resizer's hold
+# repair leaves failing (RSZ-0064).
+$(eval $(call eco_round,eco_last_setup,eco_finish,$(ECO_FUNC_SDC),slow,design setup hold,flow/eco_last.tcl))
+$(eval $(call eco_round,eco_last_hold,eco_last_setup,$(ECO_FUNC_SDC),fast,hold,flow/eco_last.tcl))
+
 # Sign-off views: the last round's
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_finish.odb
-	for view in odb def v spef; do cp $(FLOW_BUILD)/eco_finish.$$view $(FLOW_BUILD)/final.$$view; done
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_last_hold.odb
+	for view in odb def v spef; do cp $(FLOW_BUILD)/eco_last_hold.$$view $(FLOW_BUILD)/final.$$view; done

@@ -36,14 +36,16 @@ $(eval $(call eco_round,eco_shift,eco_hold,$(ECO_SHIFT_SDC),slow fast,hold))
 $(eval $(call eco_round,eco_finish,eco_shift,$(ECO_FUNC_SDC),slow,inputs straps electrical design setup hold))
 
 # Three last rounds for what the detailed router's wires of eco_finish undid:
-# functional setup and hold at the slow corner; shift setup and hold at both
-# corners, since no round before repairs shift setup (run 10 missed it by
-# 0.37 ns at falling-edge SCE pins behind the scan_en tree's hold delays and
-# a chain of 15 one-drive buffers); then functional hold at the fast corner.
+# functional setup and hold at the slow corner; shift setup at both corners,
+# since no round before repairs it (run 10 missed it by 0.37 ns at
+# falling-edge SCE pins behind the scan_en tree's hold delays and a chain of
+# 15 one-drive buffers); then functional hold at the fast corner.
 # flow/eco_last.tcl adds delay cells at the load pins that the resizer's hold
-# repair leaves failing (RSZ-0064).
+# repair leaves failing (RSZ-0064). The shift round repairs no hold: its hold
+# repair delays the sdr_dq inputs, and in run 10 the one of eco_shift took
+# their functional setup to -1.73 ns, which eco_finish had to undo.
 $(eval $(call eco_round,eco_last_setup,eco_finish,$(ECO_FUNC_SDC),slow,design setup hold,flow/eco_last.tcl))
-$(eval $(call eco_round,eco_last_shift,eco_last_setup,$(ECO_SHIFT_SDC),slow fast,setup hold,flow/eco_last.tcl))
+$(eval $(call eco_round,eco_last_shift,eco_last_setup,$(ECO_SHIFT_SDC),slow fast,setup,flow/eco_last.tcl))
 $(eval $(call eco_round,eco_last_hold,eco_last_shift,$(ECO_FUNC_SDC),fast,hold,flow/eco_last.tcl))
 
 # Sign-off views: the last round's

@@ -1,8 +1,9 @@
 # ECO rounds on the routed database, then the sign-off views. Included by
 # flow/flow.mk, whose settings and macros it uses.
 
-.PHONY: flow-eco flow-final
-flow-eco: $(FLOW_BUILD)/eco_last_hold.odb
+.PHONY: flow-eco flow-eco-last flow-final
+flow-eco: $(FLOW_BUILD)/eco_finish.odb
+flow-eco-last: $(FLOW_BUILD)/eco_last_hold.odb
 flow-final: $(FLOW_BUILD)/final.odb
 
 ECO_FUNC_SDC = $(addprefix $(CURDIR)/constraints/,clocks.sdc func.sdc ports.sdc crossings.sdc)
@@ -35,7 +36,12 @@ $(eval $(call eco_round,eco_hold,eco_setup,$(ECO_FUNC_SDC),fast,hold))
 $(eval $(call eco_round,eco_shift,eco_hold,$(ECO_SHIFT_SDC),slow fast,hold))
 $(eval $(call eco_round,eco_finish,eco_shift,$(ECO_FUNC_SDC),slow,inputs straps electrical design setup hold))
 
-# Three last rounds for what the detailed router's wires of eco_finish undid:
+# Three last rounds for what the detailed router's wires of eco_finish undid,
+# on their own target and not yet part of the sign-off views. In run 10 the
+# first of them met setup on its estimates and read -1.52 ns on its own wires,
+# at a chain of 48 one-drive rebuffer cells that its setup repair had strung
+# on the path; the script now repairs setup there without buffering, which
+# has not been run yet.
 # functional setup and hold at the slow corner; shift setup at both corners,
 # since no round before repairs it (run 10 missed it by 0.37 ns at
 # falling-edge SCE pins behind the scan_en tree's hold delays and a chain of
@@ -48,6 +54,6 @@ $(eval $(call eco_round,eco_last_setup,eco_finish,$(ECO_FUNC_SDC),slow,design se
 $(eval $(call eco_round,eco_last_shift,eco_last_setup,$(ECO_SHIFT_SDC),slow fast,setup,flow/eco_last.tcl))
 $(eval $(call eco_round,eco_last_hold,eco_last_shift,$(ECO_FUNC_SDC),fast,hold,flow/eco_last.tcl))
 
-# Sign-off views: the last round's
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_last_hold.odb
-	for view in odb def v spef; do cp $(FLOW_BUILD)/eco_last_hold.$$view $(FLOW_BUILD)/final.$$view; done
+# Sign-off views: eco_finish's
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_finish.odb
+	for view in odb def v spef; do cp $(FLOW_BUILD)/eco_finish.$$view $(FLOW_BUILD)/final.$$view; done

@@ -13,9 +13,16 @@
 # The edit hooks the resizer's command, so that the rest of the round
 # (legalization of the new cells, wires, routing, extraction and the summary)
 # is eco.tcl's own.
+#
+# Setup repair runs without buffering here: in run 10 the first of these
+# rounds strung 48 one-drive rebuffer cells in series on one path, which met
+# setup on placement estimates and missed it by 1.52 ns on the routed wires.
 rename repair_timing eco_resizer_repair_timing
 
 proc repair_timing {args} {
+  if {"-setup" in $args} {
+    lappend args -skip_buffering
+  }
   eco_resizer_repair_timing {*}$args
   if {"-hold" in $args} {
     hold_load_delays 0.04 [expr {"slow" in $::corners ? 0.5 : 4.5}] 4

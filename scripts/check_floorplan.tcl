@@ -205,7 +205,9 @@ proc clock_root {net} {
       return [$net getName]
     }
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(inv|buf)_} $master] && ![string match *sdram_clock_buffer* [$inst getName]]} {
+    # Delay cells in a clock path (the ECO's delay ahead of the SDRAM divider)
+    # keep the root, as buffers do
+    if {[regexp {^sg13g2_(inv_|buf_|dlygate)} $master] && ![string match *sdram_clock_buffer* [$inst getName]]} {
       set net [[$inst findITerm A] getNet]
     } elseif {$master eq "sg13g2_slgcp_1"} {
       set net [[$inst findITerm CLK] getNet]

@@ -114,6 +114,13 @@ ports = []
 stage = "layout"
 reason = "scan flip-flops, chains and lockup latches are added after synthesis"
 
+# Synthesis merges equal SRAM input registers within each wrapper and removes
+# those that hold a constant (flow/synth.tcl, a989853): the write-data and mask
+# registers of the ten wrappers whose ports are named macro_* keep no partner
+[[retimed]]
+registers = ["u_regen_core.*.macro_mask", "u_regen_core.*.macro_data"]
+reason = "synthesis merges equal SRAM input registers within each wrapper and removes those that hold a constant"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -8,22 +8,25 @@ on core_clk, in the func mode, from the flow's own timing sessions; hold is the 
 over both corners where both were run. Area is the synthesized standard-cell area. A
 dash means the stage was not reached or the figure was not taken.
 
-=== ===== ================= ========== ======== ========= ======== ======= ========== ======================
-Run Time  Stage reached     WNS (ns)   TNS (ns) Hold (ns) Overflow DRC     Area (mm2) Record
-=== ===== ================= ========== ======== ========= ======== ======= ========== ======================
-1   17:45 placement         -7.01      -1,404   -0.28     20% (1)  -       0.745      `r01_place.rst`_
-2   18:05 clock tree        -1.054     -40.3    -7.66 (2) -        -       0.78       `r02_place_cts.rst`_
-3   18:36 global route      -2.78 (3)  -290.6   -0.17     0        -       0.803      `r03_place_route.rst`_
-3s  20:57 sign-off (routed) -8.65      -860     -2.52     0        n/a (4) 0.803      `r03_signoff.rst`_
-4   20:53 GDS               -1.476 (5) -23.7    -0.918    0        0 (6)   0.784      `r04_route.rst`_
-4s  23:00 sign-off (routed) -2.41      -73.7    -2.33     0        n/a (4) 0.784      `r04_route.rst`_
-5   23:27 ECO, two rounds   -0.162 (5) -1.07    -0.10     0        0 (6)   0.784      `r05_eco.rst`_
-6   00:53 ECO, four rounds  -0.444 (7) -4.24    -1.07 (8) 0        0       0.784      `r06_eco_signoff.rst`_
-6s  04:42 sign-off (GDS)    -0.444     -4.24    -1.07 (8) 0        0       0.784      `r06_eco_signoff.rst`_
-7   00:54 global route      -1.11 (9)  -751.7   0.05      0        -       0.784      `r07_rebuild.rst`_
-8   05:19 detailed route    -1.32 (10) -112.5   -0.98     0        -       0.811      `r08_rebuild_w8.rst`_
-9a  07:12 global route      -0.47 (11) -        -         -        -       0.811      `r08_rebuild_w8.rst`_
-=== ===== ================= ========== ======== ========= ======== ======= ========== ======================
+=== ===== ================= =========== ======== =========== ======== ======= ========== ======================
+Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Area (mm2) Record
+=== ===== ================= =========== ======== =========== ======== ======= ========== ======================
+1   17:45 placement         -7.01       -1,404   -0.28       20% (1)  -       0.745      `r01_place.rst`_
+2   18:05 clock tree        -1.054      -40.3    -7.66 (2)   -        -       0.78       `r02_place_cts.rst`_
+3   18:36 global route      -2.78 (3)   -290.6   -0.17       0        -       0.803      `r03_place_route.rst`_
+3s  20:57 sign-off (routed) -8.65       -860     -2.52       0        n/a (4) 0.803      `r03_signoff.rst`_
+4   20:53 GDS               -1.476 (5)  -23.7    -0.918      0        0 (6)   0.784      `r04_route.rst`_
+4s  23:00 sign-off (routed) -2.41       -73.7    -2.33       0        n/a (4) 0.784      `r04_route.rst`_
+5   23:27 ECO, two rounds   -0.162 (5)  -1.07    -0.10       0        0 (6)   0.784      `r05_eco.rst`_
+6   00:53 ECO, four rounds  -0.444 (7)  -4.24    -1.07 (8)   0        0       0.784      `r06_eco_signoff.rst`_
+6s  04:42 sign-off (GDS)    -0.444      -4.24    -1.07 (8)   0        0       0.784      `r06_eco_signoff.rst`_
+7   00:54 global route      -1.11 (9)   -751.7   0.05        0        -       0.784      `r07_rebuild.rst`_
+8   05:19 detailed route    -1.32 (10)  -112.5   -0.98       0        -       0.811      `r08_rebuild_w8.rst`_
+9a  07:12 global route      -0.47 (11)  -        -           -        -       0.811      `r08_rebuild_w8.rst`_
+9   09:25 ECO, third round  -0.382 (12) -        -0.420      0        0 (6)   0.840      `r10_rebuild_eco.rst`_
+10  12:30 ECO, four rounds  -0.286 (13) -1.26    -0.946 (15) 0        0 (6)   0.840      `r10_rebuild_eco.rst`_
+10s 14:50 sign-off (GDS)    -0.286 (14) -1.26    -0.946 (15) 0        0       0.840      `r10_rebuild_eco.rst`_
+=== ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
 the generated SDRAM clock. (3) At global route, before any repair on its parasitics. At placement the same run
@@ -35,7 +38,12 @@ path starts at scan_en, under the flow's own functional bound on it (see the rec
 (10) At the end of global route, after four repair rounds, which started from 10,449 failing
 endpoints at scan enable pins; the run was stopped by the end of its session in detailed
 route. (11) The repair rounds' own worst figure, at SRAM BIST strobes driven across the
-strips; stopped, and restarted as run 9.
+strips; stopped, and restarted as run 9. (12) After the first ECO round's routing; the
+machine was replaced in the third round and the build folder was lost. (13) Flow timing
+on eco_finish's extraction scaled as sign-off scales it. (14) Func and bist at the slow
+corner; shift setup is -0.363 ns at five SCE pins, and func hold -0.077 ns at two scan-data
+pins at the fast corner. (15) Shift mode, slow corner, at the SDRAM data inputs; func and
+bist hold miss by 0.077 ns at the fast corner and 0.004 ns at the typical one.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -47,3 +55,4 @@ strips; stopped, and restarted as run 9.
 .. _r06_eco_signoff.rst: r06_eco_signoff.rst
 .. _r07_rebuild.rst: r07_rebuild.rst
 .. _r08_rebuild_w8.rst: r08_rebuild_w8.rst
+.. _r10_rebuild_eco.rst: r10_rebuild_eco.rst

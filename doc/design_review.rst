@@ -82,7 +82,8 @@ W8     medium   From some random power-up states, a few          Fixed in the RT
                 start value of ``output_position``, with         reset, and its wrap step ran whenever it was
                 ``output_read_layer`` on a layer of size 0,      negative, overriding the frame load. It now
                 sends the first byte with a wrong frame, so its  wraps only the byte under way. Layouts before
-                points land in another symbol's row              run 9 keep the fault
+                points land in another symbol's row              run 9 keep the fault. All sign-off gate-level
+                                                                 runs pass on run 10 (flow at de83071)
 W9     low      The kit's Liberty gives ``A_BIST_EN`` and        Not fixed. The wrappers launch it from a         ``make check-sram-pins`` lists the 18 pins as
                 ``B_BIST_EN`` no setup or hold check, though     falling-edge register like every other SRAM      having no Liberty check
                 the model uses them to select the BIST address,  input, so it changes while the macro clocks

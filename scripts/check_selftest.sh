@@ -53,7 +53,9 @@ expect fail floorplan_missing "cannot read" floorplan "$build/missing.odb"
 expect fail floorplan_utilization "FAIL utilization" floorplan "$build/large_core.odb"
 expect fail floorplan_layers "routes signals on Metal2-TopMetal1" floorplan "$build/good.odb" "$cases/wide_layers"
 for fault in orientation:"FAIL macro orientations" column:"FAIL west column" pad_side:"FAIL west pads" \
-             keepout:"standard cells in macro keep-outs" chain:"FAIL chain 2" inset:"FAIL core edge"; do
+             keepout:"standard cells in macro keep-outs" chain:"FAIL chain 2" \
+             lockup:"chain 1 changes clock root at u_regen_core.chain1_q1_reg without a lockup latch" \
+             inset:"FAIL core edge"; do
   name=${fault%%:*}
   (cd "$build" && GOOD_DB=good.odb BAD_DB=$name.odb FAULT=$name $openroad_run "$cases/floorplan_fault.tcl" \
     > "fault_$name.log" 2>&1) || echo "FAIL could not plant the fault $name (log: $build/fault_$name.log)"

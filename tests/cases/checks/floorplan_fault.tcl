@@ -43,6 +43,13 @@ switch $::env(FAULT) {
   chain {
     [[$block findInst u_regen_core.chain2_q1_reg] findITerm SCD] disconnect
   }
+  lockup {
+    # The second register of chain 1 clocked from the car_clk pad, with no
+    # lockup latch in front of it
+    set clock [[$block findInst u_regen_core.chain1_q1_reg] findITerm CLK]
+    $clock disconnect
+    $clock connect [[[$block findInst u_pad_car_clk] findITerm p2c] getNet]
+  }
   inset {
     set die [$block getDieArea]
     $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] - 20 * $dbu}] [$die yMax]]

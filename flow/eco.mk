@@ -2,7 +2,7 @@
 # flow/flow.mk, whose settings and macros it uses.
 
 .PHONY: flow-eco flow-eco-last flow-final
-flow-eco: $(FLOW_BUILD)/eco_finish.odb
+flow-eco: $(FLOW_BUILD)/eco_last_hold.odb
 flow-eco-last: $(FLOW_BUILD)/eco_last_hold.odb
 flow-final: $(FLOW_BUILD)/final.odb
 
@@ -27,33 +27,34 @@ endef
 # fanout and slow edges, slew and capacitance on extracted wires, setup and
 # hold. Then hold at the fast corner alone, since with both corners loaded the
 # generated SDRAM clocks take the slow latency at the fast corner too. Then the
-# shift mode, which has no generated clock, at both corners. Last, the
-# functional mode at the slow corner again, on the wires of the rounds before,
-# with a delay cell after each input pad that drives a flip-flop, and the
+# shift mode, which has no generated clock, at both corners: setup without
+# buffering, and hold with the SDRAM data inputs left to the next round
+# (flow/eco_shift.tcl). Last, the functional mode at the slow corner again, on
+# the wires of the rounds before, with a delay cell after each input pad that
+# drives a flip-flop (rise-delay pairs at the SDRAM data inputs), and the
 # TopMetal2 stripes narrowed beside the pad straps.
 $(eval $(call eco_round,eco_setup,extracted,$(ECO_FUNC_SDC),slow,ports clocks electrical design setup hold))
 $(eval $(call eco_round,eco_hold,eco_setup,$(ECO_FUNC_SDC),fast,hold))
-$(eval $(call eco_round,eco_shift,eco_hold,$(ECO_SHIFT_SDC),slow fast,hold))
+$(eval $(call eco_round,eco_shift,eco_hold,$(ECO_SHIFT_SDC),slow fast,setup hold,flow/eco_shift.tcl))
 $(eval $(call eco_round,eco_finish,eco_shift,$(ECO_FUNC_SDC),slow,inputs straps electrical design setup hold))
 
 # Three last rounds for what the detailed router's wires of eco_finish undid,
-# on their own target and not yet part of the sign-off views. In run 10 the
-# first of them met setup on its estimates and read -1.52 ns on its own wires,
-# at a chain of 48 one-drive rebuffer cells that its setup repair had strung
-# on the path; the script now repairs setup there without buffering, which
-# has not been run yet.
-# functional setup and hold at the slow corner; shift setup at both corners,
-# since no round before repairs it (run 10 missed it by 0.37 ns at
-# falling-edge SCE pins behind the scan_en tree's hold delays and a chain of
-# 15 one-drive buffers); then functional hold at the fast corner.
-# flow/eco_last.tcl adds delay cells at the load pins that the resizer's hold
-# repair leaves failing (RSZ-0064). The shift round repairs no hold: its hold
-# repair delays the sdr_dq inputs, and in run 10 the one of eco_shift took
-# their functional setup to -1.73 ns, which eco_finish had to undo.
+# in flow/eco_last.tcl: eco.tcl's round with setup repair without buffering
+# (run 10's first try of these rounds, with buffering, strung 48 one-drive
+# rebuffer cells on one path and read -1.52 ns on its own wires), chains of
+# rebuffer cells that an earlier round strung taken out first (run 11: 52 on
+# one path after eco_finish), and a delay cell at each load pin that hold
+# repair leaves failing (RSZ-0064). They are: functional setup and hold at the
+# slow corner; then the shift mode at both corners, with slew and capacitance
+# on the extracted wires (the rounds before leave a few pins over, which
+# their own routing lengthened: 3 pins at up to 307.5 fF against 300 fF in
+# run 10) and shift setup again; then functional hold at the fast corner. The
+# shift round repairs no hold: its hold repair would delay the sdr_dq inputs,
+# whose functional setup eco_finish's rise-delay pairs have used up.
 $(eval $(call eco_round,eco_last_setup,eco_finish,$(ECO_FUNC_SDC),slow,design setup hold,flow/eco_last.tcl))
-$(eval $(call eco_round,eco_last_shift,eco_last_setup,$(ECO_SHIFT_SDC),slow fast,setup,flow/eco_last.tcl))
+$(eval $(call eco_round,eco_last_shift,eco_last_setup,$(ECO_SHIFT_SDC),slow fast,electrical setup,flow/eco_last.tcl))
 $(eval $(call eco_round,eco_last_hold,eco_last_shift,$(ECO_FUNC_SDC),fast,hold,flow/eco_last.tcl))
 
-# Sign-off views: eco_finish's
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_finish.odb
-	for view in odb def v spef; do cp $(FLOW_BUILD)/eco_finish.$$view $(FLOW_BUILD)/final.$$view; done
+# Sign-off views: the last round's
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_last_hold.odb
+	for view in odb def v spef; do cp $(FLOW_BUILD)/eco_last_hold.$$view $(FLOW_BUILD)/final.$$view; done

@@ -55,6 +55,10 @@ $(eval $(call eco_round,eco_last_setup,eco_finish,$(ECO_FUNC_SDC),slow,design se
 $(eval $(call eco_round,eco_last_shift,eco_last_setup,$(ECO_SHIFT_SDC),slow fast,electrical setup,flow/eco_last.tcl))
 $(eval $(call eco_round,eco_last_hold,eco_last_shift,$(ECO_FUNC_SDC),fast,hold,flow/eco_last.tcl))
 
-# Sign-off views: the last round's
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco_last_hold.odb
-	for view in odb def v spef; do cp $(FLOW_BUILD)/eco_last_hold.$$view $(FLOW_BUILD)/final.$$view; done
+# Sign-off views: the last round's, with the supply pins of the cells that the
+# ECO marks dont_touch on their nets (flow/supplies.tcl)
+$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_last_hold.odb FORCE
+	$(call stamp,)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
+	$(call run_stage,supplies,$(FLOW_BUILD)/eco_last_hold.odb)
+	cp $(FLOW_BUILD)/eco_last_hold.spef $(FLOW_BUILD)/final.spef

@@ -26,6 +26,8 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 9   09:25 ECO, third round  -0.382 (12) -        -0.420      0        0 (6)   0.840      `r10_rebuild_eco.rst`_
 10  12:30 ECO, four rounds  -0.286 (13) -1.26    -0.946 (15) 0        0 (6)   0.840      `r10_rebuild_eco.rst`_
 10s 14:50 sign-off (GDS)    -0.286 (14) -1.26    -0.946 (15) 0        0       0.840      `r10_rebuild_eco.rst`_
+11  17:55 ECO, 7 rounds     -0.030 (16) -0.03    -0.744 (17) 0        0 (6)   0.840      `r11_eco_order.rst`_
+11s 19:40 sign-off (GDS)    -0.043 (18) -0.04    -0.744 (17) 0        0       0.840      `r11_eco_order.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -43,7 +45,13 @@ machine was replaced in the third round and the build folder was lost. (13) Flow
 on eco_finish's extraction scaled as sign-off scales it. (14) Func and bist at the slow
 corner; shift setup is -0.363 ns at five SCE pins, and func hold -0.077 ns at two scan-data
 pins at the fast corner. (15) Shift mode, slow corner, at the SDRAM data inputs; func and
-bist hold miss by 0.077 ns at the fast corner and 0.004 ns at the typical one.
+bist hold miss by 0.077 ns at the fast corner and 0.004 ns at the typical one. (16) Run 10's
+databases to its second ECO round, then the rounds from the shift round again and three
+more; flow timing on the last setup round's extraction scaled as sign-off scales it. (17) Shift
+mode, slow corner, at 12 of the 16 sdr_dq inputs (-0.466 ns at 16 at the fast corner); func
+and bist hold met at both corners in flow timing. (18) Func and bist at the slow corner, one
+endpoint; shift setup and func hold met at every corner. grid and ir failed on 96 supply pins
+of the ECO's pairs on no net, and pass on run 11b (the same GDS, with flow/supplies.tcl).
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -56,3 +64,4 @@ bist hold miss by 0.077 ns at the fast corner and 0.004 ns at the typical one.
 .. _r07_rebuild.rst: r07_rebuild.rst
 .. _r08_rebuild_w8.rst: r08_rebuild_w8.rst
 .. _r10_rebuild_eco.rst: r10_rebuild_eco.rst
+.. _r11_eco_order.rst: r11_eco_order.rst

@@ -15,23 +15,23 @@ and the weaknesses found while building, with their fixes and covering tests). T
 records are in `runs/`.
 
 **The chip is not signed off.** The RTL was frozen at commit 6f16dc8 and changed once since, at c52d40e, for weakness W8. The database put
-through sign-off is run 10: the whole chip rebuilt from this checkout's flow (the
-synthesis that merges SRAM input registers within each wrapper only, a989853), routed,
-repaired by four scripted ECO rounds and streamed to GDS with seal ring and fill. `make
-flow-gds` from this checkout rebuilds it. Its sign-off run ends in `SIGNOFF FAIL`: 24 checks
-pass, DRC, LVS and IR drop among them; gatesim fails only on a pending row left from run
-6 under which nothing failed (all its runs pass); slack, clocks, electrical limits and the
-rtl check stay open. The rtl check passes in a run of its own once the SRAM input
-registers that synthesis merges within each wrapper are listed under `[[retimed]]`
-(fc38461). The open items are
-listed under Status and in `signoff/pending`, and the run's record is
-`runs/r10_rebuild_eco.rst`.
+through sign-off is run 11: run 10's chip (the whole chip rebuilt from this checkout's
+flow, placed and routed) with its ECO rounds run again from the shift round and three
+more after them, then streamed to GDS with seal ring and fill. `make flow-gds` from this
+checkout rebuilds it. Its sign-off run ends in `SIGNOFF FAIL`: slack, clocks and
+electrical limits stay open on their pending rows, and grid and ir failed on 96 supply
+pins of ECO cells on no net. The stage added since (`flow/supplies.tcl`) connects them;
+on its views (run 11b, whose GDS is the same) grid, power and ir pass. DRC, LVS, rtl,
+gatesim and the other checks pass. The open items are listed under Status and in
+`signoff/pending`, and the run's record is `runs/r11_eco_order.rst`.
 
 ## Layout
 
-![routed chip, run 10](runs/r10_final.png)
+![routed chip, run 11](runs/r11_final.png)
 
-The routed chip of run 10 (core 2,308 um, die 3,111 um), with fill cells over the core:
+The routed chip of run 11 (core 2,308 um, die 3,111 um), with fill cells over the core
+(at this scale the same picture as run 10's, whose placement and routing run 11 keeps but
+for its ECO rounds):
 SRAM strips in the west and east columns, the logic spine between them, the pad ring
 outside. The placed cells of run 3 are easier to see in `runs/r03_placed.png`.
 
@@ -57,9 +57,9 @@ Other targets:
 |---|---|
 | `make flow-place` | synthesis with clock gating and scan, floorplan, pads, macros, power grid, placement (a database a stage in `build/flow/`) |
 | `make flow-cts` | clock tree, with setup repair at the slow corner and hold repair at the fast corner and in shift |
-| `make flow-gds` | global route with repair, detailed route, extraction, the four ECO rounds, GDS with seal ring, the kit's metal fill and the project's own fill |
-| `make flow-eco` | the four ECO rounds on the routed database (`flow/eco.tcl`): port delay chains, clock fanout and falling-edge leaves, slew on extracted wires, setup and hold in func and shift, input pad delays, TopMetal2 spacing at the pad straps |
-| `make flow-eco-last` | three more rounds after the fourth (`flow/eco_last.tcl`), not part of the sign-off views: in run 10 the first of them made setup worse (see its record), and the changed version has not been run |
+| `make flow-gds` | global route with repair, detailed route, extraction, the seven ECO rounds, the sign-off views, GDS with seal ring, the kit's metal fill and the project's own fill |
+| `make flow-eco` | the seven ECO rounds on the routed database: port delay chains, clock fanout and falling-edge leaves, slew on extracted wires, setup and hold in func and shift, input pad delays and the SDRAM data inputs' rise-delay pairs, TopMetal2 spacing at the pad straps (`flow/eco.tcl`, with `flow/eco_shift.tcl` for the shift round); then rebuffer chains taken out, setup without buffering, slew and capacitance in shift mode, and a delay cell at each hold pin that the resizer leaves (`flow/eco_last.tcl`) |
+| `make flow-final` | the sign-off views from the last round, with the supply pins of the ECO's dont_touch cells on their nets (`flow/supplies.tcl`) |
 | `make check-floorplan` | utilization, keep-outs, pad sides and order, macro columns and orientation, scan chains, routing layers |
 | `make check-selftest` | shows each of the project's own checks failing on a bad input |
 | `make check-fourstate` | four-state Icarus run: no control output unknown after reset |
@@ -73,8 +73,9 @@ A stage of the flow reruns when the content of its inputs changes. Stages run on
 threads (`THREADS`), and detailed routing, extraction and the ECO rounds on 14
 (`ROUTE_THREADS`); at the same counts a run repeats exactly (runs 9 and 10 gave the same
 figures up to the first ECO round). The whole flow to GDS took about 3 hours 15 minutes
-in run 10 (synthesis to the last ECO round 2 h 52 min, the GDS 23 min). `build/` is local
-and is not committed.
+in run 10 (synthesis to the fourth ECO round 2 h 52 min, the GDS 23 min); in run 11 the
+rounds from the shift round on took 23, 29, 18, 18 and 11 minutes, and the GDS 26.
+`build/` is local and is not committed.
 
 ## Targets and results
 
@@ -82,26 +83,26 @@ and is not committed.
 |---|---|---|---|
 | Core clock | 8.333 ns | 8.333 ns in every flow stage | runs 1 to 4 |
 | Placed setup WNS, core_clk, slow corner, 5% OCV, 0.25 ns uncertainty | no worse than -0.42 ns | +0.065 ns (func and bist) | run 3, 768dfa4 with the SPI counter fix |
-| Routed setup WNS, slow corner, sign-off | at least 0 | -0.286 ns, 9 endpoints (func and bist); shift -0.363 ns at 5 SCE pins | run 10, sign-off, flow at de83071 |
-| Routed hold WNS, sign-off | at least 0 | func and bist -0.077 ns (fast) and -0.004 ns (typical) at 2 scan-data pins, met at the slow corner; shift -0.946 ns (slow), -0.559 ns (fast) at the 16 sdr_dq inputs | run 10, sign-off |
-| SDRAM output hold (-1.2 ns budget) | at least 0 | met (inside the func hold above) | run 10, sign-off |
+| Routed setup WNS, slow corner, sign-off | at least 0 | -0.043 ns at 1 endpoint (func and bist, viterbi source `state_q[0]` to `reads_left_q[4]`); shift met | run 11, sign-off, flow at c73fe9b |
+| Routed hold WNS, sign-off | at least 0 | func and bist met at every corner; shift -0.744 ns (slow), -0.576 ns (typical), -0.466 ns (fast) at 12 to 14 of the 16 sdr_dq inputs (design review W10) | run 11, sign-off |
+| SDRAM output hold (-1.2 ns budget) | at least 0 | met (inside the func hold above) | run 11, sign-off |
 | Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 46,974 (10,539 flip-flops, 0.840 mm2) | run 10, a989853 |
 | ACS_UNITS | 16, 32 or 64 | 32 | 6f16dc8 |
-| Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523; the same in run 10's sign-off |
-| Coverage, lines and branches | 90% each | 98.4% and 96.4% | sign-off coverage, 7fc8523 and run 10 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, run 10 |
-| Utilization, cells and macros over the core | 56% | 54% placed, 58.2% routed after the ECO | run 10 |
+| Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523; the same in run 11's sign-off |
+| Coverage, lines and branches | 90% each | 98.4% and 96.4% | sign-off coverage, 7fc8523 and run 11 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, run 11 |
+| Utilization, cells and macros over the core | 56% | 54% placed, 58.2% routed after the ECO | runs 10 and 11 |
 | Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,308 x 2,310 um, die 3,111 um square (9.68 mm2); 58.2% routed, over the 56% that sized the core | runs 4 and 10, `make check-floorplan` |
-| core_clk insertion and skew | 3.5 ns and 0.7 ns | 5.02 ns at most and skew 3.62 ns at the slow corner, 2.78 ns and 2.14 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink) | run 10, `make check-clocks` |
-| Global route overflow | 0 | 0 | runs 3, 4, 7 and 10 |
-| Static IR drop per rail | 1.6% at virus power | VDD 0.40% (4.81 mV), VSS 0.32% (3.86 mV) at 118.1 mW | run 10, sign-off |
-| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run) | run 10, sign-off |
+| core_clk insertion and skew | 3.5 ns and 0.7 ns | 5.01 ns at most and skew 3.62 ns at the slow corner, 2.78 ns and 2.14 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink) | run 11b, `make check-clocks` |
+| Global route overflow | 0 | 0 | runs 3, 4, 7 and 10 (run 11 keeps run 10's routing) |
+| Static IR drop per rail | 1.6% at virus power | VDD 0.40% (4.81 mV), VSS 0.32% (3.86 mV) at 118.1 mW | run 11b, `signoff run --only grid,power,ir` |
+| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run) | run 11, sign-off (GDS the same as run 11b's) |
 | Metal, Activ and GatPoly density | kit's minimums | every 800 um metal window at least 31.98%, Activ 36.4%, GatPoly 16.0% | run 10, `flow/fill.py` |
-| LVS | clean | pass | runs 3, 4, 6 and 10, sign-off |
-| Antennas | none | 0 | run 10, sign-off |
-| Gate-level runs | every run from four starts, two netlists | all pass (the W8 fix in both netlists) | run 10, sign-off |
-| Final netlist against the RTL (rtl check) | proved | 11,671 registers and 4,066 macro inputs proved, with the merged SRAM input registers under `[[retimed]]`; open in the full run, which came before that entry | run 10, `signoff run --only rtl` at fc38461 |
-| Scan | six chains by location | 6 chains of 1,754 to 1,757, 3 lockup latches; shift simulation passes | run 10 final netlist, `make check-scan` |
+| LVS | clean | pass, 28 of 28 items | runs 3, 4, 6, 10 and 11, sign-off |
+| Antennas | none | 0 | run 11, sign-off |
+| Gate-level runs | every run from four starts, two netlists | all 24 pass (the W8 fix in both netlists) | runs 10 and 11, sign-off |
+| Final netlist against the RTL (rtl check) | proved | pass, 6 of 6 items (the merged SRAM input registers under `[[retimed]]`) | run 11, sign-off |
+| Scan | six chains by location | 6 chains of 1,754 to 1,757, 3 lockup latches; shift simulation passes | run 11 final netlist, `make check-scan` |
 
 ## Status
 
@@ -109,37 +110,33 @@ Closed: the specification, interface and review documents; the reference model; 
 unit of the plan in RTL, each tested against the model on its own; the top-level bench
 (12 runs, all passing on RTL, with the power-virus run); coverage and mutants above their
 bars; the full chip rebuilt from this checkout, placed, routed, repaired by ECO and
-streamed to GDS with seal ring and fill (run 10); on that GDS, sign-off's gate-level runs
-(all 24, so the W8 fix holds in the netlists), rtl (with the wrappers' merged SRAM input
-registers listed under `[[retimed]]`, in a run of that check alone), equivalence,
-routing, antenna, power, IR drop, grid, crossings, port budget and constraint checks,
-DRC (0 markers, main rules and density) and LVS.
+streamed to GDS with seal ring and fill (runs 10 and 11); on run 11's GDS, sign-off's
+gate-level runs (all 24, so the W8 fix holds in the netlists), rtl (with the wrappers'
+merged SRAM input registers listed under `[[retimed]]`), equivalence, routing, antenna,
+crossings, port budget and constraint checks, DRC (0 markers, main rules and density) and LVS; grid, power and IR drop
+on run 11b.
 
-Open, each with its figure above, in `runs/r10_rebuild_eco.rst` or in `signoff/pending`:
+Open, each with its figure above, in `runs/r11_eco_order.rst` or in `signoff/pending`:
 
-- Setup at the slow corner in func and bist, -0.286 ns at 9 endpoints: ordinary logic
-  whose nets the last round repaired on placement estimates and the router then laid
-  longer. A further round (`make flow-eco-last`) was tried in run 10 and made it worse
-  (-1.52 ns, at a chain of 48 rebuffer cells that its setup repair strung on one path);
-  its setup repair now runs without buffering, which has not been run.
-- Hold in func and bist at 2 scan-data pins, -0.077 ns (fast) and -0.004 ns (typical),
-  which the resizer's hold repair left (RSZ-0064). `flow/eco_last.tcl` puts a delay
-  cell at such a pin; it is in the rounds above, not in run 10's views.
-- Shift-mode setup, -0.363 ns at 5 falling-edge SCE pins of `srv0`, behind the scan_en
-  tree's hold delays and a chain of one-drive placement buffers. No ECO round of the
-  sign-off views repairs shift setup.
-- Shift-mode hold at the SDRAM data inputs, -0.946 ns (slow) and -0.559 ns (fast) at 16
-  endpoints. In shift mode `sdr_dq` may change at the clock edge at the core_clk pin,
-  while in func mode the same path has a setup budget of 9 ns after `sdr_clk`. The ECO's
-  rise-delay pairs were to meet both, but the shift round's hold repair delayed these
-  inputs first, the last round then found no setup slack for a pair and repaired setup
-  again. The pairs need to go in before any shift hold repair, and that repair must leave
-  these nets alone; this is not done.
-- Shift-mode port skew, 1.93 ns (slow) and 1.55 ns (typical) against 1.5 ns, at the
-  latest registers (4.78 ns against a mean of 2.86 ns), and clock-pin slew of 157 ps
+- Shift-mode hold at the SDRAM data inputs, -0.744 ns (slow), -0.576 ns (typical) and
+  -0.466 ns (fast) at 12 to 14 of 16 endpoints (design review W10). In shift mode
+  `sdr_dq` may change at the clock edge at the core_clk pin, while in func mode the same
+  path keeps only +0.02 to +0.33 ns of setup after `sdr_clk` on the falling input. The
+  ECO's rise-delay pairs now go in before any shift hold repair reaches these nets, and
+  took all the functional budget: 12 pairs at 5 pins, which meet shift hold at the slow
+  corner. Closing the rest needs an RTL change after the freeze (the pad inputs held in
+  test mode ahead of `dq_in_q`, or a capture register of their own); it is not made.
+- Setup at the slow corner in func and bist, -0.043 ns at one endpoint (viterbi source
+  `state_q[0]` to `reads_left_q[4]`), after the last setup round's own routing; no later
+  round repairs setup at the slow corner.
+- Shift-mode port skew, 1.92 ns (slow) and 1.55 ns (typical) against 1.5 ns, at the
+  latest registers (4.77 ns against a mean of 2.85 ns), and clock-pin slew of 157 ps
   against 150 ps at one pin at the typical corner.
-- Capacitance at 3 pins (4 in shift), 307.5 fF against 300 fF at the slow corner.
-- core_clk insertion 5.02 ns and skew 3.62 ns at the slow corner (project's clock
+- Capacitance at 1 pin, 303.9 fF against 300 fF at the slow corner.
+- The sign-off run of run 11 failed grid and ir on the ECO cells' supply pins; the fix
+  (run 11b) passed grid, power and ir in a run of those checks alone, and its GDS is the
+  same as run 11's. A full sign-off run of run 11b has not been made.
+- core_clk insertion 5.01 ns and skew 3.62 ns at the slow corner (project's clock
   script), against 3.5 ns and 0.7 ns; the pad's own rise and fall differ by 1.23 ns for
   the falling-edge sinks, so the skew target is not met by this tree's structure.
 - Routed utilization 58.2%, over the 56% that sized the core.
@@ -149,6 +146,4 @@ Open, each with its figure above, in `runs/r10_rebuild_eco.rst` or in `signoff/p
   each why no run within the interface's clocks and the 40 s budget sees it at the pins.
   One (`rs_syndrome`, a held byte kept on an abort) could be seen after a lost lock, which
   takes two frames, beyond the budget.
-- The floorplan check has no bad case for a chain that changes clock root without a
-  lockup latch; its rule was changed in 36fcf41 to trace through delay cells.
-- Weaknesses W2 to W9 of the review list.
+- Weaknesses W2 to W10 of the review list.

@@ -28,6 +28,7 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 10s 14:50 sign-off (GDS)    -0.286 (14) -1.26    -0.946 (15) 0        0       0.840      `r10_rebuild_eco.rst`_
 11  17:55 ECO, 7 rounds     -0.030 (16) -0.03    -0.744 (17) 0        0 (6)   0.840      `r11_eco_order.rst`_
 11s 19:40 sign-off (GDS)    -0.043 (18) -0.04    -0.744 (17) 0        0       0.840      `r11_eco_order.rst`_
+11b 20:55 sign-off (GDS)    -0.043 (19) -0.04    -0.744 (17) 0        0       0.840      `r11_eco_order.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -52,6 +53,8 @@ mode, slow corner, at 12 of the 16 sdr_dq inputs (-0.466 ns at 16 at the fast co
 and bist hold met at both corners in flow timing. (18) Func and bist at the slow corner, one
 endpoint; shift setup and func hold met at every corner. grid and ir failed on 96 supply pins
 of the ECO's pairs on no net, and pass on run 11b (the same GDS, with flow/supplies.tcl).
+(19) Run 11b, the complete sign-off run: SIGNOFF OPEN, every failing check on its
+pending row.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst

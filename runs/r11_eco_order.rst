@@ -180,6 +180,13 @@ others      pass   lock, design, size, bench (17 items; the runs took 43 s in al
                    and record not applicable
 =========== ====== ====================================================================
 
+A complete sign-off run of run 11b followed: ``signoff run signoff/oleander_regen.toml -D
+layout=build/run11b --out build/signoff_run11b_full -j 14 --record`` (flow at d55dff6,
+configuration at e43f041), 72 minutes. Verdict: ``SIGNOFF OPEN oleander_regen (not signed off): 26 passed; open: slack, clocks, electrical``. Every check that failed is on
+its pending row (slack, clocks and electrical, with the figures above, which are the same
+in this run); grid and ir pass, and DRC and LVS pass again on the GDS. ``runs/signoff.csv``
+holds this run's figures.
+
 The IR maps of the power-virus run on run 11b, drawn by ``make check-ir-map`` from
 ``build/signoff_run11b/ir``:
 

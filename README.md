@@ -15,15 +15,15 @@ and the weaknesses found while building, with their fixes and covering tests). T
 records are in `runs/`.
 
 **The chip is not signed off.** The RTL was frozen at commit 6f16dc8 and changed once since, at c52d40e, for weakness W8. The database put
-through sign-off is run 11: run 10's chip (the whole chip rebuilt from this checkout's
+through sign-off is run 11b: run 10's chip (the whole chip rebuilt from this checkout's
 flow, placed and routed) with its ECO rounds run again from the shift round and three
-more after them, then streamed to GDS with seal ring and fill. `make flow-gds` from this
-checkout rebuilds it. Its sign-off run ends in `SIGNOFF FAIL`: slack, clocks and
-electrical limits stay open on their pending rows, and grid and ir failed on 96 supply
-pins of ECO cells on no net. The stage added since (`flow/supplies.tcl`) connects them;
-on its views (run 11b, whose GDS is the same) grid, power and ir pass. DRC, LVS, rtl,
-gatesim and the other checks pass. The open items are listed under Status and in
-`signoff/pending`, and the run's record is `runs/r11_eco_order.rst`.
+more after them, the sign-off views' supply stage, and the GDS with seal ring and fill.
+`make flow-gds` from this checkout rebuilds it. Its sign-off run ends in `SIGNOFF OPEN`:
+26 checks pass, DRC, LVS, IR drop, rtl and gatesim among them, and slack, clocks and
+electrical limits stay open, each on its pending row. The run before it, on run 11's views
+without the supply stage, failed grid and ir on 96 supply pins of ECO cells. The open items
+are listed under Status and in `signoff/pending`, and the runs' record is
+`runs/r11_eco_order.rst`.
 
 ## Layout
 
@@ -95,10 +95,10 @@ rounds from the shift round on took 23, 29, 18, 18 and 11 minutes, and the GDS 2
 | Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,308 x 2,310 um, die 3,111 um square (9.68 mm2); 58.2% routed, over the 56% that sized the core | runs 4 and 10, `make check-floorplan` |
 | core_clk insertion and skew | 3.5 ns and 0.7 ns | 5.01 ns at most and skew 3.62 ns at the slow corner, 2.78 ns and 2.14 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink) | run 11b, `make check-clocks` |
 | Global route overflow | 0 | 0 | runs 3, 4, 7 and 10 (run 11 keeps run 10's routing) |
-| Static IR drop per rail | 1.6% at virus power | VDD 0.40% (4.81 mV), VSS 0.32% (3.86 mV) at 118.1 mW | run 11b, `signoff run --only grid,power,ir` |
-| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run) | run 11, sign-off (GDS the same as run 11b's) |
+| Static IR drop per rail | 1.6% at virus power | VDD 0.40% (4.81 mV), VSS 0.32% (3.86 mV) at 118.1 mW | run 11b, sign-off |
+| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run) | runs 11 and 11b, sign-off |
 | Metal, Activ and GatPoly density | kit's minimums | every 800 um metal window at least 31.98%, Activ 36.4%, GatPoly 16.0% | run 10, `flow/fill.py` |
-| LVS | clean | pass, 28 of 28 items | runs 3, 4, 6, 10 and 11, sign-off |
+| LVS | clean | pass, 28 of 28 items | runs 3, 4, 6, 10, 11 and 11b, sign-off |
 | Antennas | none | 0 | run 11, sign-off |
 | Gate-level runs | every run from four starts, two netlists | all 24 pass (the W8 fix in both netlists) | runs 10 and 11, sign-off |
 | Final netlist against the RTL (rtl check) | proved | pass, 6 of 6 items (the merged SRAM input registers under `[[retimed]]`) | run 11, sign-off |
@@ -114,7 +114,7 @@ streamed to GDS with seal ring and fill (runs 10 and 11); on run 11's GDS, sign-
 gate-level runs (all 24, so the W8 fix holds in the netlists), rtl (with the wrappers'
 merged SRAM input registers listed under `[[retimed]]`), equivalence, routing, antenna,
 crossings, port budget and constraint checks, DRC (0 markers, main rules and density) and LVS; grid, power and IR drop
-on run 11b.
+on run 11b, and every check but the three open ones in run 11b's complete sign-off run.
 
 Open, each with its figure above, in `runs/r11_eco_order.rst` or in `signoff/pending`:
 
@@ -133,9 +133,6 @@ Open, each with its figure above, in `runs/r11_eco_order.rst` or in `signoff/pen
   latest registers (4.77 ns against a mean of 2.85 ns), and clock-pin slew of 157 ps
   against 150 ps at one pin at the typical corner.
 - Capacitance at 1 pin, 303.9 fF against 300 fF at the slow corner.
-- The sign-off run of run 11 failed grid and ir on the ECO cells' supply pins; the fix
-  (run 11b) passed grid, power and ir in a run of those checks alone, and its GDS is the
-  same as run 11's. A full sign-off run of run 11b has not been made.
 - core_clk insertion 5.01 ns and skew 3.62 ns at the slow corner (project's clock
   script), against 3.5 ns and 0.7 ns; the pad's own rise and fall differ by 1.23 ns for
   the falling-edge sinks, so the skew target is not met by this tree's structure.

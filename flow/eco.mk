@@ -2,8 +2,8 @@
 # flow/flow.mk, whose settings and macros it uses.
 
 .PHONY: flow-eco flow-eco-last flow-final
-flow-eco: $(FLOW_BUILD)/eco_last_hold.odb
-flow-eco-last: $(FLOW_BUILD)/eco_last_hold.odb
+flow-eco: $(FLOW_BUILD)/eco_trim_hold.odb
+flow-eco-last: $(FLOW_BUILD)/eco_trim_hold.odb
 flow-final: $(FLOW_BUILD)/final.odb
 
 ECO_FUNC_SDC = $(addprefix $(CURDIR)/constraints/,clocks.sdc func.sdc ports.sdc crossings.sdc)
@@ -55,10 +55,22 @@ $(eval $(call eco_round,eco_last_setup,eco_finish,$(ECO_FUNC_SDC),slow,design se
 $(eval $(call eco_round,eco_last_shift,eco_last_setup,$(ECO_SHIFT_SDC),slow fast,electrical setup,flow/eco_last.tcl))
 $(eval $(call eco_round,eco_last_hold,eco_last_shift,$(ECO_FUNC_SDC),fast,hold,flow/eco_last.tcl))
 
+# Three trim rounds for what run 11b's sign-off run still found
+# (flow/eco_trim.tcl, on flow/eco_last.tcl): in shift mode at both corners,
+# late falling-edge leaves hung on new buffers from the trunk with their
+# registers' scan enables on a branch of their own, a buffer beside each
+# clock pin with a slow edge, slew and capacitance on the extracted wires,
+# setup, and hold with the nets from the bidirectional pads left alone; then functional setup and hold at the slow corner, and
+# functional hold at the fast corner.
+$(eval $(call eco_round,eco_trim_shift,eco_last_hold,$(ECO_SHIFT_SDC),slow fast,early sinks electrical setup hold,flow/eco_trim.tcl))
+$(eval $(call eco_round,eco_trim_setup,eco_trim_shift,$(ECO_FUNC_SDC),slow,design setup hold,flow/eco_trim.tcl))
+$(eval $(call eco_round,eco_trim_hold,eco_trim_setup,$(ECO_FUNC_SDC),fast,hold,flow/eco_trim.tcl))
+$(FLOW_BUILD)/eco_trim_shift.stamp $(FLOW_BUILD)/eco_trim_setup.stamp $(FLOW_BUILD)/eco_trim_hold.stamp: flow/eco_last.tcl
+
 # Sign-off views: the last round's, with the supply pins of the cells that the
 # ECO marks dont_touch on their nets (flow/supplies.tcl)
-$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_last_hold.odb FORCE
+$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_trim_hold.odb FORCE
 	$(call stamp,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
-	$(call run_stage,supplies,$(FLOW_BUILD)/eco_last_hold.odb)
-	cp $(FLOW_BUILD)/eco_last_hold.spef $(FLOW_BUILD)/final.spef
+	$(call run_stage,supplies,$(FLOW_BUILD)/eco_trim_hold.odb)
+	cp $(FLOW_BUILD)/eco_trim_hold.spef $(FLOW_BUILD)/final.spef

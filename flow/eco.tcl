@@ -450,6 +450,12 @@ if {"electrical" in $edits} {
 # a falling one (0.43 against 0.15 ns at the slow corner). Pairs go in while
 # the functional setup slack at the flip-flop is expected to stay above
 # 0.1 ns, and the chain is kept from later repairs.
+#
+# Since the RTL holds the SDRAM data inputs at zero in test mode (design
+# review W10), a gate stands between each bidirectional pad and its
+# flip-flop. The walk below passes only buffers and delay cells, so it finds
+# no flip-flop behind these pads and puts no pairs in; shift mode no longer
+# times these inputs into dq_in_q.
 proc tie_cell {master pin name} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_net]

@@ -9,7 +9,10 @@
 # behind it, through any buffers, are kept from the hold repair, and the flag
 # is cleared after it, since eco_finish connects its pairs on them. The pairs
 # of eco_finish then meet shift hold there: a pair delays a rising input about
-# three times as much as a falling one (see flow/eco.tcl, input pads).
+# three times as much as a falling one (see flow/eco.tcl, input pads). Since
+# the RTL holds these inputs at zero in test mode (design review W10), the
+# kept nets are the pads' own outputs into that gate, and shift mode no longer
+# times them into the flip-flops.
 #
 # Setup repair (shift constraints, both corners) runs without buffering, as in
 # flow/eco_last.tcl. Run 10 missed shift setup by 0.363 ns at five

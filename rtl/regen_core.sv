@@ -386,6 +386,15 @@ module regen_core
     .bist_fail(bist_fail[13])
   );
 
+  // In test mode the SDRAM data inputs read as zero ahead of the read-data
+  // register. Scan shift and capture let a tester change every input at the
+  // core_clk edge at its pin, while the register's clock arrives 2 to 5 ns
+  // later; the functional setup budget after sdr_clk leaves no room for the
+  // delay that hold would need there (design review W10).
+  logic [15:0] sdr_dq_sampled;
+
+  assign sdr_dq_sampled = test_mode ? 16'h0000 : sdr_dq_in;
+
   sdram_ctrl u_sdram_ctrl (
     .clk(sdram_clk),
     .rst_n(sdram_rst_n),
@@ -415,7 +424,7 @@ module regen_core
     .sdr_dqm(sdr_dqm),
     .sdr_dq_out(sdr_dq_out),
     .sdr_dq_enable(sdr_dq_enable),
-    .sdr_dq_in(sdr_dq_in)
+    .sdr_dq_in(sdr_dq_sampled)
   );
 
   // ---------------------------------------------------------------------------

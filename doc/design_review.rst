@@ -88,12 +88,11 @@ W9     low      The kit's Liberty gives ``A_BIST_EN`` and        Not fixed. The 
                 ``B_BIST_EN`` no setup or hold check, though     falling-edge register like every other SRAM      having no Liberty check
                 the model uses them to select the BIST address,  input, so it changes while the macro clocks
                 data and clock. No tool times these 18 pins      are low
-W10    medium   In shift mode an ``sdr_dq`` input may change at  Not fixed. The ECO's NAND4 and NOR4 pairs, which Sign-off slack in the shift mode (run 11: -0.744
-                the core_clk edge at its pin, and hold at the    delay a rising input about three times as much   ns slow, -0.466 ns fast)
-                ``dq_in_q`` flip-flops is missed by 0.88 ns      as a falling one, meet it at 5 of 16 pins at the
-                (slow) without delay; in func mode the same      slow corner within the func budget (run 11).
-                path keeps only +0.02 to +0.33 ns of setup       Closing it needs the pads' inputs held constant
-                after ``sdr_clk`` on the falling input           in test mode ahead of ``dq_in_q``, or a capture
-                                                                 register of their own: an RTL change after the
-                                                                 freeze, not made
+W10    medium   In shift mode an ``sdr_dq`` input may change at  Fixed in the RTL at 1684b01, a change after the  Sign-off slack in the shift mode: no path from
+                the core_clk edge at its pin, and hold at the    freeze: in test mode the SDRAM data inputs read  ``sdr_dq`` to ``dq_in_q`` there (run 13, not
+                ``dq_in_q`` flip-flops is missed by 0.88 ns      as zero ahead of ``dq_in_q``, so that shift      yet signed off). Before the fix, run 11: -0.744
+                (slow) without delay; in func mode the same      mode has no path from these pads to the          ns slow, -0.466 ns fast
+                path keeps only +0.02 to +0.33 ns of setup       flip-flops. Before it, the ECO's NAND4 and NOR4
+                after ``sdr_clk`` on the falling input           pairs met hold at 5 of 16 pins within the func
+                                                                 budget (run 11)
 ====== ======== ================================================ ================================================ ================================================

@@ -40,6 +40,10 @@ Port                   Dir   Clock    Meaning
 SDRAM CKE is tied high on the board. The SDRAM is a 16-bit SDR part of 128 Mbit with 4
 banks, 4,096 rows and 512 columns.
 
+With ``test_mode`` at 1 the read-data register behind ``sdr_dq`` captures zero, whatever
+the pins carry, so that a tester may change ``sdr_dq`` at the ``core_clk`` edge in scan
+shift and capture.
+
 Carrier input
 -------------
 

@@ -18,8 +18,10 @@ values.
 
 The RTL was frozen at commit 6f16dc8, after the first full pass to GDS. From then on an
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
-One change has been made since: the outer codec's output position wraps only while a byte
-is under way (c52d40e, weakness W8, for the failing gate-level and directed runs).
+Two changes have been made since: the outer codec's output position wraps only while a
+byte is under way (c52d40e, weakness W8, for the failing gate-level and directed runs),
+and in test mode the SDRAM data inputs read as zero ahead of the read-data register
+(1684b01, weakness W10, for sign-off's shift-mode hold at those inputs).
 
 Signal structure
 ================

@@ -29,6 +29,9 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 11  17:55 ECO, 7 rounds     -0.030 (16) -0.03    -0.744 (17) 0        0 (6)   0.840      `r11_eco_order.rst`_
 11s 19:40 sign-off (GDS)    -0.043 (18) -0.04    -0.744 (17) 0        0       0.840      `r11_eco_order.rst`_
 11b 20:55 sign-off (GDS)    -0.043 (19) -0.04    -0.744 (17) 0        0       0.840      `r11_eco_order.rst`_
+12  01:05 ECO, 10 rounds    -0.353 (20) -0.35    -0.775 (21) 0        0 (6)   0.840      `r12_trim.rst`_
+12s 02:36 sign-off (GDS)    -0.353 (20) -0.35    -0.775 (21) 0        0       0.840      `r12_trim.rst`_
+13  02:45 ECO, 5 rounds     -0.723 (22) -4.72    0 (23)      0        -       0.839      `r12_trim.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -54,7 +57,14 @@ and bist hold met at both corners in flow timing. (18) Func and bist at the slow
 endpoint; shift setup and func hold met at every corner. grid and ir failed on 96 supply pins
 of the ECO's pairs on no net, and pass on run 11b (the same GDS, with flow/supplies.tcl).
 (19) Run 11b, the complete sign-off run: SIGNOFF OPEN, every failing check on its
-pending row.
+pending row. (20) Run 12 (run 11b and the three trim rounds), func and bist at the slow
+corner, one endpoint, after the trim rounds' own routing; shift setup +0.520 ns. (21) Shift
+mode, slow corner, at 12 of the 16 sdr_dq inputs (run 12 has the RTL before the W10
+change); func and bist hold met at every corner. (22) Run 13, the whole chip with the W10
+change of 1684b01: flow timing on eco_last_setup's extraction scaled as sign-off scales
+it, with the later rounds still to run when this was written. (23) Its shift round read
+no hold miss at either corner on its own wires: in test mode no path leads from sdr_dq
+to dq_in_q.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -68,3 +78,4 @@ pending row.
 .. _r08_rebuild_w8.rst: r08_rebuild_w8.rst
 .. _r10_rebuild_eco.rst: r10_rebuild_eco.rst
 .. _r11_eco_order.rst: r11_eco_order.rst
+.. _r12_trim.rst: r12_trim.rst

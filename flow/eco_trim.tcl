@@ -38,6 +38,7 @@
 # round and the typical corner
 set ::early_window 1.2
 set ::early_tap_margin 0.2
+set ::early_repeat_um 400.0
 set ::slow_sink_slew 0.16
 
 rename global_route eco_trim_global_route
@@ -236,6 +237,7 @@ proc early_leaves {} {
   # most.
   set made 0
   set taps 0
+  set repeaters 0
   set moved 0
   set registers {}
   dict for {target_name inputs} $groups {
@@ -258,7 +260,21 @@ proc early_leaves {} {
         lassign [trim_cell sg13g2_buf_16 eco_${::stage}_tap_[incr taps] $target [pin_centre [list [trim_driver $target]]]] tap tap_output
         $tap_output setSigType CLOCK
       }
-      lassign [trim_cell sg13g2_buf_16 eco_${::stage}_early_[incr made] $tap_output [pin_centre $group]] buffer output
+      # Repeaters on the way from a far tap, one each 400 um (run 12: a new
+      # buffer 1.5 mm from its tap took 0.72 ns at the fast corner, and its
+      # 26 registers stayed over the port skew limit)
+      set centre [pin_centre $group]
+      lassign [pin_centre [list [trim_driver $tap_output]]] tap_x tap_y
+      lassign $centre group_x group_y
+      set steps [expr {int((abs($group_x - $tap_x) + abs($group_y - $tap_y)) / $::early_repeat_um)}]
+      set input_net $tap_output
+      for {set step 1} {$step <= $steps} {incr step} {
+        set fraction [expr {double($step) / ($steps + 1)}]
+        set location [list [expr {$tap_x + ($group_x - $tap_x) * $fraction}] [expr {$tap_y + ($group_y - $tap_y) * $fraction}]]
+        lassign [trim_cell sg13g2_buf_16 eco_${::stage}_repeat_[incr repeaters] $input_net $location] repeater input_net
+        $input_net setSigType CLOCK
+      }
+      lassign [trim_cell sg13g2_buf_16 eco_${::stage}_early_[incr made] $input_net $centre] buffer output
       $output setSigType CLOCK
       foreach input $group {
         $input disconnect
@@ -276,8 +292,8 @@ proc early_leaves {} {
       }
     }
   }
-  puts [format "eco %s early: mean %.3f ns, limit %.3f ns, leaves %d, moved %d, taps %d, buffers %d, registers %d" \
-          $::stage $mean $limit [dict size $leaves] $moved $taps $made [llength $registers]]
+  puts [format "eco %s early: mean %.3f ns, limit %.3f ns, leaves %d, moved %d, taps %d, repeaters %d, buffers %d, registers %d" \
+          $::stage $mean $limit [dict size $leaves] $moved $taps $repeaters $made [llength $registers]]
 
   # The moved registers' scan enables on a branch of their own
   set enables {}

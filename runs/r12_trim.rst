@@ -79,7 +79,10 @@ as sign-off scales it.
   more than 1.5 ns after the mean at the slow corner. The 25 are in the outer codec's
   wrappers ``u_byd`` and ``u_byi``, under a new buffer whose tap stands at the root of
   the register tree: the wire between them is long, and the new buffer took 0.72 ns
-  at the fast corner. A repeater on such wires is the next step; it is not in this run.
+  at the fast corner. Repeaters on such wires (one each 400 um) came after this run, in
+  e172c4a; they have been tried only in a session without routing (35 repeaters, no sink
+  over the mean plus 1.575 ns on placement estimates), and run 13 is the first run to
+  take them.
 - The hold misses after the moves are scan-data pins from moved to unmoved falling-edge
   registers; the shift round's hold repair and the fast round met them.
 - eco_trim_setup found the moved registers' functional setup at -0.900 ns (34
@@ -131,8 +134,7 @@ and ``r12_ir_vss.png``; the VSS hot spot is at a tap of the trim round (1989, 21
 What run 12 decided: the taps took the shift port skew from 143 registers over to 26
 and cleared the clock-pin slew, at the price of one setup endpoint (-0.353 ns) and one
 capacitance pin more that the trim rounds' own routing left. The 26 registers sit under
-one new buffer fed across most of the die; the next change is a repeater on such a
-wire, or a tap nearer the leaves.
+one new buffer fed across most of the die; e172c4a puts repeaters on such wires.
 
 Run 13
 ------

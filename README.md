@@ -59,7 +59,7 @@ Other targets:
 | `make flow-place` | synthesis with clock gating and scan, floorplan, pads, macros, power grid, placement (a database a stage in `build/flow/`) |
 | `make flow-cts` | clock tree, with setup repair at the slow corner and hold repair at the fast corner and in shift |
 | `make flow-gds` | global route with repair, detailed route, extraction, the ten ECO rounds, the sign-off views, GDS with seal ring, the kit's metal fill and the project's own fill |
-| `make flow-eco` | the ten ECO rounds on the routed database: port delay chains, clock fanout and falling-edge leaves, slew on extracted wires, setup and hold in func and shift, input pad delays and the SDRAM data inputs' rise-delay pairs, TopMetal2 spacing at the pad straps (`flow/eco.tcl`, with `flow/eco_shift.tcl` for the shift round); then rebuffer chains taken out, setup without buffering, slew and capacitance in shift mode, and a delay cell at each hold pin that the resizer leaves (`flow/eco_last.tcl`); then late falling-edge clock leaves hung on taps from the trunk, slow clock pins buffered, and setup and hold again (`flow/eco_trim.tcl`) |
+| `make flow-eco` | the ten ECO rounds on the routed database: port delay chains, clock fanout and falling-edge leaves, slew on extracted wires, setup and hold in func and shift, input pad delays and the SDRAM data inputs' rise-delay pairs, TopMetal2 spacing at the pad straps (`flow/eco.tcl`, with `flow/eco_shift.tcl` for the shift round); then rebuffer chains taken out, setup without buffering, slew and capacitance in shift mode, and a delay cell at each hold pin that the resizer leaves (`flow/eco_last.tcl`); then late falling-edge clock leaves hung on taps from the trunk with repeaters on long wires, slow clock pins buffered, and setup and hold again (`flow/eco_trim.tcl`) |
 | `make flow-final` | the sign-off views from the last round, with the supply pins of the ECO's dont_touch cells on their nets (`flow/supplies.tcl`) |
 | `make check-floorplan` | utilization, keep-outs, pad sides and order, macro columns and orientation, scan chains, routing layers |
 | `make check-selftest` | shows each of the project's own checks failing on a bad input |
@@ -129,6 +129,7 @@ Open, each with its figure above, in `runs/r12_trim.rst` or in `signoff/pending`
 - Shift-mode port skew, 1.759 ns (slow, 26 registers) and 1.569 ns (typical, 4) against
   1.5 ns, all in the outer codec's wrappers `u_byd` and `u_byi` under one trim buffer
   whose tap stands at the root of the register tree (run 11: 1.92 ns at 143 registers).
+  e172c4a puts a repeater each 400 um on such wires; it has not been routed yet.
   The clock-pin slew item passes (119.6 ps against 150 ps; run 11: 157 ps).
 - Capacitance at 2 pins, 314.5 fF and 304.3 fF against 300 fF at the slow corner (run 11:
   one pin at 303.9 fF), after the trim rounds' own routing.

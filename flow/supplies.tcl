@@ -26,6 +26,76 @@ proc open_supplies {} {
   return $open
 }
 
+# Cells with an open input that drive nothing
+# The resizer's gate cloning in the clock-tree stage of run 13 left a copy of
+# the SDRAM clock mux with no load and its A1 input on no net, which the
+# sign-off structure check reads as an undriven pin. Such cells come out with
+# their output nets; the wires to their other inputs stay on those nets as
+# stubs. Cells that drive nothing but whose inputs are all connected stay,
+# since the tree builder's dummy loads (clkload) are among them.
+proc dead_cells {} {
+  set dead {}
+  foreach inst [$::block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set open 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+    if {!$open} {
+      continue
+    }
+    set outputs 0
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        incr used
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr used
+        }
+      }
+    }
+    if {$outputs && !$used} {
+      lappend dead $inst
+    }
+  }
+  return $dead
+}
+
+set removed 0
+for {set dead [dead_cells]} {[llength $dead]} {set dead [dead_cells]} {
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    puts "supplies: [$inst getName] ([[$inst getMaster] getName]) has an open input and drives nothing, removed"
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+  }
+}
+puts "supplies: $removed cells with an open input that drive nothing removed"
+
 set freed [dict create]
 foreach iterm [open_supplies] {
   set inst [$iterm getInst]

@@ -89,10 +89,10 @@ W9     low      The kit's Liberty gives ``A_BIST_EN`` and        Not fixed. The 
                 the model uses them to select the BIST address,  input, so it changes while the macro clocks
                 data and clock. No tool times these 18 pins      are low
 W10    medium   In shift mode an ``sdr_dq`` input may change at  Fixed in the RTL at 1684b01, a change after the  Sign-off slack in the shift mode: no path from
-                the core_clk edge at its pin, and hold at the    freeze: in test mode the SDRAM data inputs read  ``sdr_dq`` to ``dq_in_q`` there (run 13, not
-                ``dq_in_q`` flip-flops is missed by 0.88 ns      as zero ahead of ``dq_in_q``, so that shift      yet signed off). Before the fix, run 11: -0.744
-                (slow) without delay; in func mode the same      mode has no path from these pads to the          ns slow, -0.466 ns fast
-                path keeps only +0.02 to +0.33 ns of setup       flip-flops. Before it, the ECO's NAND4 and NOR4
+                the core_clk edge at its pin, and hold at the    freeze: in test mode the SDRAM data inputs read  ``sdr_dq`` to ``dq_in_q`` there, and hold met
+                ``dq_in_q`` flip-flops is missed by 0.88 ns      as zero ahead of ``dq_in_q``, so that shift      in every mode and corner (run 13: +0.171 ns
+                (slow) without delay; in func mode the same      mode has no path from these pads to the          slow, +0.037 ns fast). Before the fix, run 11:
+                path keeps only +0.02 to +0.33 ns of setup       flip-flops. Before it, the ECO's NAND4 and NOR4  -0.744 ns slow, -0.466 ns fast
                 after ``sdr_clk`` on the falling input           pairs met hold at 5 of 16 pins within the func
                                                                  budget (run 11)
 ====== ======== ================================================ ================================================ ================================================

@@ -31,7 +31,9 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 11b 20:55 sign-off (GDS)    -0.043 (19) -0.04    -0.744 (17) 0        0       0.840      `r11_eco_order.rst`_
 12  01:05 ECO, 10 rounds    -0.353 (20) -0.35    -0.775 (21) 0        0 (6)   0.840      `r12_trim.rst`_
 12s 02:36 sign-off (GDS)    -0.353 (20) -0.35    -0.775 (21) 0        0       0.840      `r12_trim.rst`_
-13  02:45 ECO, 5 rounds     -0.723 (22) -4.72    0 (23)      0        -       0.839      `r12_trim.rst`_
+13  05:00 ECO, 13 rounds    -0.559 (22) -8.40    0 (23)      0        0 (6)   0.839      `r13_w10.rst`_
+13s 06:39 sign-off (GDS)    -1.279 (24) -24.48   +0.037 (25) 0        0       0.839      `r13_w10.rst`_
+14  05:05 global route      -0.39 (26)  -22.9    -0.30 (27)  0        -       0.839      `r14_clock_tree.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -61,10 +63,14 @@ pending row. (20) Run 12 (run 11b and the three trim rounds), func and bist at t
 corner, one endpoint, after the trim rounds' own routing; shift setup +0.520 ns. (21) Shift
 mode, slow corner, at 12 of the 16 sdr_dq inputs (run 12 has the RTL before the W10
 change); func and bist hold met at every corner. (22) Run 13, the whole chip with the W10
-change of 1684b01: flow timing on eco_last_setup's extraction scaled as sign-off scales
-it, with the later rounds still to run when this was written. (23) Its shift round read
-no hold miss at either corner on its own wires: in test mode no path leads from sdr_dq
-to dq_in_q.
+change of 1684b01: flow timing on eco_trim_setup's extraction scaled as sign-off scales
+it (eco_last_setup: -0.723 ns). (23) Its shift round read no hold miss at either corner
+on its own wires: in test mode no path leads from sdr_dq to dq_in_q. (24) Func and bist
+at the slow corner, 54 endpoints; shift setup +2.597 ns. The structure check failed on a
+dangling copy of the SDRAM clock mux, which the supply stage of 6973413 removes. (25)
+Every mode, fast corner; met at every corner in every mode. (26) Run 13's placement with
+the clock tree of d13356c, after the global-route repair rounds. (27) Before the ECO
+rounds' hold repair (run 13 at the same point: -0.04 ns).
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -79,3 +85,5 @@ to dq_in_q.
 .. _r10_rebuild_eco.rst: r10_rebuild_eco.rst
 .. _r11_eco_order.rst: r11_eco_order.rst
 .. _r12_trim.rst: r12_trim.rst
+.. _r13_w10.rst: r13_w10.rst
+.. _r14_clock_tree.rst: r14_clock_tree.rst

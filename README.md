@@ -17,22 +17,28 @@ records are in `runs/`.
 **The chip is not signed off.** The RTL was frozen at commit 6f16dc8 and changed twice
 since: at c52d40e for weakness W8, and at 1684b01 for weakness W10 (in test mode the
 SDRAM data inputs read as zero ahead of their register). The database put through
-sign-off last is run 12: run 11b's chip (the RTL before the W10 change) with three trim
-rounds after its ECO rounds (`flow/eco_trim.tcl`, commit 4f3624b), the supply stage and
-the GDS with seal ring and fill. Its sign-off run ends in `SIGNOFF OPEN`: 26 checks pass, DRC, LVS, IR drop, rtl and gatesim among them, and
-slack, clocks and electrical limits stay open, each on its pending row. The open
-items are listed under Status and in `signoff/pending`; the run's record is
-`runs/r12_trim.rst`. `make flow-gds` from this checkout builds run 13, the whole chip
-with the W10 change, which was under way through its ECO rounds when this was written
-and is not yet signed off.
+sign-off last is run 13: the whole chip with the W10 change, built with the flow of
+e172c4a (ten ECO rounds, three trim rounds, the supply stage, the GDS with seal ring and
+fill). Its first complete sign-off run ends in `SIGNOFF FAIL`: 25 checks pass, DRC, LVS, IR
+drop, gate-level runs and the clock limits among them, and the shift hold miss of W10 is
+gone. Func setup (-1.279 ns at 54 endpoints) and one slew pin stay open on their pending
+rows. The structure check failed on one undriven pin of a dangling cell that the resizer
+left in the clock-tree stage, and the clocks check only on a pending row that run 13 no
+longer needed. 6973413 removes that cell in the supply stage and the row is gone; the
+second complete sign-off run on the remade GDS ends in `SIGNOFF FAIL`: 26 passed, structure
+and clocks pass, but routing now fails on 2 Metal1 Min_Area markers, the wire stubs left
+at the removed cell's A0 and S pins. The record is `runs/r13_w10.rst`.
+
+`make flow-gds` from this checkout builds run 14, whose clock tree is rebuilt
+(d13356c: a buffered trunk from the pad, the falling-edge registers on a tree of their
+own, `runs/r14_clock_tree.rst`). Run 14 was judged at global route; its ECO rounds had
+not finished when this was written, and it has not been through sign-off.
 
 ## Layout
 
-![routed chip, run 12](runs/r12_final.png)
+![routed chip, run 13](runs/r13_final.png)
 
-The routed chip of run 12 (core 2,308 um, die 3,111 um), with fill cells over the core
-(at this scale the same picture as run 10's, whose placement and routing run 12 keeps but
-for its ECO rounds):
+The routed chip of run 13 (core 2,308 um, die 3,111 um), with fill cells over the core:
 SRAM strips in the west and east columns, the logic spine between them, the pad ring
 outside. The placed cells of run 3 are easier to see in `runs/r03_placed.png`.
 
@@ -84,26 +90,26 @@ rounds from the shift round on took 23, 29, 18, 18 and 11 minutes, and the GDS 2
 |---|---|---|---|
 | Core clock | 8.333 ns | 8.333 ns in every flow stage | runs 1 to 4 |
 | Placed setup WNS, core_clk, slow corner, 5% OCV, 0.25 ns uncertainty | no worse than -0.42 ns | +0.065 ns (func and bist) | run 3, 768dfa4 with the SPI counter fix |
-| Routed setup WNS, slow corner, sign-off | at least 0 | -0.353 ns at 1 endpoint (func and bist, `u_bit_deint.u_delay` `held_layer[1]` to `write_value[2]`); shift met (+0.520 ns); run 11: -0.043 ns at 1 endpoint | run 12, sign-off, flow at 4f3624b |
-| Routed hold WNS, sign-off | at least 0 | func and bist met at every corner (+0.006 ns fast); shift -0.775 ns (slow), -0.595 ns (typical), -0.479 ns (fast) at 12 to 14 of the 16 sdr_dq inputs (design review W10, fixed in the RTL at 1684b01 for run 13, not in run 12) | run 12, sign-off |
-| SDRAM output hold (-1.2 ns budget) | at least 0 | met (inside the func hold above) | run 12, sign-off |
+| Routed setup WNS, slow corner, sign-off | at least 0 | -1.279 ns at 54 endpoints, TNS -24.48 ns (func and bist, `u_bit_deint.u_delay` `held_layer[1]` to `field_select[14]`); shift met (+2.597 ns); run 12: -0.353 ns at 1 endpoint | run 13, sign-off, flow at e172c4a |
+| Routed hold WNS, sign-off | at least 0 | met in every mode at every corner (+0.171 ns slow, +0.101 typical, +0.037 fast); run 12 missed shift hold at the sdr_dq inputs by 0.775 ns, which the W10 change removed | run 13, sign-off |
+| SDRAM output hold (-1.2 ns budget) | at least 0 | met (inside the func hold above) | run 13, sign-off |
 | Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 46,974 (10,539 flip-flops, 0.840 mm2); 46,716 with the W10 change (0.839 mm2) | run 10, a989853; run 13, 1684b01 |
 | ACS_UNITS | 16, 32 or 64 | 32 | 6f16dc8 |
-| Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523; the same in run 12's sign-off |
-| Coverage, lines and branches | 90% each | 98.4% and 96.4% | sign-off coverage, 7fc8523 and run 12 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, run 12 |
-| Utilization, cells and macros over the core | 56% | 54% placed, 58.4% routed after the trim rounds | runs 10 and 12 |
-| Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,308 x 2,310 um, die 3,111 um square (9.68 mm2); 58.4% routed, over the 56% that sized the core | runs 4, 10 and 12, `make check-floorplan` |
-| core_clk insertion and skew | 3.5 ns and 0.7 ns | 4.78 ns at most and skew 3.37 ns at the slow corner, 2.83 ns and 2.19 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink); run 11b: 5.01 and 3.62 ns | run 12, `make check-clocks` |
-| Global route overflow | 0 | 0 | runs 3, 4, 7 and 10 (runs 11 and 12 keep run 10's routing) |
-| Static IR drop per rail | 1.6% at virus power | VDD 0.41% (4.86 mV), VSS 0.42% (5.03 mV) at 119.2 mW | run 12, sign-off |
-| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run) | runs 11, 11b and 12, sign-off |
+| Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523; the same in run 13's sign-off |
+| Coverage, lines and branches | 90% each | 98.4% and 96.4% | sign-off coverage, 7fc8523 and runs 12 and 13 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, runs 12 and 13 |
+| Utilization, cells and macros over the core | 56% | 54% placed, 58.8% routed after the trim rounds | runs 10 and 13 |
+| Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,308 x 2,310 um, die 3,111 um square (9.68 mm2); 58.8% routed, over the 56% that sized the core | runs 4, 10 and 13, `make check-floorplan` |
+| core_clk insertion and skew | 3.5 ns and 0.7 ns | 5.18 ns at most and skew 3.55 ns at the slow corner, 3.00 ns and 2.21 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink, a lockup latch the latest); run 12: 4.78 and 3.37 ns. Run 14's tree at its own stage: 4.35 and 3.07 ns slow, 2.84 and 2.10 ns fast, on placement estimates | run 13, `make check-clocks`; run 14 |
+| Global route overflow | 0 | 0 | runs 3, 4, 7, 10, 13 and 14 |
+| Static IR drop per rail | 1.6% at virus power | VDD 0.39% (4.62 mV), VSS 0.35% (4.16 mV) at 120.1 mW | run 13, sign-off |
+| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run) | runs 11, 11b, 12 and 13, sign-off |
 | Metal, Activ and GatPoly density | kit's minimums | every 800 um metal window at least 31.98%, Activ 36.4%, GatPoly 16.0% | run 10, `flow/fill.py` |
-| LVS | clean | pass, 28 of 28 items | runs 3, 4, 6, 10, 11, 11b and 12, sign-off |
-| Antennas | none | 0 | run 12, sign-off |
-| Gate-level runs | every run from four starts, two netlists | all 24 pass (the W8 fix in both netlists) | runs 10, 11 and 12, sign-off |
-| Final netlist against the RTL (rtl check) | proved | pass, 6 of 6 items (the merged SRAM input registers under `[[retimed]]`) | run 12, sign-off |
-| Scan | six chains by location | 6 chains of 1,754 to 1,757, 3 lockup latches; shift simulation passes | run 12 final netlist, `make check-scan` |
+| LVS | clean | pass, 28 of 28 items | runs 3, 4, 6, 10, 11, 11b, 12 and 13, sign-off |
+| Antennas | none | 0 | runs 12 and 13, sign-off |
+| Gate-level runs | every run from four starts, two netlists | all 24 pass (the W8 fix in both netlists) | runs 10 to 13, sign-off |
+| Final netlist against the RTL (rtl check) | proved | pass, 6 of 6 items (the merged SRAM input registers under `[[retimed]]`) | runs 12 and 13, sign-off |
+| Scan | six chains by location | 6 chains of 1,754 to 1,757, 3 lockup latches; shift simulation passes | run 13 final netlist, `make check-scan` |
 
 ## Status
 
@@ -111,38 +117,37 @@ Closed: the specification, interface and review documents; the reference model; 
 unit of the plan in RTL, each tested against the model on its own; the top-level bench
 (12 runs, all passing on RTL, with the power-virus run); coverage and mutants above their
 bars; the full chip rebuilt from this checkout, placed, routed, repaired by ECO and
-streamed to GDS with seal ring and fill (runs 10, 11 and 12); on run 12's GDS, sign-off's
+streamed to GDS with seal ring and fill (runs 10 to 13); on run 13's GDS, sign-off's
 gate-level runs (all 24), rtl (with the wrappers' merged SRAM input registers listed
 under `[[retimed]]`), equivalence, routing, antenna, crossings, grid, power, DRC (0
-markers, main rules and density) and LVS, with the results under Targets.
+markers, main rules and density), LVS, hold in every mode and corner (W10) and the clock
+limits (shift port skew, clock-pin slew), with the results under Targets.
 
-Open, each with its figure above, in `runs/r12_trim.rst` or in `signoff/pending`:
+Open, each with its figure above, in `runs/r13_w10.rst` or in `signoff/pending`:
 
-- Shift-mode hold at the SDRAM data inputs of run 12, -0.775 ns (slow), -0.595 ns
-  (typical) and -0.479 ns (fast) at 12 to 14 of 16 endpoints (design review W10). The RTL
-  change of 1684b01 removes these paths in test mode; run 13 carries it, and its shift
-  round read no hold miss at the slow or fast corner on its own wires (flow timing), but
-  run 13 has not reached sign-off.
-- Setup at the slow corner in func and bist, -0.353 ns at one endpoint (`u_bit_deint`
-  delay line, `held_layer[1]` to `write_value[2]`), left by the trim rounds' own routing
-  (run 11: -0.043 ns at another endpoint).
-- Shift-mode port skew, 1.759 ns (slow, 26 registers) and 1.569 ns (typical, 4) against
-  1.5 ns, all in the outer codec's wrappers `u_byd` and `u_byi` under one trim buffer
-  whose tap stands at the root of the register tree (run 11: 1.92 ns at 143 registers).
-  e172c4a puts a repeater each 400 um on such wires; it has not been routed yet.
-  The clock-pin slew item passes (119.6 ps against 150 ps; run 11: 157 ps).
-- Capacitance at 2 pins, 314.5 fF and 304.3 fF against 300 fF at the slow corner (run 11:
-  one pin at 303.9 fF), after the trim rounds' own routing.
-- core_clk insertion and skew (project's clock script) 4.78 ns and 3.37 ns at the slow corner, 2.83 ns and
-  2.19 ns at the fast one, against 3.5 ns and
-  0.7 ns; the pad's own rise and fall differ by 1.23 ns for the falling-edge sinks, so the
-  skew target is not met by this tree's structure.
-- Routed utilization 58.4%, over the 56% that sized the core.
-- The bench's 12 runs take 41 to 50 s against the 40 s that design.json allows (41 s in
-  run 12's sign-off)
-  (sign-off notes it; runs measured at 48.6 and 49.8 s on a loaded machine).
+- Setup at the slow corner in func and bist, -1.279 ns at 54 endpoints (run 13; run 12:
+  -0.353 ns at one). The worst paths launch from clock-gated registers about 1 ns ahead
+  of the capturing registers on the flat tree, with hold delay cells on the shared logic;
+  each ECO round's own routing leaves such endpoints. Run 14's tree is the answer under
+  way.
+- Slew at one SRAM input, 0.5961 ns against 0.5952 ns (run 13).
+- Routing rules: 2 Metal1 Min_Area markers at the wire stubs of the cell that the supply
+  stage of 6973413 removes (run 13's second sign-off run); the stage must also trim the
+  stubs, or the clone must not be made (repair_timing without gate cloning in the
+  clock-tree stage).
+- core_clk insertion and skew (project's clock script), 5.18 ns and 3.55 ns at the slow
+  corner, against 3.5 ns and 0.7 ns. Run 14's tree brings the rising-edge registers
+  within the insertion target at its own stage, but the falling-edge registers stay 0.9
+  to 1.0 ns later, most of it the pad's own fall, so the skew target is not met by the
+  tree alone.
+- Routed utilization 58.8%, over the 56% that sized the core.
+- The bench's 12 runs take 41 to 50 s against the 40 s that design.json allows (47 s in
+  run 13's sign-off, which notes it).
 - Nine mutants survive (4 of 30 and 5 of 20, inside the bars); `tb/README.rst` gives for
   each why no run within the interface's clocks and the 40 s budget sees it at the pins.
   One (`rs_syndrome`, a held byte kept on an abort) could be seen after a lost lock, which
   takes two frames, beyond the budget.
-- Weaknesses W2 to W10 of the review list.
+- In run 13's last round, 1,106 cells drive nothing or only such cells: the tree
+  builder's dummy loads, and clock and repair buffers that the ECO rounds left without a
+  load. Only a cell with an open input is removed (6973413).
+- Weaknesses W2 to W9 of the review list.

@@ -139,6 +139,29 @@ proc is_buffer {inst} {
   return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
 
+# Odd number of inverters between a clock net and the first cell up its tree
+# that is neither a buffer nor an inverter (the pad or a clock gate)
+proc clock_inverted {net} {
+  set inverted 0
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [trim_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![is_buffer $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  return $inverted
+}
+
 # A new cell at a place, its input on one net and its output on a new one
 proc trim_cell {master name input_net location} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -169,7 +192,7 @@ proc early_leaves {} {
       continue
     }
     set driver [trim_driver [$iterm getNet]]
-    set inverted [expr {$driver ne "" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]}]
+    set inverted [clock_inverted [$iterm getNet]]
     set latency [expr {$inverted ? $arrival - $half : $arrival}]
     set total [expr {$total + $latency}]
     lappend sinks [list $iterm $inverted $latency $driver]
@@ -180,14 +203,21 @@ proc early_leaves {} {
   set mean [expr {$total / [llength $sinks]}]
   set limit [expr {$mean + $::early_window}]
 
-  # Leaves: the buffers that drive the inverters of late falling-edge sinks
+  # Leaves: the buffers that drive the inverters of late falling-edge sinks.
+  # A sink whose inverter stands higher up, on a falling-edge tree of its
+  # own, is counted and left alone.
   set leaves [dict create]
+  set deep 0
   foreach sink $sinks {
     lassign $sink iterm inverted latency driver
     if {!$inverted || $latency <= $limit} {
       continue
     }
     set inverter [$driver getInst]
+    if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+      incr deep
+      continue
+    }
     set leaf_driver [trim_driver [[$inverter findITerm A] getNet]]
     if {$leaf_driver eq "" || ![is_buffer [$leaf_driver getInst]]} {
       continue
@@ -292,8 +322,8 @@ proc early_leaves {} {
       }
     }
   }
-  puts [format "eco %s early: mean %.3f ns, limit %.3f ns, leaves %d, moved %d, taps %d, repeaters %d, buffers %d, registers %d" \
-          $::stage $mean $limit [dict size $leaves] $moved $taps $repeaters $made [llength $registers]]
+  puts [format "eco %s early: mean %.3f ns, limit %.3f ns, leaves %d, moved %d, taps %d, repeaters %d, buffers %d, registers %d, late sinks without their own inverter %d" \
+          $::stage $mean $limit [dict size $leaves] $moved $taps $repeaters $made [llength $registers] $deep]
 
   # The moved registers' scan enables on a branch of their own
   set enables {}

@@ -36,9 +36,10 @@ create_generated_clock -name core_clk_fall -invert -divide_by 1 -source [get_por
 # Liberty's fanout limit of 8 binds the tree too, so leaves take at most 8
 # sinks. Trunks get a buffer every 600 um, because at 200 um a path held
 # three buffers on each of the first two levels, at 0.12 ns each for 0.02 ns
-# of wire. Gated branches are balanced by level against free ones.
+# of wire. (-balance_levels is left out: this tool reports it obsolete,
+# CTS-0132, and ignores it.)
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 600 -balance_levels \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 600 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -apply_ndr none
 delete_generated_clock [get_clocks core_clk_fall]
@@ -177,8 +178,17 @@ report_clock_skew -hold >> $::env(REPORT_DIR)/clock_skew.rpt
 report_clock_latency >> $::env(REPORT_DIR)/clock_skew.rpt
 
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# No gate cloning here: in run 13 this repair copied the SDRAM clock mux, and
+# the copy was left driving nothing with its A1 on no net (the sign-off
+# structure check's undriven pin), and its removal left Metal1 stubs that
+# broke Min_Area. A copied clock mux would also split a built tree.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 0.05
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]] && [string match *clock_mux* [$inst getName]]} {
+    utl::error FLW 82 "the clock-tree stage's repair copied a clock mux: [$inst getName]"
+  }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

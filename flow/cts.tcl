@@ -44,6 +44,36 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -apply_ndr none
 delete_generated_clock [get_clocks core_clk_fall]
 
+# The tree builder gives macro and register sinks of a gated clock separate
+# drivers by copying the gate. It copied the SDRAM clock mux with A1 on no net
+# and no load on its output (run 15, as in run 13, where the copy reached the
+# GDS: the sign-off structure check's undriven pin, and after its late removal
+# two Metal1 Min_Area markers at its wire stubs). A copy that drives nothing
+# comes out here, before any wire is drawn.
+foreach inst [$block getInsts] {
+  if {![string match clone_* [$inst getName]]} {
+    continue
+  }
+  set loads 0
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} { incr loads }
+      }
+      incr loads [llength [[$iterm getNet] getBTerms]]
+    }
+  }
+  if {$loads == 0} {
+    utl::info FLW 83 "removed [$inst getName], a copy that drives nothing"
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # The SDRAM clock divider and the test inputs of the three clock muxes are
 # sinks of core_clk too, so the tree builder gives them a leaf's latency, and
 # the trees behind them then end 1 to 2.5 ns after core_clk's leaves (sdram_clk
@@ -178,15 +208,11 @@ report_clock_skew -hold >> $::env(REPORT_DIR)/clock_skew.rpt
 report_clock_latency >> $::env(REPORT_DIR)/clock_skew.rpt
 
 repair_design
-# No gate cloning here: in run 13 this repair copied the SDRAM clock mux, and
-# the copy was left driving nothing with its A1 on no net (the sign-off
-# structure check's undriven pin), and its removal left Metal1 stubs that
-# broke Min_Area. A copied clock mux would also split a built tree.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 foreach inst [$block getInsts] {
   if {[string match clone_* [$inst getName]] && [string match *clock_mux* [$inst getName]]} {
-    utl::error FLW 82 "the clock-tree stage's repair copied a clock mux: [$inst getName]"
+    utl::error FLW 82 "a copy of a clock mux is left after the clock-tree stage: [$inst getName]"
   }
 }
 detailed_placement

@@ -34,6 +34,7 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 13  05:00 ECO, 13 rounds    -0.559 (22) -8.40    0 (23)      0        0 (6)   0.839      `r13_w10.rst`_
 13s 06:39 sign-off (GDS)    -1.279 (24) -24.48   +0.037 (25) 0        0       0.839      `r13_w10.rst`_
 14  05:05 global route      -0.39 (26)  -22.9    -0.30 (27)  0        -       0.839      `r14_clock_tree.rst`_
+15  16:45 clock tree        -0.123 (28) -0.3     -           -        -       0.839      `r15_rebuild.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -70,7 +71,9 @@ at the slow corner, 54 endpoints; shift setup +2.597 ns. The structure check fai
 dangling copy of the SDRAM clock mux, which the supply stage of 6973413 removes. (25)
 Every mode, fast corner; met at every corner in every mode. (26) Run 13's placement with
 the clock tree of d13356c, after the global-route repair rounds. (27) Before the ECO
-rounds' hold repair (run 13 at the same point: -0.04 ns).
+rounds' hold repair (run 13 at the same point: -0.04 ns). (28) The whole chip again
+with the flow of 8b84004 on a machine without the build folder: the clock-tree stage's
+own setup repair on placement estimates, worst at an sdr_dq input register.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -87,3 +90,4 @@ rounds' hold repair (run 13 at the same point: -0.04 ns).
 .. _r12_trim.rst: r12_trim.rst
 .. _r13_w10.rst: r13_w10.rst
 .. _r14_clock_tree.rst: r14_clock_tree.rst
+.. _r15_rebuild.rst: r15_rebuild.rst

@@ -22,17 +22,22 @@ e172c4a (ten ECO rounds, three trim rounds, the supply stage, the GDS with seal 
 fill). Its first complete sign-off run ends in `SIGNOFF FAIL`: 25 checks pass, DRC, LVS, IR
 drop, gate-level runs and the clock limits among them, and the shift hold miss of W10 is
 gone. Func setup (-1.279 ns at 54 endpoints) and one slew pin stay open on their pending
-rows. The structure check failed on one undriven pin of a dangling cell that the resizer
+rows. The structure check failed on one undriven pin of a dangling cell that the tree builder
 left in the clock-tree stage, and the clocks check only on a pending row that run 13 no
 longer needed. 6973413 removes that cell in the supply stage and the row is gone; the
 second complete sign-off run on the remade GDS ends in `SIGNOFF FAIL`: 26 passed, structure
 and clocks pass, but routing now fails on 2 Metal1 Min_Area markers, the wire stubs left
 at the removed cell's A0 and S pins. The record is `runs/r13_w10.rst`.
 
-`make flow-gds` from this checkout builds run 14, whose clock tree is rebuilt
-(d13356c: a buffered trunk from the pad, the falling-edge registers on a tree of their
-own, `runs/r14_clock_tree.rst`). Run 14 was judged at global route; its ECO rounds had
-not finished when this was written, and it has not been through sign-off.
+`make flow-gds` from this checkout builds run 15: run 14's clock tree (ea45b83: a
+buffered trunk from the pad, the falling-edge registers on a tree of their own,
+`runs/r14_clock_tree.rst`), and since 8b84004 the clock-tree stage removes the tree
+builder's copies of a gate that drive nothing, right after the tree is built. The undriven
+pin of run 13 was such a copy of the SDRAM clock mux, made by the tree builder (not, as
+run 13's record first read, by the resizer). Run 14's databases were lost with its
+machine before its ECO rounds ended. Run 15 reached global route in this checkout's last
+session and has not been through the ECO rounds, the GDS or sign-off
+(`runs/r15_rebuild.rst`).
 
 ## Layout
 

@@ -1199,6 +1199,9 @@ module oleander_tb;
   localparam int FRAME_ERROR_POSITION = 150;
   localparam int FRAME_RUN_SYMBOLS = FRAME_SYMBOLS + 3;
   localparam realtime FRAME_LAST_WAIT = 200000.0;
+  localparam int FRAME_LAST_PERIOD = 3000;
+  localparam int MODE_THREE_WRITES = 1400;
+  localparam realtime MODE_THREE_WAIT = 320000.0;
 
   bit tmcc_bits [int];
   bit tmcc_phase [52];
@@ -1340,6 +1343,15 @@ module oleander_tb;
     end
   endtask
 
+  function automatic bit points_in_both_halves();
+    int lowest;
+    int highest;
+    if (!u_sdram.point_carrier_seen.first(lowest) || !u_sdram.point_carrier_seen.last(highest)) begin
+      return 1'b0;
+    end
+    return lowest < data_carriers / 2 && highest >= data_carriers / 2;
+  endfunction
+
   task automatic check_lock_bit(input logic expected, input string when);
     logic [15:0] status;
     u_spi.read_register(REG_STATUS, status);
@@ -1356,8 +1368,11 @@ module oleander_tb;
     for (int number = 0; number < FRAME_SYMBOLS; number++) begin
       make_symbol(number, 1'b1, number == FRAME_SYMBOLS - 1 ? FRAME_END_PERIOD : SHORT_PERIOD);
     end
+
+    // The last symbol of frame 1 is followed by rst_n and not by a strobe, so its period
+    // only has to hold its burst
     for (int number = FRAME_SYMBOLS; number < FRAME_RUN_SYMBOLS; number++) begin
-      make_symbol(number, 1'b0, symbol_period);
+      make_symbol(number, 1'b0, number == FRAME_RUN_SYMBOLS - 1 ? FRAME_LAST_PERIOD : symbol_period);
     end
     preload_transmit_rows();
 
@@ -1430,7 +1445,13 @@ module oleander_tb;
     check_range("TMCC_ERRORS after frame 0", counters.tmcc_errors, 1, 1);
     check_range("CARRIER_ERRORS after frame 0", counters.carrier_errors, FRAME_SYMBOLS, FRAME_SYMBOLS);
 
-    wait_for_symbol(FRAME_RUN_SYMBOLS - 1, FRAME_LAST_WAIT);
+    // The output after the last strobe sent and regenerated points in both halves of the
+    // symbol, by FRAME_LAST_WAIT after that strobe
+    wait_for_symbol(FRAME_RUN_SYMBOLS - 1, 0.0);
+    while (!(points_in_both_halves() && u_monitor.output_after(FRAME_RUN_SYMBOLS - 1) && u_monitor.closed)
+           && $realtime - u_demod.symbol_time < FRAME_LAST_WAIT) begin
+      #(1000.0);
+    end
     read_counters(counters, 1'b0);
     check_lock_bit(1'b1, "in frame 1");
     check_range("TMCC_ERRORS in frame 1", counters.tmcc_errors, 1, 1);
@@ -1487,7 +1508,13 @@ module oleander_tb;
     fork
       send_plan(MODE_THREE_FIRST, 2);
     join_none
-    wait_for_symbol(MODE_THREE_FIRST + 1, 320000.0);
+
+    // Receive writes of symbol 0, up to MODE_THREE_WAIT after strobe 1
+    wait_for_symbol(MODE_THREE_FIRST + 1, 0.0);
+    while (u_sdram.receive_matches - matched < MODE_THREE_WRITES
+           && $realtime - u_demod.symbol_time < MODE_THREE_WAIT) begin
+      #(1000.0);
+    end
     if (!u_sdram.ready() || u_sdram.ready_time > u_demod.symbol_time) begin
       fail("SDRAM not initialized by the second strobe in mode 3");
     end
@@ -1497,9 +1524,9 @@ module oleander_tb;
     end
     $display("oleander_tb: mode 3, SDRAM ready at %0.1f us, %0d receive writes of symbol 0 matched",
              u_sdram.ready_time / 1000.0, u_sdram.receive_matches - matched);
-    if (u_sdram.receive_matches - matched < 1400) begin
-      fail($sformatf("%0d receive writes of symbol 0 in mode 3 within 320 us of strobe 1, expected 1400",
-                     u_sdram.receive_matches - matched));
+    if (u_sdram.receive_matches - matched < MODE_THREE_WRITES) begin
+      fail($sformatf("%0d receive writes of symbol 0 in mode 3 within %0.0f us of strobe 1, expected %0d",
+                     u_sdram.receive_matches - matched, MODE_THREE_WAIT / 1000.0, MODE_THREE_WRITES));
     end
     if (u_monitor.output_after(0)) begin
       fail("output symbol in mode 3 after the first strobe");

@@ -839,11 +839,12 @@ module oleander_tb;
     // Layers with valid packets from the RS start
     for (int layer = 0; layer < 3; layer++) begin
       int due;
-      due = first_due_symbol(layer);
-      if (run_length >= 19 && layer_bytes[layer] >= 156 && due <= run_length - 1
-          && layer_matches[layer] == 0) begin
-        fail($sformatf("layer %c: no listed transmit-ring point written correctly, the first is due by strobe %0d of %0d",
-                       8'h41 + layer, due, run_length - 1));
+      if (run_length >= 19 && layer_bytes[layer] >= 156 && layer_matches[layer] == 0) begin
+        due = first_due_symbol(layer);
+        if (due <= run_length - 1) begin
+          fail($sformatf("layer %c: no listed transmit-ring point written correctly, the first is due by strobe %0d of %0d",
+                         8'h41 + layer, due, run_length - 1));
+        end
       end
     end
     if (run_length == case_length && u_sdram.expected_matches < int'(params[16])) begin

@@ -1562,7 +1562,7 @@ module oleander_tb;
     // Symbols sent in each run. The SDRAM schedule fixes a symbol at about 30,000 core cycles,
     // so only three runs go past the TMCC lock on symbol 16.
     case (test_name)
-      "virus": run_length = 20;
+      "virus": run_length = 22;
       "interleave_mix": run_length = 20;
       "mode_two_three": run_length = FRAME_RUN_SYMBOLS;
       "uncorrectable": run_length = 21;

@@ -1200,7 +1200,6 @@ module oleander_tb;
   localparam int FRAME_ERROR_POSITION = 150;
   localparam int FRAME_RUN_SYMBOLS = FRAME_SYMBOLS + 3;
   localparam realtime FRAME_LAST_WAIT = 200000.0;
-  localparam int FRAME_LAST_PERIOD = 3000;
   localparam int MODE_THREE_WRITES = 1400;
   localparam realtime MODE_THREE_WAIT = 320000.0;
 
@@ -1344,15 +1343,6 @@ module oleander_tb;
     end
   endtask
 
-  function automatic bit points_in_both_halves();
-    int lowest;
-    int highest;
-    if (!u_sdram.point_carrier_seen.first(lowest) || !u_sdram.point_carrier_seen.last(highest)) begin
-      return 1'b0;
-    end
-    return lowest < data_carriers / 2 && highest >= data_carriers / 2;
-  endfunction
-
   task automatic check_lock_bit(input logic expected, input string when);
     logic [15:0] status;
     u_spi.read_register(REG_STATUS, status);
@@ -1369,11 +1359,8 @@ module oleander_tb;
     for (int number = 0; number < FRAME_SYMBOLS; number++) begin
       make_symbol(number, 1'b1, number == FRAME_SYMBOLS - 1 ? FRAME_END_PERIOD : SHORT_PERIOD);
     end
-
-    // The last symbol of frame 1 is followed by rst_n and not by a strobe, so its period
-    // only has to hold its burst
     for (int number = FRAME_SYMBOLS; number < FRAME_RUN_SYMBOLS; number++) begin
-      make_symbol(number, 1'b0, number == FRAME_RUN_SYMBOLS - 1 ? FRAME_LAST_PERIOD : symbol_period);
+      make_symbol(number, 1'b0, symbol_period);
     end
     preload_transmit_rows();
 
@@ -1446,13 +1433,7 @@ module oleander_tb;
     check_range("TMCC_ERRORS after frame 0", counters.tmcc_errors, 1, 1);
     check_range("CARRIER_ERRORS after frame 0", counters.carrier_errors, FRAME_SYMBOLS, FRAME_SYMBOLS);
 
-    // The output after the last strobe sent and regenerated points in both halves of the
-    // symbol, by FRAME_LAST_WAIT after that strobe
-    wait_for_symbol(FRAME_RUN_SYMBOLS - 1, 0.0);
-    while (!(points_in_both_halves() && u_monitor.output_after(FRAME_RUN_SYMBOLS - 1) && u_monitor.closed)
-           && $realtime - u_demod.symbol_time < FRAME_LAST_WAIT) begin
-      #(1000.0);
-    end
+    wait_for_symbol(FRAME_RUN_SYMBOLS - 1, FRAME_LAST_WAIT);
     read_counters(counters, 1'b0);
     check_lock_bit(1'b1, "in frame 1");
     check_range("TMCC_ERRORS in frame 1", counters.tmcc_errors, 1, 1);

@@ -453,14 +453,18 @@ after scan, the clock tree and repair, which at 56% utilization of standard cell
 macros over the core gave a core of about 2,150 um square. The first routed run (run 3 in
 ``runs/``) measured 2.98 mm2 of cells and macros, 64% of that core. At RTL freeze the
 core was therefore set from 56% of 2.98 mm2 (5.33 mm2): a core of 2,308 um square.
+The final clock tree, hold repair and ECO rounds then added cells: run 15, the first
+pass with that tree, measured 3.08 mm2 of cells and macros on its routed database, 57.7%
+of the 2,308 um core. The core is now set from 56% of that (5.49 mm2): 2,344 um square,
+which the row grid makes 2,344.3 x 2,347.4 um.
 
 The core edge lies 400 um inside the die edge: 140 um to the I/O row, 180 um of pad and
 80 um for the core ring and its clearance to the pads' own supply buses. The die is
-therefore about 3,108 um square (9.66 mm2), and each side has about 2,468 um between the
+therefore 3,149 um square (9.92 mm2), and each side has about 2,509 um between the
 corner cells for 23 pads of 80 um.
 
 The macros stand in two columns of horizontal strips, flush with the west and east core
-edges, with a logic spine of about 740 um between them (580 um in the first core). Their pins are on one long edge,
+edges, with a logic spine of about 775 um between them (580 um in the first core). Their pins are on one long edge,
 so macros come in pairs that face one logic band across their pin edges, and pairs stand
 back to back with a 10 um blocked gap. Only R0 (pins down) and MX (pins up) are used.
 

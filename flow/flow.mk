@@ -32,7 +32,7 @@ export CLOCK_GATE_MIN_FLOPS = 8
 
 # Floorplan. The core side follows from the synthesized area: see the
 # floorplan section of the specification.
-export CORE_SIZE ?= 2308
+export CORE_SIZE ?= 2344
 
 # Power grid: TopMetal straps across the core
 export GRID_TM1_WIDTH = 8.0

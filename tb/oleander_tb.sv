@@ -1491,12 +1491,7 @@ module oleander_tb;
       send_plan(MODE_THREE_FIRST, 2);
     join_none
 
-    // Receive writes of symbol 0, up to MODE_THREE_WAIT after strobe 1
-    wait_for_symbol(MODE_THREE_FIRST + 1, 0.0);
-    while (u_sdram.receive_matches - matched < MODE_THREE_WRITES
-           && $realtime - u_demod.symbol_time < MODE_THREE_WAIT) begin
-      #(1000.0);
-    end
+    wait_for_symbol(MODE_THREE_FIRST + 1, MODE_THREE_WAIT);
     if (!u_sdram.ready() || u_sdram.ready_time > u_demod.symbol_time) begin
       fail("SDRAM not initialized by the second strobe in mode 3");
     end

@@ -35,6 +35,8 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 13s 06:39 sign-off (GDS)    -1.279 (24) -24.48   +0.037 (25) 0        0       0.839      `r13_w10.rst`_
 14  05:05 global route      -0.39 (26)  -22.9    -0.30 (27)  0        -       0.839      `r14_clock_tree.rst`_
 15  16:45 clock tree        -0.123 (28) -0.3     -           -        -       0.839      `r15_rebuild.rst`_
+15  20:05 ECO, 10 rounds    0 (29)      0        0           0        0 (6)   0.839      `r15_rebuild.rst`_
+15s 21:06 sign-off (GDS)    +0.052      0        +0.024      0        0       0.839      `r15_rebuild.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -74,6 +76,8 @@ the clock tree of d13356c, after the global-route repair rounds. (27) Before the
 rounds' hold repair (run 13 at the same point: -0.04 ns). (28) The whole chip again
 with the flow of 8b84004 on a machine without the build folder: the clock-tree stage's
 own setup repair on placement estimates, worst at an sdr_dq input register.
+(29) eco_trim_setup on its own extraction; SIGNOFF PASS on the GDS, in every mode at the
+three corners.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst

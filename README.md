@@ -14,36 +14,27 @@ reference model and the bench vectors) and `doc/design_review.rst` (the review f
 and the weaknesses found while building, with their fixes and covering tests). The run
 records are in `runs/`.
 
-**The chip is not signed off.** The RTL was frozen at commit 6f16dc8 and changed twice
-since: at c52d40e for weakness W8, and at 1684b01 for weakness W10 (in test mode the
-SDRAM data inputs read as zero ahead of their register). The database put through
-sign-off last is run 13: the whole chip with the W10 change, built with the flow of
-e172c4a (ten ECO rounds, three trim rounds, the supply stage, the GDS with seal ring and
-fill). Its first complete sign-off run ends in `SIGNOFF FAIL`: 25 checks pass, DRC, LVS, IR
-drop, gate-level runs and the clock limits among them, and the shift hold miss of W10 is
-gone. Func setup (-1.279 ns at 54 endpoints) and one slew pin stay open on their pending
-rows. The structure check failed on one undriven pin of a dangling cell that the tree builder
-left in the clock-tree stage, and the clocks check only on a pending row that run 13 no
-longer needed. 6973413 removes that cell in the supply stage and the row is gone; the
-second complete sign-off run on the remade GDS ends in `SIGNOFF FAIL`: 26 passed, structure
-and clocks pass, but routing now fails on 2 Metal1 Min_Area markers, the wire stubs left
-at the removed cell's A0 and S pins. The record is `runs/r13_w10.rst`.
+**Run 15 is signed off.** Its GDS, built by `make flow-gds` with the flow of 8b84004 on
+the 2,308 um core, ends its sign-off run in `SIGNOFF PASS oleander_regen: 29 passed`
+(every check in the func, shift and bist modes at the slow, typical and fast corners;
+frozen, rebuilt, levels, faults and record not applicable). The RTL was frozen at commit
+6f16dc8 and changed twice since: at c52d40e for weakness W8, and at 1684b01 for weakness
+W10 (in test mode the SDRAM data inputs read as zero ahead of their register). Run 15
+carries run 14's clock tree (ea45b83: a buffered trunk from the pad, the falling-edge
+registers on a tree of their own, `runs/r14_clock_tree.rst`), and the clock-tree stage
+removes the tree builder's copies of a gate that drive nothing (8b84004). The record is
+`runs/r15_rebuild.rst`.
 
-`make flow-gds` from this checkout builds run 15: run 14's clock tree (ea45b83: a
-buffered trunk from the pad, the falling-edge registers on a tree of their own,
-`runs/r14_clock_tree.rst`), and since 8b84004 the clock-tree stage removes the tree
-builder's copies of a gate that drive nothing, right after the tree is built. The undriven
-pin of run 13 was such a copy of the SDRAM clock mux, made by the tree builder (not, as
-run 13's record first read, by the resizer). Run 14's databases were lost with its
-machine before its ECO rounds ended. Run 15 reached global route in this checkout's last
-session and has not been through the ECO rounds, the GDS or sign-off
-(`runs/r15_rebuild.rst`).
+Run 15's routed utilization was 57.7%, over the 56% that sizes the core. From a68a3af
+the core is 2,344 um square (die 3,149 um), and `make flow-gds` builds that core
+(run 16). The project's clock script still fails the core_clk insertion and skew targets
+(see Targets).
 
 ## Layout
 
-![routed chip, run 13](runs/r13_final.png)
+![routed chip, run 15](runs/r15_final.png)
 
-The routed chip of run 13 (core 2,308 um, die 3,111 um), with fill cells over the core:
+The routed chip of run 15 (core 2,308 um, die 3,111 um), with fill cells over the core:
 SRAM strips in the west and east columns, the logic spine between them, the pad ring
 outside. The placed cells of run 3 are easier to see in `runs/r03_placed.png`.
 
@@ -95,26 +86,26 @@ rounds from the shift round on took 23, 29, 18, 18 and 11 minutes, and the GDS 2
 |---|---|---|---|
 | Core clock | 8.333 ns | 8.333 ns in every flow stage | runs 1 to 4 |
 | Placed setup WNS, core_clk, slow corner, 5% OCV, 0.25 ns uncertainty | no worse than -0.42 ns | +0.065 ns (func and bist) | run 3, 768dfa4 with the SPI counter fix |
-| Routed setup WNS, slow corner, sign-off | at least 0 | -1.279 ns at 54 endpoints, TNS -24.48 ns (func and bist, `u_bit_deint.u_delay` `held_layer[1]` to `field_select[14]`); shift met (+2.597 ns); run 12: -0.353 ns at 1 endpoint | run 13, sign-off, flow at e172c4a |
-| Routed hold WNS, sign-off | at least 0 | met in every mode at every corner (+0.171 ns slow, +0.101 typical, +0.037 fast); run 12 missed shift hold at the sdr_dq inputs by 0.775 ns, which the W10 change removed | run 13, sign-off |
-| SDRAM output hold (-1.2 ns budget) | at least 0 | met (inside the func hold above) | run 13, sign-off |
-| Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 46,974 (10,539 flip-flops, 0.840 mm2); 46,716 with the W10 change (0.839 mm2) | run 10, a989853; run 13, 1684b01 |
+| Routed setup WNS, sign-off | at least 0 | met in every mode: func and bist +0.052 ns slow (`u_mem_bist.bist_write_reg` to `u_stg0.macro_bist_read_reg`), +1.252 typical, +1.916 fast; shift +2.902, +7.811, +10.272 ns; run 13: -1.279 ns at 54 endpoints | run 15, sign-off, flow at 8b84004 |
+| Routed hold WNS, sign-off | at least 0 | met in every mode at every corner: +0.042 ns slow, +0.051 typical, +0.024 fast (func, bist and shift) | run 15, sign-off |
+| SDRAM output hold (-1.2 ns budget) | at least 0 | met (+0.063 ns at the fast corner, sdr_cas_n) | run 15, sign-off |
+| Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 46,716 in the flow's count (10,539 flip-flops, 0.839 mm2); 46,732 in sign-off's size check (46,797 synth_cells) | runs 13 and 15, 1684b01 |
 | ACS_UNITS | 16, 32 or 64 | 32 | 6f16dc8 |
-| Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523; the same in run 13's sign-off |
-| Coverage, lines and branches | 90% each | 98.4% and 96.4% | sign-off coverage, 7fc8523 and runs 12 and 13 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, runs 12 and 13 |
-| Utilization, cells and macros over the core | 56% | 54% placed, 58.8% routed after the trim rounds | runs 10 and 13 |
-| Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,308 x 2,310 um, die 3,111 um square (9.68 mm2); 58.8% routed, over the 56% that sized the core | runs 4, 10 and 13, `make check-floorplan` |
-| core_clk insertion and skew | 3.5 ns and 0.7 ns | 5.18 ns at most and skew 3.55 ns at the slow corner, 3.00 ns and 2.21 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink, a lockup latch the latest); run 12: 4.78 and 3.37 ns. Run 14's tree at its own stage: 4.35 and 3.07 ns slow, 2.84 and 2.10 ns fast, on placement estimates | run 13, `make check-clocks`; run 14 |
-| Global route overflow | 0 | 0 | runs 3, 4, 7, 10, 13 and 14 |
-| Static IR drop per rail | 1.6% at virus power | VDD 0.39% (4.62 mV), VSS 0.35% (4.16 mV) at 120.1 mW | run 13, sign-off |
-| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run) | runs 11, 11b, 12 and 13, sign-off |
+| Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523; the same in runs 13 and 15's sign-off |
+| Coverage, lines and branches | 90% each | 98.43% and 96.35% | sign-off coverage, run 15 (922f715) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, runs 12, 13 and 15 |
+| Utilization, cells and macros over the core | 56% | 57.7% routed on the 2,308 um core (run 15); the 2,344 um core of a68a3af: 52.3% placed, 55.6% routed before the ECO rounds (run 16) | runs 15 and 16 |
+| Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,344.3 x 2,347.4 um, die 3,149 um square (9.92 mm2), from 56% of run 15's 3.08 mm2 of cells and macros; run 15 itself was built and signed off on the 2,308 um core (die 3,111 um, 9.68 mm2) | a68a3af; run 15 |
+| core_clk insertion and skew | 3.5 ns and 0.7 ns | 3.949 ns at most and skew 2.114 ns at the slow corner, 2.251 ns and 1.434 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink, a lockup latch the latest). The falling-edge registers that launch the SRAM inputs come about 1 ns after the rising-edge ones, most of it the core_clk pad's slow falling output (1.380 ns against 0.166 ns rising at the slow corner, with the 1.0 ns board transition) | run 15, `make check-clocks` |
+| Global route overflow | 0 | 0 | runs 3, 4, 7, 10, 13, 14, 15 and 16 |
+| Static IR drop per rail | 1.6% at virus power | VDD 0.358% (4.30 mV), VSS 0.302% (3.63 mV) at 114.75 mW | run 15, sign-off, `runs/r15_ir_vdd.png` and `runs/r15_ir_vss.png` |
+| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run); routing 0 violations | run 15, sign-off |
 | Metal, Activ and GatPoly density | kit's minimums | every 800 um metal window at least 31.98%, Activ 36.4%, GatPoly 16.0% | run 10, `flow/fill.py` |
-| LVS | clean | pass, 28 of 28 items | runs 3, 4, 6, 10, 11, 11b, 12 and 13, sign-off |
-| Antennas | none | 0 | runs 12 and 13, sign-off |
-| Gate-level runs | every run from four starts, two netlists | all 24 pass (the W8 fix in both netlists) | runs 10 to 13, sign-off |
-| Final netlist against the RTL (rtl check) | proved | pass, 6 of 6 items (the merged SRAM input registers under `[[retimed]]`) | runs 12 and 13, sign-off |
-| Scan | six chains by location | 6 chains of 1,754 to 1,757, 3 lockup latches; shift simulation passes | run 13 final netlist, `make check-scan` |
+| LVS | clean | pass, 28 of 28 items | runs 3, 4, 6, 10 to 13 and 15, sign-off |
+| Antennas | none | 0 | runs 12, 13 and 15, sign-off |
+| Gate-level runs | every run from four starts, two netlists | all 24 pass | runs 10 to 13 and 15, sign-off |
+| Final netlist against the RTL (rtl check) | proved | pass, 6 of 6 items (the merged SRAM input registers under `[[retimed]]`) | runs 12, 13 and 15, sign-off |
+| Scan | six chains by location | 6 chains of 1,754 to 1,757, 3 lockup latches; shift simulation passes | run 15 final netlist, `make check-scan` |
 
 ## Status
 
@@ -122,37 +113,28 @@ Closed: the specification, interface and review documents; the reference model; 
 unit of the plan in RTL, each tested against the model on its own; the top-level bench
 (12 runs, all passing on RTL, with the power-virus run); coverage and mutants above their
 bars; the full chip rebuilt from this checkout, placed, routed, repaired by ECO and
-streamed to GDS with seal ring and fill (runs 10 to 13); on run 13's GDS, sign-off's
-gate-level runs (all 24), rtl (with the wrappers' merged SRAM input registers listed
-under `[[retimed]]`), equivalence, routing, antenna, crossings, grid, power, DRC (0
-markers, main rules and density), LVS, hold in every mode and corner (W10) and the clock
-limits (shift port skew, clock-pin slew), with the results under Targets.
+streamed to GDS with seal ring and fill; run 15's GDS signed off (`SIGNOFF PASS`, every
+check in every mode at the three corners), with the project's floorplan, scan, four-state
+and SRAM pin checks passing on it.
 
-Open, each with its figure above, in `runs/r13_w10.rst` or in `signoff/pending`:
+Open, each with its figure above or in `runs/r15_rebuild.rst`:
 
-- Setup at the slow corner in func and bist, -1.279 ns at 54 endpoints (run 13; run 12:
-  -0.353 ns at one). The worst paths launch from clock-gated registers about 1 ns ahead
-  of the capturing registers on the flat tree, with hold delay cells on the shared logic;
-  each ECO round's own routing leaves such endpoints. Run 14's tree is the answer under
-  way.
-- Slew at one SRAM input, 0.5961 ns against 0.5952 ns (run 13).
-- Routing rules: 2 Metal1 Min_Area markers at the wire stubs of the cell that the supply
-  stage of 6973413 removes (run 13's second sign-off run); the stage must also trim the
-  stubs, or the clone must not be made (repair_timing without gate cloning in the
-  clock-tree stage).
-- core_clk insertion and skew (project's clock script), 5.18 ns and 3.55 ns at the slow
-  corner, against 3.5 ns and 0.7 ns. Run 14's tree brings the rising-edge registers
-  within the insertion target at its own stage, but the falling-edge registers stay 0.9
-  to 1.0 ns later, most of it the pad's own fall, so the skew target is not met by the
-  tree alone.
-- Routed utilization 58.8%, over the 56% that sized the core.
-- The bench's 12 runs take 41 to 50 s against the 40 s that design.json allows (47 s in
-  run 13's sign-off, which notes it).
+- core_clk insertion and skew (project's clock script), 3.949 ns and 2.114 ns at the
+  slow corner, 2.251 ns and 1.434 ns at the fast corner, against 3.5 ns and 0.7 ns. The
+  falling-edge registers that launch the SRAM inputs come about 1 ns after the
+  rising-edge ones, most of it the core_clk pad's slow falling output under the 1.0 ns
+  board transition, so the skew target is not met by the tree alone. The SDRAM divider is
+  the earliest sink.
+- The 2,344 um core of a68a3af (run 16) has not yet been signed off; run 15, on the
+  2,308 um core, ended at 57.7% routed utilization, over the 56% that sizes the core.
+- The bench's seconds follow the machine's load: 30.9 s in run 15's sign-off and 78 s
+  beside two layout runs, against the 40 s that the sign-off command asks; 47 s in
+  run 13's sign-off.
 - Nine mutants survive (4 of 30 and 5 of 20, inside the bars); `tb/README.rst` gives for
   each why no run within the interface's clocks and the 40 s budget sees it at the pins.
   One (`rs_syndrome`, a held byte kept on an abort) could be seen after a lost lock, which
   takes two frames, beyond the budget.
-- In run 13's last round, 1,106 cells drive nothing or only such cells: the tree
-  builder's dummy loads, and clock and repair buffers that the ECO rounds left without a
-  load. Only a cell with an open input is removed (6973413).
+- Cells that drive nothing: the tree builder's dummy loads, and clock and repair buffers
+  that the ECO rounds leave without a load (1,106 in run 13; not counted on run 15). Only
+  a cell with an open input is removed (6973413).
 - Weaknesses W2 to W9 of the review list.

@@ -2,8 +2,8 @@
 # flow/flow.mk, whose settings and macros it uses.
 
 .PHONY: flow-eco flow-eco-last flow-final
-flow-eco: $(FLOW_BUILD)/eco_trim_hold.odb
-flow-eco-last: $(FLOW_BUILD)/eco_trim_hold.odb
+flow-eco: $(FLOW_BUILD)/eco_close_hold.odb
+flow-eco-last: $(FLOW_BUILD)/eco_close_hold.odb
 flow-final: $(FLOW_BUILD)/final.odb
 
 ECO_FUNC_SDC = $(addprefix $(CURDIR)/constraints/,clocks.sdc func.sdc ports.sdc crossings.sdc)
@@ -67,10 +67,21 @@ $(eval $(call eco_round,eco_trim_setup,eco_trim_shift,$(ECO_FUNC_SDC),slow,desig
 $(eval $(call eco_round,eco_trim_hold,eco_trim_setup,$(ECO_FUNC_SDC),fast,hold,flow/eco_trim.tcl))
 $(FLOW_BUILD)/eco_trim_shift.stamp $(FLOW_BUILD)/eco_trim_setup.stamp $(FLOW_BUILD)/eco_trim_hold.stamp: flow/eco_last.tcl
 
+# Two closing rounds for what the trim rounds' own routing left (run 16's
+# sign-off run: one net at 304.7 fF against 300 fF with its three loads at a
+# 2.712 ns slew, and one hold endpoint at -0.0004 ns at the fast corner):
+# slew and capacitance on the extracted wires at the slow corner, then hold at
+# the fast corner alone with a delay cell at each pin that fails on the
+# extracted wires before the resizer runs, and at each that it leaves
+# (flow/eco_close.tcl)
+$(eval $(call eco_round,eco_close_electrical,eco_trim_hold,$(ECO_FUNC_SDC),slow,electrical,flow/eco_last.tcl))
+$(eval $(call eco_round,eco_close_hold,eco_close_electrical,$(ECO_FUNC_SDC),fast,hold,flow/eco_close.tcl))
+$(FLOW_BUILD)/eco_close_hold.stamp: flow/eco_last.tcl
+
 # Sign-off views: the last round's, with the supply pins of the cells that the
 # ECO marks dont_touch on their nets (flow/supplies.tcl)
-$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_trim_hold.odb FORCE
+$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_close_hold.odb FORCE
 	$(call stamp,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
-	$(call run_stage,supplies,$(FLOW_BUILD)/eco_trim_hold.odb)
-	cp $(FLOW_BUILD)/eco_trim_hold.spef $(FLOW_BUILD)/final.spef
+	$(call run_stage,supplies,$(FLOW_BUILD)/eco_close_hold.odb)
+	cp $(FLOW_BUILD)/eco_close_hold.spef $(FLOW_BUILD)/final.spef

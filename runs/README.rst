@@ -37,6 +37,8 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 15  16:45 clock tree        -0.123 (28) -0.3     -           -        -       0.839      `r15_rebuild.rst`_
 15  20:05 ECO, 10 rounds    0 (29)      0        0           0        0 (6)   0.839      `r15_rebuild.rst`_
 15s 21:06 sign-off (GDS)    +0.052      0        +0.024      0        0       0.839      `r15_rebuild.rst`_
+16  22:38 ECO, 12 rounds    0 (30)      0        0           0        0 (6)   0.839      `r16_core.rst`_
+16s 23:43 sign-off (GDS)    +0.045      0        +0.013      0        0 (31)  0.839      `r16_core.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -78,6 +80,9 @@ with the flow of 8b84004 on a machine without the build folder: the clock-tree s
 own setup repair on placement estimates, worst at an sdr_dq input register.
 (29) eco_trim_setup on its own extraction; SIGNOFF PASS on the GDS, in every mode at the
 three corners.
+(30) Run 16, the 2,344 um core of a68a3af, with the closing rounds of 864283d, on
+eco_close_hold's extraction. (31) Sign-off's DRC; its routing check was killed for want
+of memory, so the run is not signed off.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -95,3 +100,4 @@ three corners.
 .. _r13_w10.rst: r13_w10.rst
 .. _r14_clock_tree.rst: r14_clock_tree.rst
 .. _r15_rebuild.rst: r15_rebuild.rst
+.. _r16_core.rst: r16_core.rst

@@ -26,9 +26,12 @@ removes the tree builder's copies of a gate that drive nothing (8b84004). The re
 `runs/r15_rebuild.rst`.
 
 Run 15's routed utilization was 57.7%, over the 56% that sizes the core. From a68a3af
-the core is 2,344 um square (die 3,149 um), and `make flow-gds` builds that core
-(run 16). The project's clock script still fails the core_clk insertion and skew targets
-(see Targets).
+the core is 2,344 um square (die 3,149 um), and `make flow-gds` builds that core with
+two closing ECO rounds (864283d): run 16, at 55.8%. Run 16's sign-off run passed every
+check that ran to its end, slack and electrical in every mode among them, but its routing
+check was killed when the machine ran out of memory, so run 16 is not signed off
+(`runs/r16_core.rst`). The project's clock script still fails the core_clk insertion and
+skew targets (see Targets).
 
 ## Layout
 
@@ -94,7 +97,7 @@ rounds from the shift round on took 23, 29, 18, 18 and 11 minutes, and the GDS 2
 | Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523; the same in runs 13 and 15's sign-off |
 | Coverage, lines and branches | 90% each | 98.43% and 96.35% | sign-off coverage, run 15 (922f715) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, runs 12, 13 and 15 |
-| Utilization, cells and macros over the core | 56% | 57.7% routed on the 2,308 um core (run 15); the 2,344 um core of a68a3af: 52.3% placed, 55.6% routed before the ECO rounds (run 16) | runs 15 and 16 |
+| Utilization, cells and macros over the core | 56% | 55.8% on the 2,344 um core (run 16: 52.3% placed, 55.6% routed before the ECO rounds); 57.7% on the 2,308 um core (run 15) | runs 15 and 16, `make check-floorplan` |
 | Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,344.3 x 2,347.4 um, die 3,149 um square (9.92 mm2), from 56% of run 15's 3.08 mm2 of cells and macros; run 15 itself was built and signed off on the 2,308 um core (die 3,111 um, 9.68 mm2) | a68a3af; run 15 |
 | core_clk insertion and skew | 3.5 ns and 0.7 ns | 3.949 ns at most and skew 2.114 ns at the slow corner, 2.251 ns and 1.434 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink, a lockup latch the latest). The falling-edge registers that launch the SRAM inputs come about 1 ns after the rising-edge ones, most of it the core_clk pad's slow falling output (1.380 ns against 0.166 ns rising at the slow corner, with the 1.0 ns board transition) | run 15, `make check-clocks` |
 | Global route overflow | 0 | 0 | runs 3, 4, 7, 10, 13, 14, 15 and 16 |
@@ -125,8 +128,10 @@ Open, each with its figure above or in `runs/r15_rebuild.rst`:
   rising-edge ones, most of it the core_clk pad's slow falling output under the 1.0 ns
   board transition, so the skew target is not met by the tree alone. The SDRAM divider is
   the earliest sink.
-- The 2,344 um core of a68a3af (run 16) has not yet been signed off; run 15, on the
-  2,308 um core, ended at 57.7% routed utilization, over the 56% that sizes the core.
+- Run 16, the 2,344 um core of a68a3af that `make flow-gds` builds, is not signed off.
+  Its routing check was killed for want of memory, on a final database of 4.67 GB that
+  grows with each ECO round from eco_last_hold on (run 15's: 1.25 GB). What grows has not
+  been found. Run 15, the signed-off chip, is on the 2,308 um core at 57.7%.
 - The bench's seconds follow the machine's load: 30.9 s in run 15's sign-off and 78 s
   beside two layout runs, against the 40 s that the sign-off command asks; 47 s in
   run 13's sign-off.

@@ -35,6 +35,36 @@ if {![file exists $input_spef]} {
 estimate_parasitics -global_routing
 
 # Worst and total slack at each corner, and electrical violators
+# Route guides stored more than once on a net. The global router's
+# incremental mode reads every net's guides from the database at its start
+# and writes them all again at its end without taking the old ones away, so
+# each round doubled them (run 16: 0.64 million guides after eco_setup, 2.5
+# million after eco_last_shift, 16.3 million after eco_trim_setup, all but
+# 0.6 million of them exact copies; its final database of 4.67 GB could not
+# be read by the routing check in 47 GB). A copy with the same layers, box
+# and flags is taken away; the router's routes are left as they are.
+proc remove_repeated_guides {label} {
+  set total 0
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set seen [dict create]
+    foreach guide [$net getGuides] {
+      incr total
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      set key [list [[$guide getLayer] getNumber] [expr {$via eq "NULL" ? -1 : [$via getNumber]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      if {[dict exists $seen $key]} {
+        odb::dbGuide_destroy $guide
+        incr removed
+      } else {
+        dict set seen $key 1
+      }
+    }
+  }
+  puts "eco $::stage guides $label [expr {$total - $removed}], repeated copies removed $removed"
+}
+
 proc eco_summary {label} {
   foreach corner $::corners {
     foreach {check delay} {setup max hold min} {
@@ -701,6 +731,7 @@ foreach net [$block getNets] {
 puts "eco $stage cells changed or moved [dict size $moved], nets rewired $rewired"
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/${stage}_congestion.rpt
+remove_repeated_guides "after global route"
 set route_options [list -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
@@ -717,6 +748,7 @@ check_placement -verbose
 global_connect
 
 # Written before extraction, as in extract.tcl
+remove_repeated_guides "written"
 set views $::env(STAGE_DIR)/$stage
 write_db $views.odb
 write_def $views.def

@@ -39,6 +39,8 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 15s 21:06 sign-off (GDS)    +0.052      0        +0.024      0        0       0.839      `r15_rebuild.rst`_
 16  22:38 ECO, 12 rounds    0 (30)      0        0           0        0 (6)   0.839      `r16_core.rst`_
 16s 23:43 sign-off (GDS)    +0.045      0        +0.013      0        0 (31)  0.839      `r16_core.rst`_
+16b 01:44 ECO, 12 rounds    0 (32)      0        0           0        0 (6)   0.839      `r16_core.rst`_
+16t 02:49 sign-off (GDS)    +0.045      0        +0.013      0        0       0.839      `r16_core.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -83,6 +85,10 @@ three corners.
 (30) Run 16, the 2,344 um core of a68a3af, with the closing rounds of 864283d, on
 eco_close_hold's extraction. (31) Sign-off's DRC; its routing check was killed for want
 of memory, so the run is not signed off.
+(32) Run 16's ECO rounds again with 2b66a66, which removes the route guides that each
+round repeated (final database 143 MB against 4.67 GB); every round's slack and edit
+lines as in run 16. Its sign-off run (16t): SIGNOFF PASS, 29 passed, in every mode at the
+three corners.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst

@@ -92,8 +92,9 @@ last line is ``SIGNOFF FAIL oleander_regen (not signed off): 28 passed; failed:
 routing``. We take the size of the database to be the cause. It grows with each ECO
 round from eco_last_hold on (283 MB, then 424 MB, 707 MB, 1.27 GB, 2.40 GB and 4.67 GB
 for final.odb, where run 15's final.odb had 1.25 GB), and the routing check loads it once
-per tile. What grows has not been found. The routing check alone, run again afterwards
-with ``--only routing -j 3``, was killed the same way on the same tile, beside the full run's LVS.
+per tile. The routing check alone, run again afterwards with ``--only routing -j 3``,
+was killed the same way on the same tile, beside the full run's LVS. What grows was found
+later (see Repeated route guides below).
 
 The slack figures below were read from the run's own timing tables (``sta.tsv`` of each
 mode and corner).
@@ -117,6 +118,100 @@ The drop maps are ``r16_ir_vdd.png`` and ``r16_ir_vss.png``. check-scan passes o
 final netlist, and check-floorplan passed on its first final database (55.8%). The
 project's clock check and the SRAM pin check were not run on run 16.
 
-``runs/signoff.csv`` keeps run 15's figures, the signed-off run's. Run 16's sign-off run
-recorded setup_slack_ns 0.045304, hold_slack_ns 0.012623, power_mw 114.89, die_area_um2
-9.9162e+06 and core_area_um2 5.503e+06.
+This second run did not write ``runs/signoff.csv``; the third run below did.
+
+Repeated route guides
+=====================
+
+Counting the objects in each round's database (an OpenROAD session reading the database
+and walking every net) showed the instances, nets, wires and their shapes unchanged from
+round to round, and the route guides growing:
+
+================ ============ ===================== ===============
+Database         Size         Route guides          Distinct guides
+================ ============ ===================== ===============
+extracted        145 MB       608,650               600,546
+eco_setup        143 MB       640,289               602,969
+eco_last_shift   212 MB       2,544,512             604,863
+eco_trim_setup   707 MB       16,295,303            not counted
+================ ============ ===================== ===============
+
+Every extra guide is an exact copy (same layer, via layer, box and flags) of one already
+on its net. The global router's incremental mode (``global_route -start_incremental`` and
+``-end_incremental``, as each ECO round uses it) reads every net's guides from the
+database when it starts and writes all of them again when it ends, without removing the
+old ones, so each round doubled them; a guide record in the database file is 34 bytes,
+which accounts for the 4.67 GB. 2b66a66 makes each round remove the repeated copies after
+its global route and again before it writes its database (``remove_repeated_guides`` in
+``flow/eco.tcl``).
+
+Run 16 again
+============
+
+``make FLOW_BUILD=build/run16 flow-gds`` with 2b66a66 reran every ECO round from
+eco_setup (the stages before them kept their stamps), 00:00 to 01:44. Each round printed
+the same slack, electrical and edit lines as before, word for word; only the guide lines
+are new. eco_setup removed 37,320 repeated guides, and every later round wrote between
+602,969 and 605,131 guides with none repeated. The rounds took 5 to 20 minutes each, and
+the chain from eco_setup to the GDS 1 h 44 min, alone on the machine. Databases: eco_close_hold and final 143 MB (4.67 GB before). The
+routed picture and the IR maps came out the same, byte for byte, as ``r16_final.png``,
+``r16_ir_vdd.png`` and ``r16_ir_vss.png``.
+
+Third sign-off run: signed off
+==============================
+
+From a clean worktree of 2b66a66, ``-j 12 --record``, 02:04 to 02:49 (45 minutes):
+
+::
+
+    PASS  bench        17 of 17 items passed, 34 s
+    PASS  electrical   28 of 28 items passed, 156 s
+    PASS  slack        63 of 63 items passed, 161 s
+    PASS  routing      5 of 5 items passed, 788 s
+    PASS  ir           2 of 2 items passed, 1386 s
+    PASS  drc          3 of 3 items passed, 1666 s
+    PASS  gatesim      24 of 24 items passed, 1808 s
+    PASS  mutants      2 of 2 items passed, 1824 s
+    PASS  lvs          27 of 27 items passed, 2465 s
+    SIGNOFF PASS oleander_regen: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The routing check, killed twice on the 4.67 GB database, passed in 13 minutes. Slack
+equals the second run's, from each mode's and corner's ``sta.tsv``:
+
+========= ================= ================== ==================
+Mode      Slow              Typical            Fast
+========= ================= ================== ==================
+func      setup +0.045,     setup +1.257,      setup +1.909,
+          hold +0.121       hold +0.067        hold +0.013
+bist      the same as func  the same as func   the same as func
+shift     setup +0.396,     setup +6.308,      setup +9.372,
+          hold +0.121       hold +0.067        hold +0.013
+========= ================= ================== ==================
+
+Other figures of the run: IR drop VDD 0.36% (4.37 mV), VSS 0.31% (3.77 mV) at 114.89 mW;
+DRC 0 (main rules and density; the kit's extra rules not run, 1,050 Pad.fR markers inside
+the kit's pads not counted); LVS 27 of 27; coverage 98.43% of lines and 96.35% of
+branches; mutants 26 of 30 and 15 of 20, with the same nine survivors; decoded_mbps 57.03;
+synth_cells 46,797. ``runs/signoff.csv`` holds this run's figures (``--record``).
+
+The project's own checks on this GDS's databases (sign-off's parasitics where they take
+them):
+
+================================ ==============================================================
+Check                            Result
+================================ ==============================================================
+check-floorplan (final.odb)      pass: utilization 55.8% (56% planned), keep-outs, pad sides,
+                                 macro orientation, 6 chains of 1,754 to 1,757
+check-scan (final.v)             pass: every chain flushed, 3,556 cycles each
+check-sram-pins                  slow: hold at least 3.605 ns, setup at least 0.155 ns; fast:
+                                 4.223 and 1.909 ns, over 2,948 timed pins (1,064 tied, 18
+                                 BIST enables without a Liberty check, weakness W9)
+check-clocks (sign-off SPEF)     fails: core_clk insertion 4.049 ns (3.5), skew 2.119 ns
+                                 (0.7) slow; skew 1.473 ns fast
+================================ ==============================================================
+
+check-clocks names the same sinks as on run 15: the latest is a falling-edge SRAM input
+register (``u_byi.macro_data[52]_reg``, 4.049 ns slow), the earliest the SDRAM divider
+(1.930 ns). A count on ``final.odb`` (a session walking every standard cell, not a
+project check) found 1,133 cells that drive nothing, all of them the tree builder's
+dummy loads (``clkload``); no clock or repair buffer is left without a load.

@@ -14,30 +14,29 @@ reference model and the bench vectors) and `doc/design_review.rst` (the review f
 and the weaknesses found while building, with their fixes and covering tests). The run
 records are in `runs/`.
 
-**Run 15 is signed off.** Its GDS, built by `make flow-gds` with the flow of 8b84004 on
-the 2,308 um core, ends its sign-off run in `SIGNOFF PASS oleander_regen: 29 passed`
-(every check in the func, shift and bist modes at the slow, typical and fast corners;
-frozen, rebuilt, levels, faults and record not applicable). The RTL was frozen at commit
-6f16dc8 and changed twice since: at c52d40e for weakness W8, and at 1684b01 for weakness
-W10 (in test mode the SDRAM data inputs read as zero ahead of their register). Run 15
-carries run 14's clock tree (ea45b83: a buffered trunk from the pad, the falling-edge
-registers on a tree of their own, `runs/r14_clock_tree.rst`), and the clock-tree stage
-removes the tree builder's copies of a gate that drive nothing (8b84004). The record is
-`runs/r15_rebuild.rst`.
+**Run 16 is signed off.** Its GDS, built by `make flow-gds` with the flow of 2b66a66 on
+the 2,344 um core (a68a3af: die 3,149 um, 9.92 mm2, 55.8% utilization), ends its sign-off
+run in `SIGNOFF PASS oleander_regen: 29 passed` (every check in the func, shift and bist
+modes at the slow, typical and fast corners; frozen, rebuilt, levels, faults and record
+not applicable). The record is `runs/r16_core.rst`. Run 15, the same RTL and flow on the
+2,308 um core at 57.7%, was signed off before it (`runs/r15_rebuild.rst`).
 
-Run 15's routed utilization was 57.7%, over the 56% that sizes the core. From a68a3af
-the core is 2,344 um square (die 3,149 um), and `make flow-gds` builds that core with
-two closing ECO rounds (864283d): run 16, at 55.8%. Run 16's sign-off run passed every
-check that ran to its end, slack and electrical in every mode among them, but its routing
-check was killed when the machine ran out of memory, so run 16 is not signed off
-(`runs/r16_core.rst`). The project's clock script still fails the core_clk insertion and
-skew targets (see Targets).
+The RTL was frozen at commit 6f16dc8 and changed twice since: at c52d40e for weakness W8,
+and at 1684b01 for weakness W10 (in test mode the SDRAM data inputs read as zero ahead of
+their register). Runs 15 and 16 carry run 14's clock tree (ea45b83: a buffered trunk from
+the pad, the falling-edge registers on a tree of their own, `runs/r14_clock_tree.rst`),
+and the clock-tree stage removes the tree builder's copies of a gate that drive nothing
+(8b84004). Two closing ECO rounds (864283d) repair what the trim rounds' own routing
+leaves, and each ECO round removes the route guides that the global router's incremental
+mode repeats (2b66a66; without it run 16's final database grew to 4.67 GB and the sign-off
+routing check ran out of memory). The project's clock script still fails the core_clk
+insertion and skew targets (see Targets).
 
 ## Layout
 
-![routed chip, run 15](runs/r15_final.png)
+![routed chip, run 16](runs/r16_final.png)
 
-The routed chip of run 15 (core 2,308 um, die 3,111 um), with fill cells over the core:
+The routed chip of run 16 (core 2,344 um, die 3,149 um), with fill cells over the core:
 SRAM strips in the west and east columns, the logic spine between them, the pad ring
 outside. The placed cells of run 3 are easier to see in `runs/r03_placed.png`.
 
@@ -63,8 +62,8 @@ Other targets:
 |---|---|
 | `make flow-place` | synthesis with clock gating and scan, floorplan, pads, macros, power grid, placement (a database a stage in `build/flow/`) |
 | `make flow-cts` | clock tree, with setup repair at the slow corner and hold repair at the fast corner and in shift |
-| `make flow-gds` | global route with repair, detailed route, extraction, the ten ECO rounds, the sign-off views, GDS with seal ring, the kit's metal fill and the project's own fill |
-| `make flow-eco` | the ten ECO rounds on the routed database: port delay chains, clock fanout and falling-edge leaves, slew on extracted wires, setup and hold in func and shift, input pad delays and the SDRAM data inputs' rise-delay pairs, TopMetal2 spacing at the pad straps (`flow/eco.tcl`, with `flow/eco_shift.tcl` for the shift round); then rebuffer chains taken out, setup without buffering, slew and capacitance in shift mode, and a delay cell at each hold pin that the resizer leaves (`flow/eco_last.tcl`); then late falling-edge clock leaves hung on taps from the trunk with repeaters on long wires, slow clock pins buffered, and setup and hold again (`flow/eco_trim.tcl`) |
+| `make flow-gds` | global route with repair, detailed route, extraction, the twelve ECO rounds, the sign-off views, GDS with seal ring, the kit's metal fill and the project's own fill |
+| `make flow-eco` | the twelve ECO rounds on the routed database: port delay chains, clock fanout and falling-edge leaves, slew on extracted wires, setup and hold in func and shift, input pad delays and the SDRAM data inputs' rise-delay pairs, TopMetal2 spacing at the pad straps (`flow/eco.tcl`, with `flow/eco_shift.tcl` for the shift round); then rebuffer chains taken out, setup without buffering, slew and capacitance in shift mode, and a delay cell at each hold pin that the resizer leaves (`flow/eco_last.tcl`); then late falling-edge clock leaves hung on taps from the trunk with repeaters on long wires, slow clock pins buffered, and setup and hold again (`flow/eco_trim.tcl`); then buffers on nets over their slew or capacitance limit and a delay cell at each pin failing hold on the extracted wires (`flow/eco_close.tcl`). Each round removes the route guides that the global router's incremental mode repeats |
 | `make flow-final` | the sign-off views from the last round, with the supply pins of the ECO's dont_touch cells on their nets (`flow/supplies.tcl`) |
 | `make check-floorplan` | utilization, keep-outs, pad sides and order, macro columns and orientation, scan chains, routing layers |
 | `make check-selftest` | shows each of the project's own checks failing on a bad input |
@@ -89,26 +88,26 @@ rounds from the shift round on took 23, 29, 18, 18 and 11 minutes, and the GDS 2
 |---|---|---|---|
 | Core clock | 8.333 ns | 8.333 ns in every flow stage | runs 1 to 4 |
 | Placed setup WNS, core_clk, slow corner, 5% OCV, 0.25 ns uncertainty | no worse than -0.42 ns | +0.065 ns (func and bist) | run 3, 768dfa4 with the SPI counter fix |
-| Routed setup WNS, sign-off | at least 0 | met in every mode: func and bist +0.052 ns slow (`u_mem_bist.bist_write_reg` to `u_stg0.macro_bist_read_reg`), +1.252 typical, +1.916 fast; shift +2.902, +7.811, +10.272 ns; run 13: -1.279 ns at 54 endpoints | run 15, sign-off, flow at 8b84004 |
-| Routed hold WNS, sign-off | at least 0 | met in every mode at every corner: +0.042 ns slow, +0.051 typical, +0.024 fast (func, bist and shift) | run 15, sign-off |
-| SDRAM output hold (-1.2 ns budget) | at least 0 | met (+0.063 ns at the fast corner, sdr_cas_n) | run 15, sign-off |
-| Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 46,716 in the flow's count (10,539 flip-flops, 0.839 mm2); 46,732 in sign-off's size check (46,797 synth_cells) | runs 13 and 15, 1684b01 |
+| Routed setup WNS, sign-off | at least 0 | met in every mode: func and bist +0.045 ns slow (`u_byi.u_macro/A_DOUT[4]` to `u_byi.read_data[4]_reg`), +1.257 typical, +1.909 fast; shift +0.396, +6.308, +9.372 ns; run 15: +0.052 ns slow; run 13: -1.279 ns at 54 endpoints | run 16, sign-off, flow at 2b66a66 |
+| Routed hold WNS, sign-off | at least 0 | met in every mode at every corner: +0.121 ns slow, +0.067 typical, +0.013 fast (func, bist and shift); run 15: +0.024 ns fast | run 16, sign-off |
+| SDRAM output hold (-1.2 ns budget) | at least 0 | met (+0.039 ns at the fast corner, sdr_we_n) | run 16, sign-off |
+| Standard cells (logic_cells at synthesis) | about 31,000 planned, 62,000 ceiling | 46,716 in the flow's count (10,539 flip-flops, 0.839 mm2); 46,732 in sign-off's size check (46,797 synth_cells) | runs 13, 15 and 16, 1684b01 |
 | ACS_UNITS | 16, 32 or 64 | 32 | 6f16dc8 |
-| Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523; the same in runs 13 and 15's sign-off |
-| Coverage, lines and branches | 90% each | 98.43% and 96.35% | sign-off coverage, run 15 (922f715) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, runs 12, 13 and 15 |
-| Utilization, cells and macros over the core | 56% | 55.8% on the 2,344 um core (run 16: 52.3% placed, 55.6% routed before the ECO rounds); 57.7% on the 2,308 um core (run 15) | runs 15 and 16, `make check-floorplan` |
-| Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,344.3 x 2,347.4 um, die 3,149 um square (9.92 mm2), from 56% of run 15's 3.08 mm2 of cells and macros; run 15 itself was built and signed off on the 2,308 um core (die 3,111 um, 9.68 mm2) | a68a3af; run 15 |
-| core_clk insertion and skew | 3.5 ns and 0.7 ns | 3.949 ns at most and skew 2.114 ns at the slow corner, 2.251 ns and 1.434 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink, a lockup latch the latest). The falling-edge registers that launch the SRAM inputs come about 1 ns after the rising-edge ones, most of it the core_clk pad's slow falling output (1.380 ns against 0.166 ns rising at the slow corner, with the 1.0 ns board transition) | run 15, `make check-clocks` |
+| Decoded rate, power virus (FIGURE decoded_mbps) | at least 54 Mbit/s | 57.03 Mbit/s | bench, 7fc8523; the same in runs 13, 15 and 16's sign-off |
+| Coverage, lines and branches | 90% each | 98.43% and 96.35% | sign-off coverage, runs 15 (922f715) and 16 (2b66a66) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, runs 12, 13, 15 and 16 |
+| Utilization, cells and macros over the core | 56% | 55.8% on the 2,344 um core (run 16's final database; 52.3% placed, 55.6% routed before the ECO rounds); 57.7% on the 2,308 um core (run 15) | runs 15 and 16, `make check-floorplan` |
+| Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,344.3 x 2,347.4 um, die 3,149 um square (9.92 mm2), from 56% of run 15's 3.08 mm2 of cells and macros, built and signed off as run 16; run 15 was signed off on the 2,308 um core (die 3,111 um, 9.68 mm2) | a68a3af; runs 15 and 16 |
+| core_clk insertion and skew | 3.5 ns and 0.7 ns | missed: 4.049 ns at most and skew 2.119 ns at the slow corner, skew 1.473 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink, a falling-edge SRAM input register the latest); run 15: 3.949 and 2.114 ns slow. The falling-edge registers that launch the SRAM inputs come about 1 ns after the rising-edge ones, most of it the core_clk pad's slow falling output (1.380 ns against 0.166 ns rising at the slow corner, with the 1.0 ns board transition) | runs 15 and 16, `make check-clocks` |
 | Global route overflow | 0 | 0 | runs 3, 4, 7, 10, 13, 14, 15 and 16 |
-| Static IR drop per rail | 1.6% at virus power | VDD 0.358% (4.30 mV), VSS 0.302% (3.63 mV) at 114.75 mW | run 15, sign-off, `runs/r15_ir_vdd.png` and `runs/r15_ir_vss.png` |
-| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run); routing 0 violations | run 15, sign-off |
+| Static IR drop per rail | 1.6% at virus power | VDD 0.36% (4.37 mV), VSS 0.31% (3.77 mV) at 114.89 mW; run 15: 0.358% and 0.302% | run 16, sign-off, `runs/r16_ir_vdd.png` and `runs/r16_ir_vss.png` |
+| DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run); routing 0 violations | runs 15 and 16, sign-off |
 | Metal, Activ and GatPoly density | kit's minimums | every 800 um metal window at least 31.98%, Activ 36.4%, GatPoly 16.0% | run 10, `flow/fill.py` |
-| LVS | clean | pass, 28 of 28 items | runs 3, 4, 6, 10 to 13 and 15, sign-off |
-| Antennas | none | 0 | runs 12, 13 and 15, sign-off |
-| Gate-level runs | every run from four starts, two netlists | all 24 pass | runs 10 to 13 and 15, sign-off |
-| Final netlist against the RTL (rtl check) | proved | pass, 6 of 6 items (the merged SRAM input registers under `[[retimed]]`) | runs 12, 13 and 15, sign-off |
-| Scan | six chains by location | 6 chains of 1,754 to 1,757, 3 lockup latches; shift simulation passes | run 15 final netlist, `make check-scan` |
+| LVS | clean | pass, 27 of 27 items (run 15: 28 of 28) | runs 3, 4, 6, 10 to 13, 15 and 16, sign-off |
+| Antennas | none | 0 | runs 12, 13, 15 and 16, sign-off |
+| Gate-level runs | every run from four starts, two netlists | all 24 pass | runs 10 to 13, 15 and 16, sign-off |
+| Final netlist against the RTL (rtl check) | proved | pass, 6 of 6 items (the merged SRAM input registers under `[[retimed]]`) | runs 12, 13, 15 and 16, sign-off |
+| Scan | six chains by location | 6 chains of 1,754 to 1,757, 3 lockup latches; shift simulation passes | runs 15 and 16 final netlists, `make check-scan` |
 
 ## Status
 
@@ -116,30 +115,28 @@ Closed: the specification, interface and review documents; the reference model; 
 unit of the plan in RTL, each tested against the model on its own; the top-level bench
 (12 runs, all passing on RTL, with the power-virus run); coverage and mutants above their
 bars; the full chip rebuilt from this checkout, placed, routed, repaired by ECO and
-streamed to GDS with seal ring and fill; run 15's GDS signed off (`SIGNOFF PASS`, every
-check in every mode at the three corners), with the project's floorplan, scan, four-state
-and SRAM pin checks passing on it.
+streamed to GDS with seal ring and fill; run 16's GDS, the one `make flow-gds` builds,
+signed off (`SIGNOFF PASS`, every check in every mode at the three corners), with the
+project's floorplan, scan and SRAM pin checks passing on it, and the four-state check
+passing on the RTL (`make check-fourstate`, in the same session).
 
-Open, each with its figure above or in `runs/r15_rebuild.rst`:
+Open, each with its figure above or in `runs/r16_core.rst`:
 
-- core_clk insertion and skew (project's clock script), 3.949 ns and 2.114 ns at the
-  slow corner, 2.251 ns and 1.434 ns at the fast corner, against 3.5 ns and 0.7 ns. The
+- core_clk insertion and skew (project's clock script), 4.049 ns and 2.119 ns at the
+  slow corner, skew 1.473 ns at the fast corner, against 3.5 ns and 0.7 ns (run 16). The
   falling-edge registers that launch the SRAM inputs come about 1 ns after the
   rising-edge ones, most of it the core_clk pad's slow falling output under the 1.0 ns
   board transition, so the skew target is not met by the tree alone. The SDRAM divider is
   the earliest sink.
-- Run 16, the 2,344 um core of a68a3af that `make flow-gds` builds, is not signed off.
-  Its routing check was killed for want of memory, on a final database of 4.67 GB that
-  grows with each ECO round from eco_last_hold on (run 15's: 1.25 GB). What grows has not
-  been found. Run 15, the signed-off chip, is on the 2,308 um core at 57.7%.
-- The bench's seconds follow the machine's load: 30.9 s in run 15's sign-off and 78 s
-  beside two layout runs, against the 40 s that the sign-off command asks; 47 s in
-  run 13's sign-off.
+- The bench's seconds follow the machine's load: 34 s in run 16's sign-off, 30.9 s in
+  run 15's and 78 s beside two layout runs, against the 40 s that the sign-off command
+  asks; 47 s in run 13's sign-off.
 - Nine mutants survive (4 of 30 and 5 of 20, inside the bars); `tb/README.rst` gives for
   each why no run within the interface's clocks and the 40 s budget sees it at the pins.
   One (`rs_syndrome`, a held byte kept on an abort) could be seen after a lost lock, which
   takes two frames, beyond the budget.
-- Cells that drive nothing: the tree builder's dummy loads, and clock and repair buffers
-  that the ECO rounds leave without a load (1,106 in run 13; not counted on run 15). Only
-  a cell with an open input is removed (6973413).
+- Cells that drive nothing: on run 16's final database 1,133, all of them the tree
+  builder's dummy loads (`clkload`), counted in a session that was not made a project
+  check; run 13 had 1,106 with clock and repair buffers among them. Only a cell with an
+  open input is removed (6973413).
 - Weaknesses W2 to W9 of the review list.

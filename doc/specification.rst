@@ -456,7 +456,8 @@ core was therefore set from 56% of 2.98 mm2 (5.33 mm2): a core of 2,308 um squar
 The final clock tree, hold repair and ECO rounds then added cells: run 15, the first
 pass with that tree, measured 3.08 mm2 of cells and macros on its routed database, 57.7%
 of the 2,308 um core. The core is now set from 56% of that (5.49 mm2): 2,344 um square,
-which the row grid makes 2,344.3 x 2,347.4 um.
+which the row grid makes 2,344.3 x 2,347.4 um. Run 16, the first pass on this core,
+measured 55.8% on its routed database and was signed off.
 
 The core edge lies 400 um inside the die edge: 140 um to the I/O row, 180 um of pad and
 80 um for the core ring and its clearance to the pads' own supply buses. The die is

@@ -215,3 +215,29 @@ register (``u_byi.macro_data[52]_reg``, 4.049 ns slow), the earliest the SDRAM d
 (1.930 ns). A count on ``final.odb`` (a session walking every standard cell, not a
 project check) found 1,133 cells that drive nothing, all of them the tree builder's
 dummy loads (``clkload``); no clock or repair buffer is left without a load.
+
+Where the core_clk insertion goes
+---------------------------------
+
+An OpenSTA session on ``final.odb`` with sign-off's slow parasitics and the func
+constraints, propagated clocks (``report_checks -format full_clock_expanded``), gives the
+clock paths of the latest sink and of an SRAM read register (ns, slow corner, arrival
+from the core_clk edge at the port):
+
+========================================= ================ ================
+Stage                                     Falling edge     Rising edge
+                                          (macro_data[52]) (read_data[4])
+========================================= ================ ================
+core_clk pad, 1.0 ns board edge, 0.14 pF  1.32             0.24
+five buf_16 of the trunk to the centre    0.85             0.91
+inverter of the falling-edge tree         0.12             -
+tree below the trunk                      1.37 (5 levels)  1.04 (5 levels)
+at the sink                               3.66             2.19 to the tree
+                                                           leaf
+========================================= ================ ================
+
+The pad's fall is 1.08 ns slower than its rise. Even at the Liberty table's sharpest
+input edge (0.12 ns) and lightest load, its fall is 0.68 ns against 0.13 ns rising. The
+pad's output drives 0.14 pF of wire to the first trunk buffer, and the table gives about
+0.2 ns less fall delay at 0.024 pF. Neither the tree nor the pad's load can take back the
+difference between the two edges.

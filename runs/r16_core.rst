@@ -219,25 +219,26 @@ dummy loads (``clkload``); no clock or repair buffer is left without a load.
 Where the core_clk insertion goes
 ---------------------------------
 
-An OpenSTA session on ``final.odb`` with sign-off's slow parasitics and the func
-constraints, propagated clocks (``report_checks -format full_clock_expanded``), gives the
-clock paths of the latest sink and of an SRAM read register (ns, slow corner, arrival
-from the core_clk edge at the port):
+A timing session on ``final.odb`` gave the clock paths of the latest sink and of an SRAM
+clock pin. It used sign-off's slow parasitics, the func constraints and propagated clocks
+(``report_checks -format full_clock_expanded``). Times are in ns at the slow corner,
+counted from the core_clk edge at the port:
 
-========================================= ================ ================
-Stage                                     Falling edge     Rising edge
-                                          (macro_data[52]) (read_data[4])
-========================================= ================ ================
-core_clk pad, 1.0 ns board edge, 0.14 pF  1.32             0.24
-five buf_16 of the trunk to the centre    0.85             0.91
-inverter of the falling-edge tree         0.12             -
-tree below the trunk                      1.37 (5 levels)  1.04 (5 levels)
-at the sink                               3.66             2.19 to the tree
-                                                           leaf
-========================================= ================ ================
+========================================= ================== ====================
+Stage                                     Falling edge, to   Rising edge, to
+                                          ``u_byi.macro_     ``u_byi.u_macro/
+                                          data[52]_reg/CLK`` A_CLK``
+========================================= ================== ====================
+core_clk pad, 1.0 ns board edge, 0.14 pF  1.32               0.26
+five buf_16 of the trunk to the centre    0.85               0.91
+inverter of the falling-edge tree         0.11               -
+tree below the trunk                      1.38 (5 levels)    1.13 (5 levels)
+ECO buffers                               -                  0.78 (2)
+at the pin                                3.66               3.08
+========================================= ================== ====================
 
-The pad's fall is 1.08 ns slower than its rise. Even at the Liberty table's sharpest
+The pad's fall is 1.06 ns slower than its rise. Even at the Liberty table's sharpest
 input edge (0.12 ns) and lightest load, its fall is 0.68 ns against 0.13 ns rising. The
-pad's output drives 0.14 pF of wire to the first trunk buffer, and the table gives about
+pad's output drives 0.14 pF of wire to the first trunk buffer. The table gives about
 0.2 ns less fall delay at 0.024 pF. Neither the tree nor the pad's load can take back the
 difference between the two edges.

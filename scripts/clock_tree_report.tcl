@@ -191,12 +191,51 @@ if {[info exists ::env($spef_key)] && $::env($spef_key) ne ""} {
 }
 report_worst_slack -max
 
+# Registers that make a generated clock: the register that drives, through
+# buffers and inverters alone, the pin where a generated clock is defined
+# (the SDRAM divider, whose clock stands on the buffer after it). The timer
+# carries no clock on the register's output, so active_edge can't tell it.
+set generators {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach pin [get_property $clock sources] {
+    for {set hop 0} {$hop < 8} {incr hop} {
+      set inst [get_cells -of_objects $pin]
+      if {[get_property $pin direction] ne "output" || $inst eq ""} {
+        break
+      }
+      if {[llength [get_pins -quiet -of_objects $inst -filter "lib_pin_name==CLK"]]} {
+        dict set generators [get_full_name $inst] [get_full_name $clock]
+        break
+      }
+      set inputs [get_pins -of_objects $inst -filter "direction==input"]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $inputs] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set pin $driver
+    }
+  }
+}
+
 # Register sinks, then every clocked pin of the macros
 set sinks {}
 set tree 0
 foreach pin [all_registers -clock_pins] {
   set edge [active_edge $pin]
-  if {$edge eq "tree"} {
+  set owner [get_full_name [get_cells -of_objects $pin]]
+  if {$edge ne "" && $edge ne "tree" && [dict exists $generators $owner]} {
+    dict for {clock latency} [pin_latencies $pin $edge] {
+      puts [format "NOTE %s/%s makes %s: a %s sink at %.3f ns, part of the tree, not counted" \
+        $owner [get_property $pin lib_pin_name] [dict get $generators $owner] $clock $latency]
+    }
+    incr tree
+  } elseif {$edge eq "tree"} {
     incr tree
   } elseif {$edge ne ""} {
     lappend sinks [list $pin $edge]

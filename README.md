@@ -98,7 +98,7 @@ rounds from the shift round on took 23, 29, 18, 18 and 11 minutes, and the GDS 2
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | sign-off mutants, runs 12, 13, 15 and 16 |
 | Utilization, cells and macros over the core | 56% | 55.8% on the 2,344 um core (run 16's final database; 52.3% placed, 55.6% routed before the ECO rounds); 57.7% on the 2,308 um core (run 15) | runs 15 and 16, `make check-floorplan` |
 | Core and die | 56% at RTL freeze, die 400 um larger a side | core 2,344.3 x 2,347.4 um, die 3,149 um square (9.92 mm2), from 56% of run 15's 3.08 mm2 of cells and macros, built and signed off as run 16; run 15 was signed off on the 2,308 um core (die 3,111 um, 9.68 mm2) | a68a3af; runs 15 and 16 |
-| core_clk insertion and skew | 3.5 ns and 0.7 ns | missed: 4.049 ns at most and skew 2.119 ns at the slow corner, skew 1.473 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider is the earliest sink, a falling-edge SRAM input register the latest); run 15: 3.949 and 2.114 ns slow. The falling-edge registers that launch the SRAM inputs come about 1 ns after the rising-edge ones, most of it the core_clk pad's slow falling output (1.380 ns against 0.166 ns rising at the slow corner, with the 1.0 ns board transition) | runs 15 and 16, `make check-clocks` |
+| core_clk insertion and skew | 3.5 ns and 0.7 ns | missed: 4.049 ns at most and skew 1.741 ns at the slow corner, skew 1.295 ns at the fast corner, on sign-off's extraction (registers only; the SDRAM divider, 1.930 ns, is part of sdram_clk's tree and reported apart; a falling-edge SRAM input register is the latest sink); before the divider was told apart, 2.119 and 1.473 ns. The falling-edge registers that launch the SRAM inputs come about 0.8 ns after the rising-edge ones, most of it the core_clk pad's slow falling output (1.380 ns against 0.166 ns rising at the slow corner, with the 1.0 ns board transition). Run 17's clock-tree trials balanced the rising-edge registers at the slow corner (not at the fast one) but built no falling-edge tree under 3.5 ns; in run 16 the farthest falling-edge registers (north-east SRAM, 3.2 to 4.1 mm from the pad) come at 3.40 to 3.55 ns | runs 15 to 17, `make check-clocks` |
 | Global route overflow | 0 | 0 | runs 3, 4, 7, 10, 13, 14, 15 and 16 |
 | Static IR drop per rail | 1.6% at virus power | VDD 0.36% (4.37 mV), VSS 0.31% (3.77 mV) at 114.89 mW; run 15: 0.358% and 0.302% | run 16, sign-off, `runs/r16_ir_vdd.png` and `runs/r16_ir_vss.png` |
 | DRC, main rules and density | clean | 0 markers (1,050 Pad.fR inside the kit's pads not counted; extra rules not run); routing 0 violations | runs 15 and 16, sign-off |
@@ -122,12 +122,18 @@ passing on the RTL (`make check-fourstate`, in the same session).
 
 Open, each with its figure above or in `runs/r16_core.rst`:
 
-- core_clk insertion and skew (project's clock script), 4.049 ns and 2.119 ns at the
-  slow corner, skew 1.473 ns at the fast corner, against 3.5 ns and 0.7 ns (run 16). The
-  falling-edge registers that launch the SRAM inputs come about 1 ns after the
+- core_clk insertion and skew (project's clock script), 4.049 ns and 1.741 ns at the
+  slow corner, skew 1.295 ns at the fast corner, against 3.5 ns and 0.7 ns (run 16). The
+  falling-edge registers that launch the SRAM inputs come about 0.8 ns after the
   rising-edge ones, most of it the core_clk pad's slow falling output under the 1.0 ns
-  board transition, so the skew target is not met by the tree alone. The SDRAM divider is
-  the earliest sink.
+  board transition. Run 17's clock-tree trials (`runs/r17_clock_trials.rst`) balanced
+  the rising-edge side within 0.54 ns at the slow corner on placement estimates (skew
+  still 1.13 ns at the fast corner), but no falling-edge tree came under the insertion
+  target: run 16's reaches the farthest falling-edge registers, 3.2 to 4.1 mm from the
+  pad, at 3.40 to 3.55 ns on sign-off's extraction, and its latest, at mid distance, at
+  4.049 ns. With this pad place and board edge, a buf_16 tree reaches those registers
+  within about 0.05 ns of the target at best; inverter repeaters, top-metal clock wires
+  or a plan change (pad place, R4's falling-edge launch, board edge) were not tried.
 - The bench's seconds follow the machine's load: 34 s in run 16's sign-off, 30.9 s in
   run 15's and 78 s beside two layout runs, against the 40 s that the sign-off command
   asks; 47 s in run 13's sign-off.

@@ -41,6 +41,7 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 16s 23:43 sign-off (GDS)    +0.045      0        +0.013      0        0 (31)  0.839      `r16_core.rst`_
 16b 01:44 ECO, 12 rounds    0 (32)      0        0           0        0 (6)   0.839      `r16_core.rst`_
 16t 02:49 sign-off (GDS)    +0.045      0        +0.013      0        0       0.839      `r16_core.rst`_
+17b 04:56 clock tree        -0.04 (33)  -0.08    -           -        -       0.839      `r17_clock_trials.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -89,6 +90,10 @@ of memory, so the run is not signed off.
 round repeated (final database 143 MB against 4.67 GB); every round's slack and edit
 lines as in run 16. Its sign-off run (16t): SIGNOFF PASS, 29 passed, in every mode at the
 three corners.
+(33) A trial of the clock-tree stage on run 16's placement (rising-edge registers delayed
+to a floor, lockup latches on a branch of their own), after the stage's own repair;
+not routed. check-clocks on its database: skew 0.972 ns slow and 1.129 ns fast,
+insertion 4.258 ns, on placement estimates.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -107,3 +112,4 @@ three corners.
 .. _r14_clock_tree.rst: r14_clock_tree.rst
 .. _r15_rebuild.rst: r15_rebuild.rst
 .. _r16_core.rst: r16_core.rst
+.. _r17_clock_trials.rst: r17_clock_trials.rst

@@ -237,6 +237,9 @@ ECO buffers                               -                  0.78 (2)
 at the pin                                3.66               3.08
 ========================================= ================== ====================
 
+These are the capture clock path's times, with the constraints' early derate (0.95);
+check-clocks takes the late arrival (1.05), hence its 4.049 ns for the same pin.
+
 The pad's fall is 1.06 ns slower than its rise. Even at the Liberty table's sharpest
 input edge (0.12 ns) and lightest load, its fall is 0.68 ns against 0.13 ns rising. The
 pad's output drives 0.14 pF of wire to the first trunk buffer. The table gives about

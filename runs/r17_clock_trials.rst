@@ -169,6 +169,14 @@ before the hold sessions in both; after them, shift mode at the slow corner, set
 Not done
 --------
 
+Inverter repeaters, from the slow Liberty alone (no trial): at a 0.1 ns input edge and
+0.08 pF, about one trunk stage's load, sg13g2_inv_16 takes 0.074 ns rising and about
+the same falling, against 0.152 ns for sg13g2_buf_16. A trunk of an even number of
+inv_16 on the same wire would save about 0.3 ns for every sink, and a falling-edge tree
+could take its inversion from an odd stage of it instead of an inverter of its own;
+the tree builder inserts buffers only, so such a trunk or tree is the project's to
+build.
+
 No trial was routed, extracted or signed off, and no trial's script is in the flow.
 The falling-edge tree that the insertion target needs is not built. Not tried: inverter
 repeaters, clock wires on TopMetal1, and any change of the plan (the core_clk pad's

@@ -42,6 +42,7 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 16b 01:44 ECO, 12 rounds    0 (32)      0        0           0        0 (6)   0.839      `r16_core.rst`_
 16t 02:49 sign-off (GDS)    +0.045      0        +0.013      0        0       0.839      `r16_core.rst`_
 17b 04:56 clock tree        -0.04 (33)  -0.08    -           -        -       0.839      `r17_clock_trials.rst`_
+17c 05:38 clock tree        -0.04 (34)  -0.08    -           -        -       0.839      `r17_clock_trials.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -94,6 +95,9 @@ three corners.
 to a floor, lockup latches on a branch of their own), after the stage's own repair;
 not routed. check-clocks on its database: skew 0.972 ns slow and 1.129 ns fast,
 insertion 4.258 ns, on placement estimates.
+(34) Run 17b with a trunk of ten inv_16 in place of five buf_16: check-clocks on its
+database, skew 0.806 ns slow and 1.052 ns fast, insertion 4.089 ns, on placement
+estimates.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst

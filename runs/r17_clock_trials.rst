@@ -169,17 +169,24 @@ before the hold sessions in both; after them, shift mode at the slow corner, set
 Not done
 --------
 
-Inverter repeaters, from the slow Liberty alone (no trial): at a 0.1 ns input edge and
-0.08 pF, about one trunk stage's load, sg13g2_inv_16 takes 0.074 ns rising and about
-the same falling, against 0.152 ns for sg13g2_buf_16. A trunk of an even number of
-inv_16 on the same wire would save about 0.3 ns for every sink, and a falling-edge tree
-could take its inversion from an odd stage of it instead of an inverter of its own;
-the tree builder inserts buffers only, so such a trunk or tree is the project's to
-build.
+Inverter repeaters. At a 0.1 ns input edge and 0.08 pF, about one trunk stage's load,
+the slow Liberty gives sg13g2_inv_16 0.074 ns rising and about the same falling,
+against 0.152 ns for sg13g2_buf_16. Run 17c is run 17b with a trunk of ten inv_16 on
+the same line in place of five buf_16 (``INVERTER_TRUNK=1``). Before the balance every
+sink came about 0.15 ns earlier than with the buffer trunk (rising-edge registers 2.331
+to 3.376 ns, falling-edge 3.371 to 4.110 ns, placement estimates), not the 0.3 ns that
+the cell delays alone suggest. ``make check-clocks`` on its ``cts.odb``: slow 3.283 to
+4.089 ns, skew 0.806 ns; fast 1.715 to 2.768 ns, skew 1.052 ns; the stage's timing as
+in run 16 (setup -0.04 ns after its repair, hold -0.31 ns fast before the hold
+sessions). Run 17d added, on top, a move of late falling-edge leaves onto the parent
+net of a nearby earlier leaf (``LATE_NEAREST=1``); after its first eight moves the
+next parasitic estimate stopped with EST-0104 (inconsistent parasitics state), twice,
+so it gave no figure.
 
 No trial was routed, extracted or signed off, and no trial's script is in the flow.
-The falling-edge tree that the insertion target needs is not built. Not tried: inverter
-repeaters, clock wires on TopMetal1, and any change of the plan (the core_clk pad's
+The falling-edge tree that the insertion target needs is not built. Not tried: an
+inverter tree below the trunk, clock wires on TopMetal1, a balance judged at both
+corners, and any change of the plan (the core_clk pad's
 place on the south side, the SRAM inputs' falling-edge launch of R4, or the 1.0 ns
 board transition). The figures in the run 16 record's clock path table are the capture
 clock path's, with the constraints' early derate (0.95); check-clocks takes the late

@@ -2,7 +2,10 @@
 # of the flow: it was run in place of flow/cts.tcl, by the flow's clock-tree
 # stage on run 16's placement. With LATE_BRANCHES=1 it is the last trial (late
 # falling-edge leaves on branches of their own); without, run 17b (balance of
-# the rising-edge registers and the lockup latches' branch only).
+# the rising-edge registers and the lockup latches' branch only). With
+# INVERTER_TRUNK=1 the trunk is ten inv_16 instead of five buf_16 (run 17c);
+# LATE_NEAREST=1 moves late falling-edge leaves onto a nearby earlier parent
+# (run 17d, stopped by EST-0104 after its first moves).
 # Clock tree, then setup and hold repair at the slow corner against the port
 # budgets of the built tree
 source $::env(FLOW_DIR)/setup.tcl
@@ -139,11 +142,41 @@ set start_y [expr {max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 2
 set trunk_length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
 set stages [expr {int(ceil($trunk_length / 500000.0))}]
 set trunk_end [lindex $early_pins 0]
+if {[info exists ::env(INVERTER_TRUNK)] && $::env(INVERTER_TRUNK)} {
+  # Trunk of an even number of inv_16, two a 500 um stage
+  set inverter_master [[ord::get_db] findMaster sg13g2_inv_16]
+  set loads {}
+  foreach iterm [$pad_clock getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set count [expr {2 * ($stages + 1)}]
+  set previous $pad_clock
+  for {set i 0} {$i < $count} {incr i} {
+    set x [expr {int($start_x + ($centre_x - $start_x) * $i / double($count - 1))}]
+    set y [expr {int($start_y + ($centre_y - $start_y) * $i / double($count - 1))}]
+    set inst [odb::dbInst_create $block $inverter_master core_clock_trunk_inv$i]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block core_clock_trunk_inv${i}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $previous
+    [$inst findITerm Y] connect $net
+    set previous $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  utl::info FLW 95 "trunk of $count inv_16"
+} else {
 for {set stage 0} {$stage <= $stages} {incr stage} {
   set x [expr {($start_x + ($centre_x - $start_x) * $stage / $stages) / 1000.0}]
   set y [expr {($start_y + ($centre_y - $start_y) * $stage / $stages) / 1000.0}]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$trunk_end getNet] getName]] \
     -location [list $x $y] -buffer_name core_clock_trunk$stage
+}
 }
 repair_clock_nets
 
@@ -453,6 +486,78 @@ for {set round 0} {$round < 8} {incr round} {
   # strip in the north-east corner). A tap further up the same branch, or
   # the leaf itself moved onto a net further up, drew a long wire from that
   # net and made the leaf later still.
+  set moved 0
+  if {[info exists ::env(LATE_NEAREST)] && $::env(LATE_NEAREST) && $round >= 1 && $round <= 3} {
+    # Late falling-edge leaves move onto the parent net of a nearby earlier
+    # leaf, within 250 um, where that net has room
+    set leaves [dict create]
+    dict for {net_name members} $nets {
+      if {[lindex $members 0 2] ne "falling"} {
+        continue
+      }
+      set leaf [net_driver_inst [$block findNet $net_name]]
+      if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        continue
+      }
+      set high [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+      lassign [sink_latency [get_pins [$leaf getName]/A] rise] input_latency source
+      if {$input_latency eq ""} {
+        continue
+      }
+      lassign [$leaf getLocation] x y
+      dict set leaves [$leaf getName] [list $leaf $x $y $input_latency $high [[[$leaf findITerm A] getNet] getName]]
+    }
+    set parents [dict create]
+    dict for {name info} $leaves {
+      lassign $info leaf x y input_latency high parent
+      dict lappend parents $parent [list $x $y $input_latency]
+    }
+    set room [dict create]
+    dict for {parent items} $parents {
+      dict set room $parent [expr {8 - [input_count [$block findNet $parent]]}]
+    }
+    dict for {name info} $leaves {
+      lassign $info leaf x y input_latency high parent
+      if {$high <= $balance_ceiling} {
+        continue
+      }
+      set stage [expr {$high - $input_latency}]
+      set best ""
+      set best_cost 1e9
+      dict for {candidate items} $parents {
+        if {$candidate eq $parent || [dict get $room $candidate] <= 0} {
+          continue
+        }
+        set arrival 1e9
+        set distance 1e12
+        foreach item $items {
+          lassign $item cx cy clat
+          set arrival [expr {min($arrival, $clat)}]
+          set distance [expr {min($distance, abs($cx - $x) + abs($cy - $y))}]
+        }
+        if {$distance > 250000} {
+          continue
+        }
+        set cost [expr {$arrival + $stage + $distance * 0.0000005}]
+        if {$cost < $best_cost} {
+          set best $candidate
+          set best_cost $cost
+        }
+      }
+      if {$best eq "" || $best_cost > $balance_ceiling - 0.05} {
+        continue
+      }
+      if {[input_count [$block findNet $parent]] < 2} {
+        continue
+      }
+      set pin [get_pins [$leaf getName]/A]
+      disconnect_pin [get_nets $parent] $pin
+      connect_pin [get_nets $best] $pin
+      dict set room $best [expr {[dict get $room $best] - 1}]
+      incr moved
+    }
+    utl::info FLW 96 "balance round $round: $moved late falling-edge leaves onto a nearby earlier parent"
+  }
   set moved 0
   if {$::late_branches && $round == 1} {
     set late {}

@@ -132,8 +132,10 @@ Open, each with its figure above or in `runs/r16_core.rst`:
   target: run 16's reaches the farthest falling-edge registers, 3.2 to 4.1 mm from the
   pad, at 3.40 to 3.55 ns on sign-off's extraction, and its latest, at mid distance, at
   4.049 ns. With this pad place and board edge, a buf_16 tree reaches those registers
-  within about 0.05 ns of the target at best; inverter repeaters, top-metal clock wires
-  or a plan change (pad place, R4's falling-edge launch, board edge) were not tried.
+  within about 0.05 ns of the target at best; a trunk of inv_16 brought every sink
+  0.15 ns earlier (run 17c, placement estimates). An inverter tree below the trunk,
+  top-metal clock wires or a plan change (pad place, R4's falling-edge launch, board
+  edge) were not tried.
 - The bench's seconds follow the machine's load: 34 s in run 16's sign-off, 30.9 s in
   run 15's and 78 s beside two layout runs, against the 40 s that the sign-off command
   asks; 47 s in run 13's sign-off.

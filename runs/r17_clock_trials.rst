@@ -8,8 +8,8 @@ clock-tree stage again with trial versions of its script. Its aim was the core_c
 targets of the specification, insertion within 3.5 ns and skew within 0.7 ns, which run
 16 misses. No trial went past the clock-tree stage: none reached a falling-edge tree
 that would meet the insertion target after routing, so the flow was not rerun and run
-16 stays the signed-off chip. The last trial script is kept as ``r17_cts_trial.tcl``
-beside this record; it is not part of the flow.
+16 stays the signed-off chip. The trial script is kept as ``r17_cts_trial.tcl`` beside
+this record, with options for runs 17b to 17d; it is not part of the flow.
 
 All latencies here are check-clocks' measure: the late arrival of a sink's active edge
 less the time of the core_clk edge that launched it, with the constraints' 5% late
@@ -73,7 +73,7 @@ Three things spread them:
   edits moved a few further.
 
 Placement estimates against routed wires, per sink, run 16's ``cts.odb`` against its
-``final.odb`` (slow): falling-edge registers 0.02 to 0.65 ns later on the estimates,
+``final.odb`` with the flow's final extraction (slow): falling-edge registers 0.02 to 0.65 ns later on the estimates,
 median 0.42 ns, and the same registers latest on both; rising-edge registers -0.57 to
 +0.78 ns, median 0.37 ns, the wider spread from the ECO rounds' edits.
 
@@ -98,8 +98,8 @@ each quarter's registers, a tap and local tree on each
 the same at 600 um, spine buffers driving the local     up to 4.425      as above
 levels
 builder's tree; rising-edge roots moved up (one delay   3.511 to 4.250   3.288 to 3.823
-cell), then delay cells on 1,124 early leaves (two
-rounds, 1,384 cells); lockup latches on a branch of
+cell), then delay cells on early leaves (1,033, then
+239; 1,384 cells); lockup latches on a branch of
 their own from the trunk (3.307 to 3.470)
 and late falling-edge leaves moved one level up, four   3.199 to 4.957   3.288 to 3.823
 rounds
@@ -120,9 +120,10 @@ What was learnt:
   point's local tree over a band 700 um wide.
 - Moving a leaf up its tree, or hanging it on a tap further up, drew a long wire from an
   upper net and made that leaf, and the net's other loads, later.
-- The rising-edge side can be balanced: one delay cell ahead of the two roots and
-  delay cells ahead of 1,124 leaves put all 8,720 registers within 0.54 ns (3.288 to
-  3.823 ns on the estimates), and the lockup latches within it on their own branch.
+- The rising-edge side can be balanced at the slow corner: one delay cell ahead of the
+  two roots and 1,384 delay cells ahead of early leaves put all 8,720 registers within
+  0.54 ns (3.288 to 3.823 ns on the estimates), and the lockup latches within it on
+  their own branch.
 - The falling-edge registers need about 3.80 ns on the estimates (3.4 ns routed) at
   most for the insertion target, with margin for routing and the ECO rounds. Run 16's
   tree reaches the farthest of them (``u_srv0``, 3.2 to 4.1 mm from the pad) at 3.40 to
@@ -131,8 +132,9 @@ What was learnt:
   trunk (1.9 mm of buf_16, one each 500 um, 0.94 ns late-derated). With this pad place,
   the plan's 1.0 ns board edge and a tree of buf_16 on Metal2 to Metal5, these
   registers come within about 0.05 ns of the insertion target at best, and past it
-  in run 16. Faster repeaters (inverter pairs), the thick top metals for the clock's
-  long wires, or a change of the plan would give margin; none was tried.
+  in run 16. Faster repeaters (inverters), the thick top metals for the clock's long
+  wires, or a change of the plan would give margin; of these only an inverter trunk was
+  tried (run 17c, below).
 
 The trial stage also ran to its end without the late-leaf step (balance of the rising
 side and the lockup latches only); its figures are in the next section.
@@ -166,10 +168,10 @@ the slow corner after the stage's repair in both, hold -0.31 ns at the fast corn
 before the hold sessions in both; after them, shift mode at the slow corner, setup
 +3.35 ns against +4.08 ns and hold +0.15 ns against +0.08 ns.
 
-Not done
---------
+Inverter trunk and a nearby parent
+----------------------------------
 
-Inverter repeaters. At a 0.1 ns input edge and 0.08 pF, about one trunk stage's load,
+At a 0.1 ns input edge and 0.08 pF, about one trunk stage's load,
 the slow Liberty gives sg13g2_inv_16 0.074 ns rising and about the same falling,
 against 0.152 ns for sg13g2_buf_16. Run 17c is run 17b with a trunk of ten inv_16 on
 the same line in place of five buf_16 (``INVERTER_TRUNK=1``). Before the balance every
@@ -183,6 +185,9 @@ net of a nearby earlier leaf (``LATE_NEAREST=1``); after its first eight moves t
 next parasitic estimate stopped with EST-0104 (inconsistent parasitics state), twice,
 so it gave no figure.
 
+Not done
+--------
+
 No trial was routed, extracted or signed off, and no trial's script is in the flow.
 The falling-edge tree that the insertion target needs is not built. Not tried: an
 inverter tree below the trunk, clock wires on TopMetal1, a balance judged at both
@@ -190,4 +195,4 @@ corners, and any change of the plan (the core_clk pad's
 place on the south side, the SRAM inputs' falling-edge launch of R4, or the 1.0 ns
 board transition). The figures in the run 16 record's clock path table are the capture
 clock path's, with the constraints' early derate (0.95); check-clocks takes the late
-arrival (1.05), hence 4.049 ns there against 3.66 ns for the same pin.
+arrival (1.05), hence 3.66 ns there against check-clocks' 4.049 ns for the same pin.

@@ -2,7 +2,7 @@
 # flow/flow.mk, whose settings and macros it uses.
 
 .PHONY: flow-eco flow-eco-last flow-final
-flow-eco: $(FLOW_BUILD)/eco_close_hold.odb
+flow-eco: $(FLOW_BUILD)/eco_clock_hold.odb
 flow-eco-last: $(FLOW_BUILD)/eco_close_hold.odb
 flow-final: $(FLOW_BUILD)/final.odb
 
@@ -78,10 +78,33 @@ $(eval $(call eco_round,eco_close_electrical,eco_trim_hold,$(ECO_FUNC_SDC),slow,
 $(eval $(call eco_round,eco_close_hold,eco_close_electrical,$(ECO_FUNC_SDC),fast,hold,flow/eco_close.tcl))
 $(FLOW_BUILD)/eco_close_hold.stamp: flow/eco_last.tcl
 
+# Clock balance on the routed wires (flow/eco_clock.tcl). The latencies of
+# core_clk's register sinks on the closing rounds' database, one session a
+# corner (flow/clock_leaves.tcl); then a round that takes away the delay cells
+# ahead of falling-edge inverters whose registers come too late, puts delay
+# cells ahead of early leaves, and repairs functional setup and hold at the
+# slow corner; then, as the last rounds do, the shift mode at both corners
+# (slew, capacitance and setup) and functional hold at the fast corner.
+export CLOCK_LEAVES = $(CURDIR)/$(FLOW_BUILD)/clock_leaves
+$(FLOW_BUILD)/clock_leaves.stamp: flow/clock_leaves.tcl flow/setup.tcl flow/parasitics.tcl flow/scale_spef.py \
+    $(ECO_FUNC_SDC) $(FLOW_BUILD)/eco_close_hold.odb FORCE
+	$(call stamp,)
+$(FLOW_BUILD)/clock_leaves_slow.txt $(FLOW_BUILD)/clock_leaves_fast.txt: $(FLOW_BUILD)/clock_leaves_%.txt: $(FLOW_BUILD)/clock_leaves.stamp
+	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
+	FLOW_CORNERS=$* FLOW_SDC="$(ECO_FUNC_SDC)" CLOCK_LEAVES_OUT=$(CURDIR)/$@ THREADS=$(THREADS) \
+	  STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/eco_close_hold.odb openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  -log $(FLOW_BUILD)/logs/clock_leaves_$*.log flow/clock_leaves.tcl > $(FLOW_BUILD)/logs/clock_leaves_$*.out \
+	  || (tail -20 $(FLOW_BUILD)/logs/clock_leaves_$*.log; exit 1)
+$(eval $(call eco_round,eco_clock,eco_close_hold,$(ECO_FUNC_SDC),slow,balance design setup hold,flow/eco_clock.tcl))
+$(eval $(call eco_round,eco_clock_shift,eco_clock,$(ECO_SHIFT_SDC),slow fast,electrical setup,flow/eco_last.tcl))
+$(eval $(call eco_round,eco_clock_hold,eco_clock_shift,$(ECO_FUNC_SDC),fast,hold,flow/eco_close.tcl))
+$(FLOW_BUILD)/eco_clock.stamp: flow/eco_last.tcl $(FLOW_BUILD)/clock_leaves_slow.txt $(FLOW_BUILD)/clock_leaves_fast.txt
+$(FLOW_BUILD)/eco_clock_hold.stamp: flow/eco_last.tcl
+
 # Sign-off views: the last round's, with the supply pins of the cells that the
 # ECO marks dont_touch on their nets (flow/supplies.tcl)
-$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_close_hold.odb FORCE
+$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_clock_hold.odb FORCE
 	$(call stamp,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
-	$(call run_stage,supplies,$(FLOW_BUILD)/eco_close_hold.odb)
-	cp $(FLOW_BUILD)/eco_close_hold.spef $(FLOW_BUILD)/final.spef
+	$(call run_stage,supplies,$(FLOW_BUILD)/eco_clock_hold.odb)
+	cp $(FLOW_BUILD)/eco_clock_hold.spef $(FLOW_BUILD)/final.spef

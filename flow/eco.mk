@@ -1,10 +1,11 @@
 # ECO rounds on the routed database, then the sign-off views. Included by
 # flow/flow.mk, whose settings and macros it uses.
 
-.PHONY: flow-eco flow-eco-last flow-final
-flow-eco: $(FLOW_BUILD)/eco_clock_hold.odb
+.PHONY: flow-eco flow-eco-last flow-eco-clock flow-final
+flow-eco: $(FLOW_BUILD)/eco_close_hold.odb
 flow-eco-last: $(FLOW_BUILD)/eco_close_hold.odb
 flow-final: $(FLOW_BUILD)/final.odb
+flow-eco-clock: $(FLOW_BUILD)/eco_clock_hold.odb
 
 ECO_FUNC_SDC = $(addprefix $(CURDIR)/constraints/,clocks.sdc func.sdc ports.sdc crossings.sdc)
 ECO_SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
@@ -78,7 +79,11 @@ $(eval $(call eco_round,eco_close_electrical,eco_trim_hold,$(ECO_FUNC_SDC),slow,
 $(eval $(call eco_round,eco_close_hold,eco_close_electrical,$(ECO_FUNC_SDC),fast,hold,flow/eco_close.tcl))
 $(FLOW_BUILD)/eco_close_hold.stamp: flow/eco_last.tcl
 
-# Clock balance on the routed wires (flow/eco_clock.tcl). The latencies of
+# Clock balance on the routed wires (flow/eco_clock.tcl), not yet part of the
+# chain to the sign-off views (make flow-eco-clock runs it): its first run
+# found rising-edge registers behind the earlier rounds' slow-sink buffers
+# 0.3 to 0.4 ns after the rest, which no balance cell ahead of them can take
+# back (runs/r18_falling_trees.rst). The latencies of
 # core_clk's register sinks on the closing rounds' database, one session a
 # corner (flow/clock_leaves.tcl); then a round that takes away the delay cells
 # ahead of falling-edge inverters whose registers come too late, puts delay
@@ -103,8 +108,8 @@ $(FLOW_BUILD)/eco_clock_hold.stamp: flow/eco_last.tcl
 
 # Sign-off views: the last round's, with the supply pins of the cells that the
 # ECO marks dont_touch on their nets (flow/supplies.tcl)
-$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_clock_hold.odb FORCE
+$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_close_hold.odb FORCE
 	$(call stamp,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
-	$(call run_stage,supplies,$(FLOW_BUILD)/eco_clock_hold.odb)
-	cp $(FLOW_BUILD)/eco_clock_hold.spef $(FLOW_BUILD)/final.spef
+	$(call run_stage,supplies,$(FLOW_BUILD)/eco_close_hold.odb)
+	cp $(FLOW_BUILD)/eco_close_hold.spef $(FLOW_BUILD)/final.spef

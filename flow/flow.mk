@@ -115,7 +115,11 @@ export SDRAM_COMMAND_DELAY_CELLS = 6
 export SDRAM_DATA_DELAY_CELLS = 7
 export SDRAM_ENABLE_DELAY_CELLS = 10
 
-$(FLOW_BUILD)/cts.stamp: flow/cts.tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/placed.odb FORCE
+# The clock-tree stage's script: flow/cts.tcl (run 16's, signed off), or with
+# CTS_SCRIPT=cts_sram a falling-edge tree for each SRAM (run 18, not signed
+# off; runs/r18_falling_trees.rst)
+CTS_SCRIPT ?= cts
+$(FLOW_BUILD)/cts.stamp: flow/$(CTS_SCRIPT).tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/placed.odb FORCE
 	$(call stamp,$(SDRAM_COMMAND_DELAY_CELLS) $(SDRAM_DATA_DELAY_CELLS) $(SDRAM_ENABLE_DELAY_CELLS))
 $(FLOW_BUILD)/cts.stamp: flow/hold.tcl
 # The tree and setup repair at the slow corner, then hold repair at the fast
@@ -123,7 +127,7 @@ $(FLOW_BUILD)/cts.stamp: flow/hold.tcl
 # and sdram_clk trees hang off core_clk and the crossings become hold paths
 SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
-	$(call run_stage,cts,$(FLOW_BUILD)/placed.odb,FLOW_CORNERS=slow)
+	$(call run_stage,$(CTS_SCRIPT),$(FLOW_BUILD)/placed.odb,FLOW_CORNERS=slow)
 	$(call run_stage,hold,$(FLOW_BUILD)/cts_slow.odb,FLOW_CORNERS=fast HOLD_STAGE=cts_fast)
 	$(call run_stage,hold,$(FLOW_BUILD)/cts_fast.odb,FLOW_CORNERS=fast FLOW_SDC=$(SHIFT_SDC) HOLD_STAGE=cts_shift_fast)
 	$(call run_stage,hold,$(FLOW_BUILD)/cts_shift_fast.odb,FLOW_CORNERS=slow FLOW_SDC=$(SHIFT_SDC) HOLD_STAGE=cts)

@@ -43,6 +43,9 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 16t 02:49 sign-off (GDS)    +0.045      0        +0.013      0        0       0.839      `r16_core.rst`_
 17b 04:56 clock tree        -0.04 (33)  -0.08    -           -        -       0.839      `r17_clock_trials.rst`_
 17c 05:38 clock tree        -0.04 (34)  -0.08    -           -        -       0.839      `r17_clock_trials.rst`_
+18  07:18 clock tree        -0.04 (35)  -0.08    -           -        -       0.839      `r18_falling_trees.rst`_
+18  09:11 ECO, 12 rounds    0 (36)      0        0           0        0 (6)   0.839      `r18_falling_trees.rst`_
+18c 09:51 ECO, clock round  0 (37)      0        -0.025      0        0 (6)   0.839      `r18_falling_trees.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -98,6 +101,16 @@ insertion 4.258 ns, on placement estimates.
 (34) Run 17b with a trunk of ten inv_16 in place of five buf_16: check-clocks on its
 database, skew 0.806 ns slow and 1.052 ns fast, insertion 4.089 ns, on placement
 estimates.
+(35) Run 16's placement with a falling-edge tree for each SRAM (``flow/cts_sram.tcl``):
+check-clocks on its clock-tree database, skew 0.320 ns slow and 0.631 ns fast,
+insertion 3.738 ns, on placement estimates. (36) The ECO rounds' own figures at the
+closing round; on the first routed wires check-clocks read skew 0.788 ns slow and
+0.790 ns fast, insertion 3.504 ns, and on the closing database skew 1.05 ns slow and
+0.79 ns fast, insertion 3.823 ns (extraction scaled to the corner). Detailed route
+left 0 violations. Not signed off. (37) The clock-balance round (``flow/eco_clock.tcl``)
+and a shift and a fast hold round after it: hold -0.025 ns in shift at the fast corner
+after the shift round; check-clocks on its final database, skew 1.114 ns slow and
+0.795 ns fast, insertion 3.700 ns. Kept out of the flow's chain; not signed off.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -117,3 +130,4 @@ estimates.
 .. _r15_rebuild.rst: r15_rebuild.rst
 .. _r16_core.rst: r16_core.rst
 .. _r17_clock_trials.rst: r17_clock_trials.rst
+.. _r18_falling_trees.rst: r18_falling_trees.rst

@@ -30,7 +30,12 @@ and the clock-tree stage removes the tree builder's copies of a gate that drive 
 leaves, and each ECO round removes the route guides that the global router's incremental
 mode repeats (2b66a66; without it run 16's final database grew to 4.67 GB and the sign-off
 routing check ran out of memory). The project's clock script still fails the core_clk
-insertion and skew targets (see Targets).
+insertion and skew targets (see Targets). Run 18 (`runs/r18_falling_trees.rst`, not
+signed off) built a falling-edge tree for each SRAM (`make CTS_SCRIPT=cts_sram`): on its
+first routed wires the skew halved (0.788 ns slow, 0.790 ns fast, insertion 3.504 ns),
+but the ECO rounds' slow-sink buffers moved it back to 1.05 ns slow (insertion
+3.823 ns) on the closing database, and a clock-balance round on the routed wires
+(`make flow-eco-clock`, kept out of the chain) did not mend it.
 
 ## Layout
 
@@ -64,6 +69,7 @@ Other targets:
 | `make flow-cts` | clock tree, with setup repair at the slow corner and hold repair at the fast corner and in shift |
 | `make flow-gds` | global route with repair, detailed route, extraction, the twelve ECO rounds, the sign-off views, GDS with seal ring, the kit's metal fill and the project's own fill |
 | `make flow-eco` | the twelve ECO rounds on the routed database: port delay chains, clock fanout and falling-edge leaves, slew on extracted wires, setup and hold in func and shift, input pad delays and the SDRAM data inputs' rise-delay pairs, TopMetal2 spacing at the pad straps (`flow/eco.tcl`, with `flow/eco_shift.tcl` for the shift round); then rebuffer chains taken out, setup without buffering, slew and capacitance in shift mode, and a delay cell at each hold pin that the resizer leaves (`flow/eco_last.tcl`); then late falling-edge clock leaves hung on taps from the trunk with repeaters on long wires, slow clock pins buffered, and setup and hold again (`flow/eco_trim.tcl`); then buffers on nets over their slew or capacitance limit and a delay cell at each pin failing hold on the extracted wires (`flow/eco_close.tcl`). Each round removes the route guides that the global router's incremental mode repeats |
+| `make flow-eco-clock` | after the closing rounds, a clock-balance round from the measured latencies (`flow/eco_clock.tcl`, `flow/clock_leaves.tcl`), then shift and fast hold rounds; not in the chain to the sign-off views (run 18) |
 | `make flow-final` | the sign-off views from the last round, with the supply pins of the ECO's dont_touch cells on their nets (`flow/supplies.tcl`) |
 | `make check-floorplan` | utilization, keep-outs, pad sides and order, macro columns and orientation, scan chains, routing layers |
 | `make check-selftest` | shows each of the project's own checks failing on a bad input |
@@ -122,6 +128,10 @@ passing on the RTL (`make check-fourstate`, in the same session).
 
 Open, each with its figure above or in `runs/r16_core.rst`:
 
+- core_clk insertion and skew: run 18's per-SRAM falling-edge trees (`flow/cts_sram.tcl`)
+  gave skew 0.79 ns at both corners and insertion 3.504 ns on the first routed wires;
+  the ECO rounds' slow-sink buffers and the first clock-balance round made it worse
+  (`runs/r18_falling_trees.rst`); run 18 was not signed off. Run 16's figures:
 - core_clk insertion and skew (project's clock script), 4.049 ns and 1.741 ns at the
   slow corner, skew 1.295 ns at the fast corner, against 3.5 ns and 0.7 ns (run 16). The
   falling-edge registers that launch the SRAM inputs come about 0.8 ns after the

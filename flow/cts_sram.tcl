@@ -1,7 +1,7 @@
 # Clock tree, then setup and hold repair at the slow corner against the port
-# budgets of the built tree: run 18's version of flow/cts.tcl, with a
-# falling-edge tree for each SRAM (make CTS_SCRIPT=cts_sram; not signed off,
-# runs/r18_falling_trees.rst)
+# budgets of the built tree, with a falling-edge tree for each SRAM: the
+# flow's clock-tree stage since run 19 (runs 18 and 19,
+# runs/r18_falling_trees.rst); flow/cts.tcl is run 16's (CTS_SCRIPT=cts)
 source $::env(FLOW_DIR)/setup.tcl
 load_design $::env(STAGE_INPUT)
 read_constraints

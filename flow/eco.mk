@@ -1,24 +1,26 @@
 # ECO rounds on the routed database, then the sign-off views. Included by
 # flow/flow.mk, whose settings and macros it uses.
 
-.PHONY: flow-eco flow-eco-last flow-eco-clock flow-final
+.PHONY: flow-eco flow-eco-last flow-eco-clock flow-eco-clock-trim flow-final
 flow-eco: $(FLOW_BUILD)/eco_close_hold.odb
 flow-eco-last: $(FLOW_BUILD)/eco_close_hold.odb
 flow-final: $(FLOW_BUILD)/final.odb
 flow-eco-clock: $(FLOW_BUILD)/eco_clock_hold.odb
+flow-eco-clock-trim: $(FLOW_BUILD)/eco_clock_trim2_hold.odb
 
 ECO_FUNC_SDC = $(addprefix $(CURDIR)/constraints/,clocks.sdc func.sdc ports.sdc crossings.sdc)
 ECO_SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
 ECO_SCRIPTS = flow/eco.tcl flow/parasitics.tcl flow/scale_spef.py flow/setup.tcl
 
 # One round: $(1) its name, $(2) the database it starts from, $(3) the mode's
-# constraints, $(4) corners, $(5) the repairs, $(6) its script if not eco.tcl
+# constraints, $(4) corners, $(5) the repairs, $(6) its script if not eco.tcl,
+# $(7) settings of its own for the script's environment
 define eco_round
 $(FLOW_BUILD)/$(1).stamp: $(ECO_SCRIPTS) $(6) $(3) $(FLOW_BUILD)/$(2).odb FORCE
 	$$(call stamp,$(4) $(5))
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).stamp
 	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
-	THREADS=$(ROUTE_THREADS) ECO_STAGE=$(1) ECO_EDITS="$(5)" FLOW_CORNERS="$(4)" FLOW_SDC="$(3)" STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(2).odb \
+	$(7) THREADS=$(ROUTE_THREADS) ECO_STAGE=$(1) ECO_EDITS="$(5)" FLOW_CORNERS="$(4)" FLOW_SDC="$(3)" STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(2).odb \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(FLOW_BUILD)/logs/$(1).log $(or $(6),flow/eco.tcl) > $(FLOW_BUILD)/logs/$(1).out \
 	  || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
 	@grep "^eco " $(FLOW_BUILD)/logs/$(1).log
@@ -79,17 +81,17 @@ $(eval $(call eco_round,eco_close_electrical,eco_trim_hold,$(ECO_FUNC_SDC),slow,
 $(eval $(call eco_round,eco_close_hold,eco_close_electrical,$(ECO_FUNC_SDC),fast,hold,flow/eco_close.tcl))
 $(FLOW_BUILD)/eco_close_hold.stamp: flow/eco_last.tcl
 
-# Clock balance on the routed wires (flow/eco_clock.tcl), not yet part of the
-# chain to the sign-off views (make flow-eco-clock runs it): its first run
-# found rising-edge registers behind the earlier rounds' slow-sink buffers
-# 0.3 to 0.4 ns after the rest, which no balance cell ahead of them can take
-# back (runs/r18_falling_trees.rst). The latencies of
-# core_clk's register sinks on the closing rounds' database, one session a
-# corner (flow/clock_leaves.tcl); then a round that takes away the delay cells
-# ahead of falling-edge inverters whose registers come too late, puts delay
-# cells ahead of early leaves, and repairs functional setup and hold at the
-# slow corner; then, as the last rounds do, the shift mode at both corners
-# (slew, capacitance and setup) and functional hold at the fast corner.
+# Clock balance on the routed wires, in three rounds after the closing ones
+# (run 19). The first (flow/eco_clock.tcl): the latencies of core_clk's
+# register sinks on the closing rounds' database, one session a corner
+# (flow/clock_leaves.tcl); then a round that takes away the delay cells ahead
+# of falling-edge inverters whose registers come too late, puts delay cells
+# ahead of early leaves, and repairs functional setup and hold at the slow
+# corner; then, as the last rounds do, the shift mode at both corners (slew,
+# capacitance and setup) and functional hold at the fast corner. On run 18 it
+# left the rising-edge registers behind the earlier rounds' slow-sink buffers
+# 0.3 to 0.4 ns after the rest (runs/r18_falling_trees.rst), which the two
+# rounds below take up.
 export CLOCK_LEAVES = $(CURDIR)/$(FLOW_BUILD)/clock_leaves
 $(FLOW_BUILD)/clock_leaves.stamp: flow/clock_leaves.tcl flow/setup.tcl flow/parasitics.tcl flow/scale_spef.py \
     $(ECO_FUNC_SDC) $(FLOW_BUILD)/eco_close_hold.odb FORCE
@@ -106,10 +108,51 @@ $(eval $(call eco_round,eco_clock_hold,eco_clock_shift,$(ECO_FUNC_SDC),fast,hold
 $(FLOW_BUILD)/eco_clock.stamp: flow/eco_last.tcl $(FLOW_BUILD)/clock_leaves_slow.txt $(FLOW_BUILD)/clock_leaves_fast.txt
 $(FLOW_BUILD)/eco_clock_hold.stamp: flow/eco_last.tcl
 
+# Two more balance rounds (flow/eco_clock_trim.tcl), each on the latencies
+# measured on the database of the rounds before (flow/clock_leaves.tcl): the
+# rising-edge tree moved up by a cell ahead of each of its roots where that
+# brings the corners' skews closer, cells above late leaves out or smaller,
+# early leaves raised; the second also on the delays of the tree's cells
+# measured there (flow/clock_cells.tcl). Each is followed, as the first
+# balance round is, by the shift mode's slew, capacitance, setup and hold (the
+# nets from the bidirectional pads left alone, flow/eco_trim.tcl) at both
+# corners and functional hold at the fast corner.
+# $(1) the round, $(2) the round before, $(3) "cells" to measure the cells too
+define clock_trim
+$(FLOW_BUILD)/$(1)_measured.stamp: flow/clock_leaves.tcl flow/clock_cells.tcl flow/setup.tcl flow/parasitics.tcl \
+    flow/scale_spef.py $(ECO_FUNC_SDC) $(FLOW_BUILD)/$(2).odb FORCE
+	$$(call stamp,$(3))
+$(FLOW_BUILD)/$(1)_leaves_slow.txt $(FLOW_BUILD)/$(1)_leaves_fast.txt: $(FLOW_BUILD)/$(1)_leaves_%.txt: $(FLOW_BUILD)/$(1)_measured.stamp
+	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
+	FLOW_CORNERS=$$* FLOW_SDC="$(ECO_FUNC_SDC)" CLOCK_LEAVES_OUT=$(CURDIR)/$$@ THREADS=$(THREADS) \
+	  STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(2).odb openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  -log $(FLOW_BUILD)/logs/$(1)_leaves_$$*.log flow/clock_leaves.tcl > $(FLOW_BUILD)/logs/$(1)_leaves_$$*.out \
+	  || (tail -20 $(FLOW_BUILD)/logs/$(1)_leaves_$$*.log; exit 1)
+$(FLOW_BUILD)/$(1)_cells_slow.txt $(FLOW_BUILD)/$(1)_cells_fast.txt: $(FLOW_BUILD)/$(1)_cells_%.txt: $(FLOW_BUILD)/$(1)_measured.stamp
+	@mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR)
+	FLOW_CORNERS=$$* FLOW_SDC="$(ECO_FUNC_SDC)" CLOCK_CELLS_OUT=$(CURDIR)/$$@ THREADS=$(THREADS) \
+	  STAGE_INPUT=$(CURDIR)/$(FLOW_BUILD)/$(2).odb openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  -log $(FLOW_BUILD)/logs/$(1)_cells_$$*.log flow/clock_cells.tcl > $(FLOW_BUILD)/logs/$(1)_cells_$$*.out \
+	  || (tail -20 $(FLOW_BUILD)/logs/$(1)_cells_$$*.log; exit 1)
+$$(eval $$(call eco_round,eco_$(1),$(2),$$(ECO_FUNC_SDC),slow,trim design setup hold,flow/eco_clock_trim.tcl,\
+  CLOCK_TRIM_LEAVES=$(CURDIR)/$(FLOW_BUILD)/$(1)_leaves $(if $(3),CLOCK_TRIM_CELLS=$(CURDIR)/$(FLOW_BUILD)/$(1)_cells)))
+$$(eval $$(call eco_round,eco_$(1)_shift,eco_$(1),$$(ECO_SHIFT_SDC),slow fast,electrical setup hold,flow/eco_trim.tcl))
+$$(eval $$(call eco_round,eco_$(1)_hold,eco_$(1)_shift,$$(ECO_FUNC_SDC),fast,hold,flow/eco_close.tcl))
+$(FLOW_BUILD)/eco_$(1).stamp: flow/eco_last.tcl $(FLOW_BUILD)/$(1)_leaves_slow.txt $(FLOW_BUILD)/$(1)_leaves_fast.txt \
+  $(if $(3),$(FLOW_BUILD)/$(1)_cells_slow.txt $(FLOW_BUILD)/$(1)_cells_fast.txt)
+$(FLOW_BUILD)/eco_$(1)_shift.stamp $(FLOW_BUILD)/eco_$(1)_hold.stamp: flow/eco_last.tcl
+endef
+$(eval $(call clock_trim,clock_trim,eco_clock_hold,))
+$(eval $(call clock_trim,clock_trim2,eco_clock_trim_hold,cells))
+
 # Sign-off views: the last round's, with the supply pins of the cells that the
 # ECO marks dont_touch on their nets (flow/supplies.tcl)
-$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_close_hold.odb FORCE
+# FINAL_ROUND names the round whose database they take: the last balance
+# round's (run 19), or eco_close_hold for run 16's chain (with
+# CTS_SCRIPT=cts, signed off at 2b66a66).
+FINAL_ROUND ?= eco_clock_trim2_hold
+$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/$(FINAL_ROUND).odb FORCE
 	$(call stamp,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
-	$(call run_stage,supplies,$(FLOW_BUILD)/eco_close_hold.odb)
-	cp $(FLOW_BUILD)/eco_close_hold.spef $(FLOW_BUILD)/final.spef
+	$(call run_stage,supplies,$(FLOW_BUILD)/$(FINAL_ROUND).odb)
+	cp $(FLOW_BUILD)/$(FINAL_ROUND).spef $(FLOW_BUILD)/final.spef

@@ -31,13 +31,14 @@
 # With BALANCE_DRY_RUN set, the session ends after the edit, for a look at
 # what it would do.
 #
-# Not yet in the chain to the sign-off views (make flow-eco-clock). Its first
-# run, on run 18's closing database, made the slow corner's skew worse (0.79
-# to 1.11 ns): the latest rising-edge registers stood behind the earlier
-# rounds' slow-sink buffers, with no balance cell ahead of them; taking the
-# rising-edge roots' cells out moved every rising-edge leaf up, and a leaf
-# that had also lost cells of its own was then left out of the raise
-# (runs/r18_falling_trees.rst).
+# The first of three balance rounds in the chain to the sign-off views (run
+# 19). On run 18's closing database it made the slow corner's skew worse
+# (0.79 to 1.11 ns): the latest rising-edge registers stood behind the
+# earlier rounds' slow-sink buffers, with no balance cell ahead of them;
+# taking the rising-edge roots' cells out moved every rising-edge leaf up,
+# and a leaf that had also lost cells of its own was then left out of the
+# raise (runs/r18_falling_trees.rst). The two rounds of
+# flow/eco_clock_trim.tcl after it take up what it leaves.
 
 set ::balance_insertion 3.42
 set ::balance_skew 0.62

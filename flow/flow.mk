@@ -115,10 +115,10 @@ export SDRAM_COMMAND_DELAY_CELLS = 6
 export SDRAM_DATA_DELAY_CELLS = 7
 export SDRAM_ENABLE_DELAY_CELLS = 10
 
-# The clock-tree stage's script: flow/cts.tcl (run 16's, signed off), or with
-# CTS_SCRIPT=cts_sram a falling-edge tree for each SRAM (run 18, not signed
-# off; runs/r18_falling_trees.rst)
-CTS_SCRIPT ?= cts
+# The clock-tree stage's script: flow/cts_sram.tcl, a falling-edge tree for
+# each SRAM (runs 18 and 19; runs/r18_falling_trees.rst), or with
+# CTS_SCRIPT=cts run 16's (signed off at 2b66a66 with FINAL_ROUND=eco_close_hold)
+CTS_SCRIPT ?= cts_sram
 $(FLOW_BUILD)/cts.stamp: flow/$(CTS_SCRIPT).tcl $(STAGE_SCRIPTS) $(FLOW_BUILD)/placed.odb FORCE
 	$(call stamp,$(SDRAM_COMMAND_DELAY_CELLS) $(SDRAM_DATA_DELAY_CELLS) $(SDRAM_ENABLE_DELAY_CELLS))
 $(FLOW_BUILD)/cts.stamp: flow/hold.tcl

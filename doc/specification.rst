@@ -457,7 +457,9 @@ The final clock tree, hold repair and ECO rounds then added cells: run 15, the f
 pass with that tree, measured 3.08 mm2 of cells and macros on its routed database, 57.7%
 of the 2,308 um core. The core is now set from 56% of that (5.49 mm2): 2,344 um square,
 which the row grid makes 2,344.3 x 2,347.4 um. Run 16, the first pass on this core,
-measured 55.8% on its routed database and was signed off.
+measured 55.8% on its routed database and was signed off; run 19, with a falling-edge
+clock tree for each SRAM and the clock balanced on the routed wires, measured 56.6% and
+was signed off with the core clock's insertion and skew targets met.
 
 The core edge lies 400 um inside the die edge: 140 um to the I/O row, 180 um of pad and
 80 um for the core ring and its clearance to the pads' own supply buses. The die is

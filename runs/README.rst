@@ -46,6 +46,8 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 18  07:18 clock tree        -0.04 (35)  -0.08    -           -        -       0.839      `r18_falling_trees.rst`_
 18  09:11 ECO, 12 rounds    0 (36)      0        0           0        0 (6)   0.839      `r18_falling_trees.rst`_
 18c 09:51 ECO, clock round  0 (37)      0        -0.025      0        0 (6)   0.839      `r18_falling_trees.rst`_
+19  13:42 ECO, clock rounds 0 (38)      0        0           0        0 (6)   0.839      `r19_clock_trim.rst`_
+19s 15:00 sign-off (GDS)    +0.068      0        +0.025      0        0       0.839      `r19_clock_trim.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -111,6 +113,12 @@ left 0 violations. Not signed off. (37) The clock-balance round (``flow/eco_cloc
 and a shift and a fast hold round after it: hold -0.025 ns in shift at the fast corner
 after the shift round; check-clocks on its final database, skew 1.114 ns slow and
 0.795 ns fast, insertion 3.700 ns. Kept out of the flow's chain; not signed off.
+(38) Run 18's databases to its clock round, then two trim rounds of
+``flow/eco_clock_trim.tcl`` with their shift and fast hold rounds (c597258); figures of
+the last round on its own extraction. core_clk registers on the final database: 2.936
+to 3.461 ns, skew 0.525 ns slow; skew 0.602 ns fast (flow extraction scaled to the
+corner). Its sign-off run (19s, c597258): SIGNOFF PASS, 29 passed, in every mode at
+the three corners; check-clocks on sign-off's parasitics passes with the same figures.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -131,3 +139,4 @@ after the shift round; check-clocks on its final database, skew 1.114 ns slow an
 .. _r16_core.rst: r16_core.rst
 .. _r17_clock_trials.rst: r17_clock_trials.rst
 .. _r18_falling_trees.rst: r18_falling_trees.rst
+.. _r19_clock_trim.rst: r19_clock_trim.rst

@@ -8,6 +8,7 @@ CHECKS_FLOW = $(or $(FLOW_BUILD),build/flow)
 # Database with a built clock tree, and its extracted parasitics if any
 CLOCK_DB ?= $(CHECKS_FLOW)/cts.odb
 CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_TYP ?=
 CLOCK_SPEF_FAST ?=
 
 # signoff's ir folder of a run, and where its maps go
@@ -39,7 +40,7 @@ check-fourstate:
 	scripts/fourstate/run.sh $(CHECKS_BUILD)/fourstate
 
 check-clocks:
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_TYP=$(CLOCK_SPEF_TYP) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
 	  timeout 3600 openroad -no_init -no_splash -exit -threads 1 scripts/clock_tree_report.tcl
 
 check-ir-map:

@@ -192,7 +192,8 @@ takes them:
 Check                            Result
 ================================ ==============================================================
 check-clocks                     pass: core_clk registers 2.936 to 3.461 ns, skew 0.525 ns
-                                 slow; 1.343 to 1.944 ns, skew 0.602 ns fast (the same as on
+                                 slow; 1.994 to 2.498 ns, skew 0.504 ns typical; 1.343 to
+                                 1.944 ns, skew 0.602 ns fast (slow and fast the same as on
                                  the flow's scaled extraction); SRAM clock pins 2.129 to
                                  3.127 ns slow, 0.909 to 1.384 ns fast; sdram_clk registers
                                  3.872 to 4.715 ns slow, 1.627 to 2.004 ns fast; sdr_clk at
@@ -208,5 +209,6 @@ check-ir-map                     VDD 4.60 mV (0.38%), VSS 4.04 mV (0.34%);
 check-fourstate (RTL)            pass
 ================================ ==============================================================
 
-check-clocks measures the slow and fast corners; the typical corner was not measured by
-the project's script. The layout picture is ``r19_final.png``.
+check-clocks measured the slow and fast corners first; the typical corner was added to
+the script after the run (6 minutes for the three corners) and measured on the same
+database and sign-off parasitics. The layout picture is ``r19_final.png``.

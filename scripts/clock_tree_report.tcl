@@ -1,14 +1,15 @@
-# Clock tree insertion delay and skew of core_clk at the slow and fast corners
+# Clock tree insertion delay and skew of core_clk at the slow, typical and
+# fast corners
 #
 #   CLOCK_DB=build/flow/cts.odb openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl
 #
 # CLOCK_DB names a database with a built tree. CLOCK_SDC (optional) lists the
-# constraint files, by default those of the func mode. CLOCK_SPEF_SLOW and
-# CLOCK_SPEF_FAST (optional) give extracted parasitics; without them the wires
-# are estimated from placement.
+# constraint files, by default those of the func mode. CLOCK_SPEF_SLOW,
+# CLOCK_SPEF_TYP and CLOCK_SPEF_FAST (optional) give extracted parasitics;
+# without them the wires are estimated from placement.
 set insertion_limit 3.5
 set skew_limit 0.7
-set corners {slow fast}
+set corners {slow typ fast}
 
 proc fail {message} {
   puts "check-clocks: FAIL: $message"
@@ -141,6 +142,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set views [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
 lassign [dict get $views $corner] stdcell_view io_view sram_view
 

@@ -210,5 +210,5 @@ check-fourstate (RTL)            pass
 ================================ ==============================================================
 
 check-clocks measured the slow and fast corners first; the typical corner was added to
-the script after the run (6 minutes for the three corners) and measured on the same
+the script after the run and measured on the same
 database and sign-off parasitics. The layout picture is ``r19_final.png``.

@@ -155,8 +155,13 @@ Not every step came from ``make``, and this is what differs:
   summary lines are in the session's console copy, quoted above. The edit that the
   committed script makes on that round's input was checked with a dry run: the same
   lines.
-- A rebuild from a clean checkout has not been run on this flow; runs 9 and 10 showed
-  that the flow repeats exactly at fixed thread counts.
+- ``make flow-eco-clock-trim FLOW_BUILD=build/run19v`` on a fresh copy of run 18's
+  databases to its closing round (c597258's scripts, stamps written for them as above),
+  15:31 to 16:40, ran the three balance rounds with their shift and hold rounds from
+  the committed rules alone: every round's DEF, and the latency and cell-delay files
+  that the rounds read, came out byte for byte equal to run 19's. A rebuild from a
+  clean checkout through synthesis, placement and routing has not been run on this
+  flow; runs 9 and 10 showed that the flow repeats exactly at fixed thread counts.
 
 Sign-off
 ========

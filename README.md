@@ -132,8 +132,10 @@ Open, each with its figure above or in `runs/r19_clock_trim.rst`:
   clock-balance round are run 18's (`runs/r18_falling_trees.rst`, scripts equal to
   c597258's but for comments), and its trim rounds ran by hand with the commands of
   `flow/eco.mk`'s rules, which were written during the run; `make flow-gds` then found
-  them up to date and built the sign-off views and the GDS (the record says how). A
-  rebuild from a clean checkout on c597258 has not been run.
+  them up to date and built the sign-off views and the GDS (the record says how).
+  `make flow-eco-clock-trim` on a fresh copy of run 18's closing database repeated
+  every balance round byte for byte; a rebuild from a clean checkout through synthesis
+  and routing has not been run on c597258.
 - The bench's seconds follow the machine's load: 30 s in run 19's sign-off, 34 s in run 16's, 30.9 s in
   run 15's and 78 s beside two layout runs, against the 40 s that the sign-off command
   asks; 47 s in run 13's sign-off.

@@ -6,21 +6,18 @@ all: flow-place
 include flow/flow.mk
 include mk/checks.mk
 include mk/ci.mk
-
-# Directed chip-level runs of the reset table, the TMCC delay ring and the outer
-# codec's byte frames from a negative start position (weakness W8, fixed in c52d40e)
-.PHONY: test-directed
-test-directed:
-	tests/directed/run.sh resets
-	tests/directed/run.sh tmcc_ring +delay=37 +symbols=4200
-	tests/directed/start_state.sh
+include mk/directed.mk
+include mk/power.mk
+include mk/views.mk
 
 # The whole chip from a clean checkout to GDS, the sign-off run, and the
 # project's own checks on the routed database. It takes hours.
 SIGNOFF_OUT ?= build/signoff/oleander_regen
+# --record, --release
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: flow-gds
-	signoff run signoff/oleander_regen.toml --out $(SIGNOFF_OUT) -j 8; \
+	signoff run signoff/oleander_regen.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS); \
 	status=$$?; \
 	$(MAKE) --no-print-directory check-fourstate; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v; \

@@ -1,0 +1,1 @@
+# Power-virus activity, power by group and supply pad currents, current density

@@ -1,0 +1,1 @@
+# Hand-off views of the final database

@@ -21,7 +21,12 @@ stage_report global_route_start
 # minute each at this size. Nets that it changes get placement estimates,
 # which miss the detours around the SRAM strips, so a few rounds are run.
 # Buffer removal is left out: with the incremental router open it crashed
-# in GlobalRouter::removeNet (run 6).
+# in GlobalRouter::removeNet (run 6). Buffering is left out too: on those
+# estimates the first round strung 49 one-drive rebuffer cells from
+# u_outer_codec's patch_position to patch_count, and the stage ended at
+# -2.82 ns, against -1.48 ns before any repair (clean rebuild of 2f42a17).
+# Sizing and pin swaps alone ended it at -0.48 ns; the ECO rounds buffer on
+# extracted wires.
 set spef $::env(STAGE_DIR)/global_route.spef
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -global_routing -spef_file $spef
@@ -29,7 +34,7 @@ for {set round 0} {$round < 4} {incr round} {
   read_spef $spef
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal -skip_buffering
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 }

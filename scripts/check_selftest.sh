@@ -102,5 +102,21 @@ expect fail sram_pins_missing "sram-pin-timing: FAIL: cannot read" \
   MODE_SDC="constraints/clocks.sdc constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc" \
   $openroad_run "$root/scripts/sram_pin_timing.tcl"
 
+# Supply current density on a small grid, with the kit's limits and with TopVia2's taken out
+tech_lef=${FLOW_HOME:-}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+sed '/^LAYER TopVia2/,/^END TopVia2/{/DCCURRENTDENSITY/d}' "$tech_lef" > "$build/current_no_limit.lef"
+current() {
+  timeout 300 openroad -python -no_splash "$root/scripts/current_density.py" "$1" \
+    --db "$cases/current_run/grid.def" --lef "${2:-$tech_lef}"
+}
+expect pass current_good "check-current: PASS" current "$cases/current_run/ir"
+expect fail current_over "FAIL TopVia2 over its limit of 10: 11.2500" current "$cases/current_over/ir"
+expect fail current_no_limit "FAIL TopVia2 carries supply current" \
+  current "$cases/current_run/ir" "$build/current_no_limit.lef"
+expect fail current_unread "line 4 unread" current "$cases/current_unread/ir"
+expect fail current_empty "holds no segment" current "$cases/current_empty/ir"
+expect fail current_off_grid "VDD: 1 segments on no shape of the net" current "$cases/current_off_grid/ir"
+expect fail current_missing "check-current: FAIL: cannot read" current "$build/missing_ir"
+
 echo "check-selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

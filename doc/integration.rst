@@ -1,0 +1,588 @@
+=================================
+Oleander-REGEN integration notes
+=================================
+
+Oleander-REGEN is the codec of an ISDB-T regenerative gap filler. It takes the equalized
+carriers of each received symbol from a demodulator, decodes up to three hierarchical
+layers, encodes the corrected packets again and hands the mapped points to a modulator
+a programmed number of symbols later. A 16-bit SDR SDRAM on the board holds the
+time-interleave delay lines, and a host configures the chip over SPI. The chip is one
+flat die in IHP SG13G2, 3,149 um square (9.92 mm2), with 92 pads, a 1.2 V core and
+3.3 V pads.
+
+These notes are for whoever places the die in a package and designs the board around
+it. The functions behind the pins and registers are in the Oleander-REGEN interface
+and the Oleander-REGEN specification. The layout figures here are those of run 19,
+whose GDS was signed off with the flow of c597258 (SIGNOFF PASS) in the func, shift and bist
+modes at three corners: slow (1.08 V core, 3.0 V pads, 125 C), typical (1.2 V, 3.3 V,
+25 C) and fast (1.32 V, 3.6 V, -40 C). We cite them as run 19, sign-off at c597258, and
+each table names its source.
+
+Pads
+====
+
+The pads stand 23 to a side at a pitch of 107 um. Each pad cell has a 70 x 70 um bond
+pad on its outer side, centred 105 um from the die edge. The tables list the pads of
+each side in ring order, with the bond pad centre measured from the die's south-west
+corner, as placed in run 19's final database. Input pads have no drive, and a drive
+figure is the pad's ``drive_current`` in the kit's pad Liberty.
+
+West side, south to north: carrier input.
+
+=== ====== =================== ===================== =========== ==========
+No. y (um) Pin                 Cell                  Direction   Drive (mA)
+=== ====== =================== ===================== =========== ==========
+1   387    IOVDD               ``sg13g2_IOPadIOVdd`` pad supply
+2   494    ``car_in_data[0]``  ``sg13g2_IOPadIn``    in
+3   601    ``car_in_data[1]``  ``sg13g2_IOPadIn``    in
+4   708    ``car_in_data[2]``  ``sg13g2_IOPadIn``    in
+5   815    ``car_in_data[3]``  ``sg13g2_IOPadIn``    in
+6   922    ``car_in_data[4]``  ``sg13g2_IOPadIn``    in
+7   1,029  ``car_in_data[5]``  ``sg13g2_IOPadIn``    in
+8   1,136  ``car_in_data[6]``  ``sg13g2_IOPadIn``    in
+9   1,243  ``car_in_data[7]``  ``sg13g2_IOPadIn``    in
+10  1,350  VDD                 ``sg13g2_IOPadVdd``   core supply
+11  1,457  VSS                 ``sg13g2_IOPadVss``   core ground
+12  1,564  ``car_clk``         ``sg13g2_IOPadIn``    in
+13  1,671  ``car_in_data[8]``  ``sg13g2_IOPadIn``    in
+14  1,778  ``car_in_data[9]``  ``sg13g2_IOPadIn``    in
+15  1,885  ``car_in_data[10]`` ``sg13g2_IOPadIn``    in
+16  1,992  ``car_in_data[11]`` ``sg13g2_IOPadIn``    in
+17  2,099  ``car_in_data[12]`` ``sg13g2_IOPadIn``    in
+18  2,206  ``car_in_data[13]`` ``sg13g2_IOPadIn``    in
+19  2,313  ``car_in_data[14]`` ``sg13g2_IOPadIn``    in
+20  2,420  ``car_in_data[15]`` ``sg13g2_IOPadIn``    in
+21  2,527  ``car_in_valid``    ``sg13g2_IOPadIn``    in
+22  2,634  ``car_in_tmcc``     ``sg13g2_IOPadIn``    in
+23  2,741  ``car_in_sym``      ``sg13g2_IOPadIn``    in
+=== ====== =================== ===================== =========== ==========
+
+North side, west to east: carrier output and the upper SDRAM address bits.
+
+=== ====== ==================== ======================= =========== ==========
+No. x (um) Pin                  Cell                    Direction   Drive (mA)
+=== ====== ==================== ======================= =========== ==========
+1   387    IOVDD                ``sg13g2_IOPadIOVdd``   pad supply
+2   494    IOVSS                ``sg13g2_IOPadIOVss``   pad ground
+3   601    ``car_out_point[0]`` ``sg13g2_IOPadOut4mA``  out         4
+4   708    ``car_out_point[1]`` ``sg13g2_IOPadOut4mA``  out         4
+5   815    ``car_out_point[2]`` ``sg13g2_IOPadOut4mA``  out         4
+6   922    ``car_out_point[3]`` ``sg13g2_IOPadOut4mA``  out         4
+7   1,029  ``car_out_point[4]`` ``sg13g2_IOPadOut4mA``  out         4
+8   1,136  ``car_out_point[5]`` ``sg13g2_IOPadOut4mA``  out         4
+9   1,243  ``car_out_mod[0]``   ``sg13g2_IOPadOut4mA``  out         4
+10  1,350  ``car_out_mod[1]``   ``sg13g2_IOPadOut4mA``  out         4
+11  1,457  VDD                  ``sg13g2_IOPadVdd``     core supply
+12  1,564  VSS                  ``sg13g2_IOPadVss``     core ground
+13  1,671  ``car_out_valid``    ``sg13g2_IOPadOut4mA``  out         4
+14  1,778  ``car_out_tmcc``     ``sg13g2_IOPadOut4mA``  out         4
+15  1,885  ``car_out_sym``      ``sg13g2_IOPadOut4mA``  out         4
+16  1,992  ``sdr_addr[4]``      ``sg13g2_IOPadOut16mA`` out         16
+17  2,099  ``sdr_addr[5]``      ``sg13g2_IOPadOut16mA`` out         16
+18  2,206  ``sdr_addr[6]``      ``sg13g2_IOPadOut16mA`` out         16
+19  2,313  ``sdr_addr[7]``      ``sg13g2_IOPadOut16mA`` out         16
+20  2,420  ``sdr_addr[8]``      ``sg13g2_IOPadOut16mA`` out         16
+21  2,527  ``sdr_addr[9]``      ``sg13g2_IOPadOut16mA`` out         16
+22  2,634  ``sdr_addr[10]``     ``sg13g2_IOPadOut16mA`` out         16
+23  2,741  ``sdr_addr[11]``     ``sg13g2_IOPadOut16mA`` out         16
+=== ====== ==================== ======================= =========== ==========
+
+East side, south to north: SDRAM data.
+
+=== ====== ============== ========================= =========== ==========
+No. y (um) Pin            Cell                      Direction   Drive (mA)
+=== ====== ============== ========================= =========== ==========
+1   387    VDD            ``sg13g2_IOPadVdd``       core supply
+2   494    VSS            ``sg13g2_IOPadVss``       core ground
+3   601    ``sdr_dqm[0]`` ``sg13g2_IOPadOut16mA``   out         16
+4   708    ``sdr_dq[0]``  ``sg13g2_IOPadInOut16mA`` inout       16
+5   815    ``sdr_dq[1]``  ``sg13g2_IOPadInOut16mA`` inout       16
+6   922    ``sdr_dq[2]``  ``sg13g2_IOPadInOut16mA`` inout       16
+7   1,029  ``sdr_dq[3]``  ``sg13g2_IOPadInOut16mA`` inout       16
+8   1,136  ``sdr_dq[4]``  ``sg13g2_IOPadInOut16mA`` inout       16
+9   1,243  ``sdr_dq[5]``  ``sg13g2_IOPadInOut16mA`` inout       16
+10  1,350  ``sdr_dq[6]``  ``sg13g2_IOPadInOut16mA`` inout       16
+11  1,457  ``sdr_dq[7]``  ``sg13g2_IOPadInOut16mA`` inout       16
+12  1,564  IOVSS          ``sg13g2_IOPadIOVss``     pad ground
+13  1,671  ``sdr_dq[8]``  ``sg13g2_IOPadInOut16mA`` inout       16
+14  1,778  ``sdr_dq[9]``  ``sg13g2_IOPadInOut16mA`` inout       16
+15  1,885  ``sdr_dq[10]`` ``sg13g2_IOPadInOut16mA`` inout       16
+16  1,992  ``sdr_dq[11]`` ``sg13g2_IOPadInOut16mA`` inout       16
+17  2,099  ``sdr_dq[12]`` ``sg13g2_IOPadInOut16mA`` inout       16
+18  2,206  ``sdr_dq[13]`` ``sg13g2_IOPadInOut16mA`` inout       16
+19  2,313  ``sdr_dq[14]`` ``sg13g2_IOPadInOut16mA`` inout       16
+20  2,420  ``sdr_dq[15]`` ``sg13g2_IOPadInOut16mA`` inout       16
+21  2,527  ``sdr_dqm[1]`` ``sg13g2_IOPadOut16mA``   out         16
+22  2,634  VDD            ``sg13g2_IOPadVdd``       core supply
+23  2,741  VSS            ``sg13g2_IOPadVss``       core ground
+=== ====== ============== ========================= =========== ==========
+
+South side, west to east: test, reset, core clock, SPI, SDRAM clock, commands and the
+lower address bits.
+
+=== ====== =============== ======================= =========== ==========
+No. x (um) Pin             Cell                    Direction   Drive (mA)
+=== ====== =============== ======================= =========== ==========
+1   387    IOVDD           ``sg13g2_IOPadIOVdd``   pad supply
+2   494    IOVSS           ``sg13g2_IOPadIOVss``   pad ground
+3   601    ``test_mode``   ``sg13g2_IOPadIn``      in
+4   708    ``scan_en``     ``sg13g2_IOPadIn``      in
+5   815    ``rst_n``       ``sg13g2_IOPadIn``      in
+6   922    ``core_clk``    ``sg13g2_IOPadIn``      in
+7   1,029  VDD             ``sg13g2_IOPadVdd``     core supply
+8   1,136  VSS             ``sg13g2_IOPadVss``     core ground
+9   1,243  ``spi_sclk``    ``sg13g2_IOPadIn``      in
+10  1,350  ``spi_cs_n``    ``sg13g2_IOPadIn``      in
+11  1,457  ``spi_mosi``    ``sg13g2_IOPadIn``      in
+12  1,564  ``spi_miso``    ``sg13g2_IOPadOut4mA``  out         4
+13  1,671  ``sdr_clk``     ``sg13g2_IOPadOut30mA`` out         30
+14  1,778  ``sdr_cs_n``    ``sg13g2_IOPadOut16mA`` out         16
+15  1,885  ``sdr_ras_n``   ``sg13g2_IOPadOut16mA`` out         16
+16  1,992  ``sdr_cas_n``   ``sg13g2_IOPadOut16mA`` out         16
+17  2,099  ``sdr_we_n``    ``sg13g2_IOPadOut16mA`` out         16
+18  2,206  ``sdr_ba[0]``   ``sg13g2_IOPadOut16mA`` out         16
+19  2,313  ``sdr_ba[1]``   ``sg13g2_IOPadOut16mA`` out         16
+20  2,420  ``sdr_addr[0]`` ``sg13g2_IOPadOut16mA`` out         16
+21  2,527  ``sdr_addr[1]`` ``sg13g2_IOPadOut16mA`` out         16
+22  2,634  ``sdr_addr[2]`` ``sg13g2_IOPadOut16mA`` out         16
+23  2,741  ``sdr_addr[3]`` ``sg13g2_IOPadOut16mA`` out         16
+=== ====== =============== ======================= =========== ==========
+
+The SDRAM port is spread over three sides: ``sdr_dq`` and ``sdr_dqm`` on the east,
+``sdr_clk``, the commands, the bank and ``sdr_addr[3:0]`` at the east end of the south
+side, and ``sdr_addr[11:4]`` at the east end of the north side. The SDRAM is therefore
+best placed off the south-east corner, which keeps the clock trace short against the
+data traces (see `SDRAM port board budget`_).
+
+Pad drive and board loads
+-------------------------
+
+Sign-off assumed a board load of 8 pF on each ``sdr_*`` pin and 5 pF on the other
+pins, and a 1.0 ns edge into each input pad. These loads lie beyond the output pads'
+Liberty capacitance limits but inside their delay tables (up to 15 pF), so the sign-off
+configuration lists the pad pins as facing the board and holds them to the tables'
+range. The edges below are read from the kit's pad Liberty at the assumed load, with a
+fast edge on the pad's core side (10% to 90%).
+
+========================= ====================== ====== =========== ============== ==============
+Cell                      Pins                   Load   Liberty     Edge, typical  Edge, slow
+                                                        limit (typ)
+========================= ====================== ====== =========== ============== ==============
+``sg13g2_IOPadOut4mA``    ``car_out_*``,         5 pF   1.11 pF     4.3 to 4.7 ns  6.8 to 7.2 ns
+                          ``spi_miso``
+``sg13g2_IOPadOut16mA``   SDRAM commands, bank,  8 pF   4.21 pF     1.9 to 2.0 ns  2.9 to 3.1 ns
+                          address, masks
+``sg13g2_IOPadInOut16mA`` ``sdr_dq``             8 pF   4.20 pF     1.9 to 2.0 ns  2.9 to 3.1 ns
+``sg13g2_IOPadOut30mA``   ``sdr_clk``            8 pF   4.53 pF     1.4 to 1.5 ns  2.1 to 2.3 ns
+========================= ====================== ====== =========== ============== ==============
+
+An input pad presents 0.22 pF, and its tables take input edges up to 3.5 ns. The
+modulator and the SPI host must accept the slow edges of the 4 mA pads, about 4.5 ns at
+5 pF in the typical corner. A lighter load gives faster edges, which is harmless on the
+carrier and SPI outputs but not on the SDRAM port (see `SDRAM port board budget`_).
+
+Supplies and power
+==================
+
+=========== ======================== ===== ===========================================
+Rail        Voltage (signed off)     Pads  Sides
+=========== ======================== ===== ===========================================
+VDD         1.2 V (1.08 to 1.32 V)   5     west, north, east (two), south
+VSS         0 V                      5     beside each VDD pad
+IOVDD       3.3 V (3.0 to 3.6 V)     3     west, north, south
+IOVSS       0 V                      3     north, east, south
+=========== ======================== ===== ===========================================
+
+VDD and VSS feed the core ring and also the core side of the pad cells. IOVDD and
+IOVSS feed only the pad drivers and run round the die in the abutted pad ring, so a
+pad draws its I/O current through the ring from the nearest I/O supply pads. All
+signal pins work at 3.3 V levels, and the SDRAM must be a 3.3 V part.
+
+Sign-off measured the power at the power-virus load of the testbench run
+``test=virus`` (all layers 64QAM 7/8 in mode 1 at 1/32 guard, eight byte errors in
+every packet, the SDRAM schedule in full), in the func mode at the typical corner
+(run 19, sign-off at c597258). The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+==================== ===========
+Group                Power (mW)
+==================== ===========
+clock network        50.66
+pads                 40.21
+sequential cells     24.76
+combinational cells  3.62
+SRAM macros          2.65
+total                121.89
+==================== ===========
+
+Of the total, 74.94 mW is internal, 46.93 mW switching and 0.02 mW leakage. At this
+load the static IR drop was 4.60 mV (0.38%) on VDD and 4.04 mV (0.34%) on VSS, against
+a limit of 19.2 mV (1.6% of 1.2 V at the virus power, which is 2% at 1.25 times that
+power), fed at the five pads of each rail. That analysis left out the pads' own
+current, and IOVDD and IOVSS were not analysed at all.
+
+Clocks
+======
+
+The pin column gives the side and the pad number of the tables above.
+
+=============== ============ ====================== =========== =========== ========================
+Clock           Pin          Frequency              Setup       Hold        Source
+                                                    uncertainty uncertainty
+=============== ============ ====================== =========== =========== ========================
+``core_clk``    south 6      120 MHz (8.333 ns);    0.25 ns     0.05 ns     board oscillator
+                             20 MHz in scan shift
+``sdr_clk``     south 13     60 MHz (16.667 ns)     0.5 ns      0.05 ns     ``core_clk`` divided by
+                                                                            two, forwarded
+``car_clk``     west 12      32.508 MHz (30.76 ns)  0.923 ns    0.05 ns     demodulator
+``spi_sclk``    south 9      20 MHz at most (50 ns) 1.5 ns      0.05 ns     SPI host, in transfers
+=============== ============ ====================== =========== =========== ========================
+
+The periods are those signed off in run 19. A clock may run slower than that, never
+faster, and ``core_clk`` has a lower limit as well. The setup uncertainty is all that
+sign-off keeps back for the source's period jitter, so a clock source must keep its
+cycle-to-cycle jitter inside it. Sign-off timed each clock input at a 50% duty cycle
+at its pin, with a 1.0 ns edge. ``core_clk`` is used on both edges, because the
+registers that launch the SRAM inputs take its falling edge (Oleander-REGEN
+specification, Memories), so its high and low phases both bound paths of half a
+period.
+
+The lower limit of ``core_clk`` is set by the SDRAM schedule rather than by timing.
+The controller never stalls, so a symbol's slots must fit in the symbol. At 1/32 guard
+a mode 1 symbol lasts 15,592 ``sdr_clk`` cycles and takes up to 1,267 slots of 12
+cycles (1,248 carriers, 18 refreshes and one TMCC slot), which is 15,204 cycles. The
+schedule thus keeps pace with the demodulator only while ``core_clk`` stays above about
+117 MHz, measured against the demodulator's clock.
+
+``sdr_clk`` is the SDRAM clock itself, leaving through the 30 mA pad. It comes from a
+divide-by-two register, so its duty cycle is set on chip. The divider is reset with the
+core, so ``sdr_clk`` stays low while ``rst_n`` is low and starts two ``core_clk`` edges
+after ``rst_n`` rises. With ``test_mode`` at 1 it carries ``core_clk``.
+
+The carrier input and output are both timed against ``car_clk`` at the chip's own pin,
+and the chip does not forward ``car_clk``. The modulator must therefore take its clock
+from the same ``car_clk`` net, and any board skew of that clock between the chip and
+the modulator comes out of the carrier output budget below. ``car_clk`` and
+``spi_sclk`` are asynchronous to ``core_clk``, and ``spi_sclk`` needs to run only while
+``spi_cs_n`` is low.
+
+For reference, run 19's clock script on the sign-off parasitics measured the
+``core_clk`` register clock pins at 2.936 to 3.461 ns after the pad's edge at the slow
+corner (skew 0.525 ns), 1.994 to 2.498 ns typical (0.504 ns) and 1.343 to 1.944 ns
+fast (0.602 ns).
+
+Port timing
+===========
+
+Each budget counts from the rising edge of the named clock at the chip's pin. An input
+delay says when the input may change after the edge that launches it: at the latest
+(max) and at the earliest (min). The chip samples it at the next rising edge. The max
+delay of an output is the time that the receiving part needs before its sampling edge,
+and the min delay, negated, the time it needs after that edge. The slacks are run 19's
+(sign-off at c597258), the worst of the func and bist modes, at the slow corner for max
+and the fast corner for min.
+
+============ ============ ====== ====== ================================ ================================
+Interface    Clock        Max    Min    Max slack, pin                   Min slack, pin
+============ ============ ====== ====== ================================ ================================
+carrier in   ``car_clk``  13.8   2.0    +8.488, ``car_in_data[2]``       +3.477, ``car_in_data[7]``
+carrier out  ``car_clk``  12.3   0.0    +8.878, ``car_out_point[1]``     +2.703, ``car_out_valid``
+SDRAM out    ``sdr_clk``  6.7    -1.2   +0.770, ``sdr_dq[12]``           +0.025, ``sdr_we_n``
+SDRAM in     ``sdr_clk``  9.0    0.0    +0.757, ``sdr_dq[6]``            +1.662, ``sdr_dq[11]``
+SPI in       ``spi_sclk`` 22.0   0.0    +21.611, ``spi_mosi``            +0.970, ``spi_mosi``
+SPI out      ``spi_sclk`` 20.0   0.0    +20.180, ``spi_miso``            +2.772, ``spi_miso``
+============ ============ ====== ====== ================================ ================================
+
+All figures in the table are in ns.
+
+``spi_cs_n`` is timed as an input of ``spi_sclk`` and clears the SPI shift logic
+asynchronously, so its release is a recovery check (+22.852 ns slow, removal
++0.767 ns fast). ``rst_n`` is asynchronous. It needs no clock to assert, and its
+release is synchronized in each domain. ``test_mode`` is static, and ``scan_en`` is
+held at 0 outside scan test.
+
+SDRAM port board budget
+-----------------------
+
+Commands, address, masks and write data leave on the same ``sdram_clk`` edge that
+leaves the chip as ``sdr_clk``, and the SDRAM samples them on the next one. Their hold
+check is therefore against the launching edge itself, and it decides how far the board
+may delay the clock against the rest. The minimum output delay of -1.2 ns is the
+SDRAM's input hold time of up to 1.0 ns plus 0.2 ns of board skew. The chip keeps each
+output steady for at least 1.2 ns after the ``sdr_clk`` edge at the chip's pins, with
+0.025 ns to spare at the fast corner (``sdr_we_n``, run 19, with 0.904 ns typical and
+2.596 ns slow). On the board, the delay of the ``sdr_clk`` trace may therefore exceed
+that of any other port trace by at most 0.2 ns, for a part whose input hold time is
+1.0 ns. A part with a hold time of 0.8 ns allows 0.4 ns.
+
+This rests on the assumed 8 pF at each port pin. A lighter load speeds the 16 mA pads
+more than the 30 mA clock pad. From 8 pF down to 5 pF the kit's fast-corner tables give
+0.22 to 0.25 ns less delay for the 16 mA pads and 0.13 to 0.17 ns less for the clock
+pad, which takes up to 0.08 ns from the hold margin. Where the SDRAM and its traces load
+the port pins well below 8 pF, the 0.2 ns allowance shrinks by that difference, to
+about 0.15 ns at 5 pF with run 19's slack counted. This is an estimate from the pad
+tables and was not timed.
+
+The other three budgets bound the traces in the other direction:
+
+- Write setup: the SDRAM's input setup time plus the amount by which a data trace is
+  longer than the clock trace must stay within 6.7 ns (+0.770 ns to spare at the slow
+  corner).
+- Read setup: the clock trace, the SDRAM's access time from clock at CAS latency 2
+  (tAC) and the data trace together must stay within 9.0 ns (+0.757 ns to spare). With
+  the 5.4 ns tAC that the testbench's SDRAM model uses, the clock and data traces may
+  take 3.6 ns together.
+- Read hold: the SDRAM's output hold (tOH) plus both traces must not be negative, which
+  any part meets (+1.662 ns to spare).
+
+SDRAM
+=====
+
+The port needs a 16-bit SDR SDRAM of 128 Mbit (8 M words) with 4 banks, 4,096 rows and
+512 columns, addressed by ``sdr_ba[1:0]`` and ``sdr_addr[11:0]``. CKE is tied high on
+the board, because the controller uses neither power-down nor self refresh. The
+controller (``rtl/sdram_ctrl.sv``) issues only single-word accesses with
+auto-precharge, in a fixed slot of 12 ``sdr_clk`` cycles (Oleander-REGEN
+specification, Time deinterleave and the SDRAM). The table gives the spacing that the slot and the
+initialization leave between commands, which the part's parameters must fit, and
+the values that the testbench's SDRAM model checks in each run.
+
+======================================= ================================== ================
+Parameter                               Controller at 60 MHz               Model checks
+======================================= ================================== ================
+CAS latency, burst length               2, 1 (mode register 0x220,         tCK 10 ns at
+                                        single-location write)             CAS latency 2
+tRCD (ACTIVE to READ or WRITE)          2 cycles, 33.3 ns                  20 ns
+tRRD (ACTIVE to ACTIVE, other bank)     3 cycles, 50 ns                    14 ns
+tRC (ACTIVE to ACTIVE, same bank)       6 cycles, 100 ns                   63 ns
+tWR plus tRP (WRITE to ACTIVE, same     4 cycles, 66.7 ns                  14 ns plus 20 ns
+bank)
+tRP (PRECHARGE ALL to AUTO REFRESH)     3 cycles, 50 ns                    20 ns
+tRFC (AUTO REFRESH to next command)     5 cycles, 83.3 ns                  66 ns
+tMRD                                    more than 12 cycles                2 cycles
+tRAS (ACTIVE to the start of            3 cycles, 50 ns                    42 ns
+auto-precharge)
+Refresh                                 one AUTO REFRESH every 900 cycles, 937 cycles
+                                        at most 912 apart (15.2 us)
+======================================= ================================== ================
+
+The model drives read data with a tAC of 5.4 ns and a tOH of 2.7 ns, and it does not
+check the part's input setup and hold times, which the board budget above covers.
+Refresh runs from a free-running ``sdr_clk`` counter and does not depend on carriers
+arriving, so 4,096 refreshes take at most 62.3 ms. A part that needs more
+frequent refresh, for example in an extended temperature range, is not supported.
+Refresh stops while the SDRAM port is held in reset (by ``rst_n`` or ``CONTROL`` bit 2),
+so the delay lines are lost, and the port initializes the SDRAM again when the reset
+ends.
+
+The initialization after each reset of the SDRAM port waits 100 us (6,000 ``sdr_clk``
+cycles) with ``sdr_clk`` running, then issues PRECHARGE ALL, two AUTO REFRESH and MODE
+REGISTER SET. ``sdr_dqm`` is high until MODE REGISTER SET, and ``STATUS`` bit 1 (SDRAM
+ready) rises about 6,020 cycles (100.3 us) after ``rst_n`` rises. A part that asks for
+a longer wait can be given it by the host, because ``sdr_clk`` keeps running while the
+SDRAM port alone is in reset. The host sets ``CONTROL`` bit 2 within the first 100 us
+after ``rst_n`` rises and clears it once the part's wait is over, and the port then
+waits its 100 us again before the first command. This sequence is not among the
+testbench runs.
+
+Reset and start-up
+==================
+
+``rst_n`` is active low and asserted asynchronously. While it is low the control
+outputs are idle (``sdr_cs_n`` high, ``car_out_valid`` low), ``sdr_dq`` is not driven and
+``sdr_clk`` is stopped. A start-up runs as follows, with the times that the RTL gives:
+
+1. Hold ``rst_n`` low until both supplies and ``core_clk`` are stable. The testbench
+   holds it for 200 ns.
+2. Release ``rst_n``. The core leaves reset two ``core_clk`` edges later and the SDRAM
+   initialization starts. The carrier side leaves reset two ``car_clk`` edges after the
+   core's reset ends, so ``car_clk`` must be running by then.
+3. Program the chip over SPI. The first transfer may start as ``rst_n`` rises, because
+   the SPI shift logic is cleared by ``spi_cs_n`` alone. ``CONTROL`` comes out of
+   reset as 0x0002, which holds the codec in reset, so ``MODE``, ``LAYER_A`` to
+   ``LAYER_C`` and ``DELAY`` are written first and ``CONTROL`` is then written with 0.
+4. Wait for ``STATUS`` bit 1 (about 100.3 us after step 2) before the demodulator sends
+   its first symbol strobe (weakness W7 below).
+5. The first output symbol follows the second strobe after the SDRAM is ready. The
+   modulator must stay muted until ``D`` symbols after ``STATUS`` bit 0 shows the TMCC
+   lock (weaknesses W2, W6 and W7), and ``D`` must be at least the bound of the
+   Oleander-REGEN specification (End-to-end delay).
+
+A reset of one part of the chip alone, by ``CONTROL``, is described in the
+Oleander-REGEN specification (Resets and modes).
+
+SPI
+===
+
+A transfer is 32 ``spi_sclk`` cycles with ``spi_cs_n`` low, most significant bit
+first: a read flag, a 7-bit register address, 8 turnaround bits and 16 data bits. The
+register map and what happens where requests meet are in the Oleander-REGEN interface
+(SPI, Registers). ``spi_cs_n`` must stay high for at least 100 ns between transfers,
+and a transfer that is cut short has no effect.
+
+The chip samples ``spi_mosi`` on the rising edge of ``spi_sclk`` and changes
+``spi_miso`` just after it, and the host samples ``spi_miso`` on the next rising edge.
+A host in SPI mode 0 works with this, as the testbench shows (``spi_sclk`` low between
+transfers, MOSI changed on the falling edge). The chip uses rising edges only, so a
+mode 3 host should work as well, but no run has used one.
+
+The input budget asks ``spi_mosi`` and ``spi_cs_n`` to settle at least 28 ns before
+the rising edge that samples them (22 ns after the one before) and to stay until that
+edge. A mode 0 host that changes MOSI on the falling edge meets this when the low phase
+of ``spi_sclk`` is at least 28 ns plus the host's output delay, which at 50% duty
+is up to about 17 MHz. At 20 MHz it leaves 25 ns, beyond the budget but well inside the
++21.611 ns of setup slack that run 19 measured at the slow corner. The testbench host
+runs at 20 MHz in this way, and it also lowers ``spi_cs_n`` 25 ns before the first
+rising edge. ``spi_miso`` is valid at least 20 ns before the next rising edge
+(+20.180 ns to spare at the slow corner).
+
+Test access
+===========
+
+Scan
+----
+
+The chip is full scan in six chains. ``test_mode`` at 1 puts all clock domains on
+``core_clk``, bypasses the reset synchronizers so that ``rst_n`` reaches every
+flip-flop, and switches the scan inputs and outputs onto carrier pins. ``scan_en`` at
+1 shifts and at 0 captures. Shift and capture both run at up to 20 MHz on ``core_clk``
+(the shift mode, signed off in run 19), so capture is not at speed. The chains of
+run 19's final netlist (``make check-scan``, each chain flushed in simulation) are:
+
+===== ===================== ========================= ======== ======================
+Chain Scan input            Scan output               Length   Lockup latch, tail
+===== ===================== ========================= ======== ======================
+0     ``car_in_data[0]``    ``car_out_point[0]``      1,757
+1     ``car_in_data[1]``    ``car_out_point[1]``      1,757
+2     ``car_in_data[2]``    ``car_out_point[2]``      1,757
+3     ``car_in_data[3]``    ``car_out_point[3]``      1,757    one, SDRAM registers
+4     ``car_in_data[4]``    ``car_out_point[4]``      1,757    one, carrier registers
+5     ``car_in_data[5]``    ``car_out_point[5]``      1,754    one, SPI registers
+===== ===================== ========================= ======== ======================
+
+That is 10,539 scan flip-flops, with none left out. In shift mode the ports are timed
+against the ``core_clk`` edge at its pin with a 50 ns period. The scan inputs may change
+from that edge up to 13.8 ns after it, ``scan_en`` and ``rst_n`` up to 10 ns after it,
+and the scan outputs are valid 12.3 ns before the next edge. ``rst_n`` is held high
+while shifting. With ``test_mode`` at 1 the chip reads ``sdr_dq`` as zero, whatever the
+pins carry.
+
+Scan drives the SDRAM pins from the chain's flip-flops, so an SDRAM on the board sees
+arbitrary commands during shift and capture and may drive ``sdr_dq`` against the
+chip. Scan is meant for a tester. On a board, pulse ``rst_n`` after any scan so that
+the SDRAM is initialized again.
+
+Memory BIST
+-----------
+
+The memory BIST runs a March C- test over all 14 SRAMs at once at the full
+``core_clk`` rate, and is started and read over SPI:
+
+1. Write 0x0001 to ``BIST`` (0x08).
+2. Read ``STATUS`` (0x07) until bit 3 (done) is set. Bit 2 (busy) is set while it
+   runs, about 5,130 ``core_clk`` cycles (43 us at 120 MHz).
+3. Read ``BIST_FAIL`` (0x09). Bits 0 to 13 flag FDI0 to FDI4, FRI0, FRI1, BYD, BYI,
+   BDI, SRV0, SRV1, STG0 and STG1, and 0 means that all macros passed.
+
+While the BIST runs, the carrier, codec and SDRAM-side logic is held in reset, so
+traffic is lost and restarts as after that reset, while the SDRAM keeps being
+refreshed. The done and fail bits stay until the next start, and a start while busy is
+ignored. The bist timing mode was signed off in run 19, and the testbench run
+``test=chip_reset_bist`` passed on the final netlist in that sign-off from four
+power-up states.
+
+Hand-off views
+==============
+
+``make views`` builds the hand-off views from the final database of the flow into
+``build/views/`` (rules in ``mk/views.mk``). ``views/`` holds the LEF abstract and the
+Liberty models, which are committed.
+
+=================== ======================================================================
+View                Content and origin
+=================== ======================================================================
+GDS                 The chip with seal ring and fill. ``make flow-gds`` streams the final
+                    DEF over the kit's cell, pad and SRAM layouts (``flow/stream.py``),
+                    adds the kit's seal ring and metal fill, and then the project's own
+                    Activ and GatPoly fill (``flow/fill.py``). ``make views`` checks that
+                    the seal ring and fill are there and copies it.
+LEF abstract        The die outline with its pins and blockages, written by OpenROAD from
+                    the final database, for placing the die in a package.
+Liberty             A timing model of the chip's ports in the func mode, one for each of
+                    the slow, typical and fast corners, made by OpenROAD with that
+                    corner's parasitics.
+Netlist             The final Verilog netlist, once with supply pins and once without.
+SPEF                The flow's extraction of the final database, which is sign-off's
+                    nominal one, scaled to each corner as sign-off scales it
+                    (capacitance times 1.12 slow and 0.88 fast).
+SDC                 One file per mode (func, shift, bist) as the timer holds the mode's
+                    constraints, so that it sources nothing.
+=================== ======================================================================
+
+Weaknesses and what the host does
+=================================
+
+The design review lists ten weaknesses found while the chip was built (Design review,
+Weaknesses found while building). Those still open need care on the board or in the
+host software.
+
+==== ======== ====================================================================
+Item Status   What the host or board does
+==== ======== ====================================================================
+W1   fixed    A traceback from state 0 lost bits at rate 7/8. The traceback now
+              starts from the best state, and nothing is needed.
+W2   open     After a start away from frame position 0, a layer can decode wrongly
+              placed bytes for up to ``2244 / Bsym`` symbols after lock. Keep the
+              modulator muted until ``D`` symbols after ``STATUS`` bit 0 shows lock.
+W3   open     The frequency interleave uses the stand-in rule ``13 * (k + s)`` in
+              place of the ARIB STD-B31 randomization table, in both directions. The
+              chip cannot relay a real broadcast. It works only between a
+              demodulator and a modulator that use the same rule, and no host
+              setting changes this.
+W4   open     No testbench run reaches the TMCC parity bits of a regenerated frame.
+              Check the output TMCC parity with a reference receiver before the
+              chip relays anything.
+W5   fixed    A carrier reset also cleared the frequency deinterleaver. Nothing is
+              needed.
+W6   open     In the first frame locked on ``w1`` the output TMCC phase is inverted.
+              Keep the modulator muted as for W2, which covers that frame.
+W7   open     After ``rst_n``, a symbol strobe during the SDRAM initialization makes
+              the chip send one output symbol a strobe early, from a buffer that no
+              SDRAM read has filled. Hold the demodulator's strobes off until
+              ``STATUS`` bit 1 is set where the demodulator allows it, and keep the
+              modulator muted after any reset in any case.
+W8   fixed    Some transmit points after reset were wrong from some power-up
+              states. The fix (c52d40e) is in run 19, and nothing is needed.
+W9   open     The kit's Liberty gives the SRAMs' BIST enable pins no timing check,
+              so no tool times those 18 pins. They change only at the start and end
+              of a BIST run, from a falling-edge register like the other SRAM
+              inputs. No host action helps, and a BIST fail bit would be the only
+              sign of a fault there.
+W10  fixed    Shift-mode hold at the ``sdr_dq`` inputs. Since 1684b01 ``sdr_dq``
+              reads as zero with ``test_mode`` at 1, which a tester must expect.
+==== ======== ====================================================================
+
+Further limits at the chip's boundary, which the review does not list:
+
+- The I/O supplies were not analysed. The east side carries 18 of the 16 mA drivers
+  (``sdr_dq`` and ``sdr_dqm``) with one IOVSS pad and no IOVDD pad of its own, and the
+  36 SDRAM outputs beside ``sdr_clk`` switch together on one edge. Their simultaneous
+  switching has not been checked.
+- The SDRAM port's hold margin was signed off at 8 pF on each pin and shrinks at
+  lighter loads (see `SDRAM port board budget`_).
+- Refresh is fixed at 4,096 rows in 64 ms, and a longer SDRAM power-up wait needs the
+  host's help (see `SDRAM`_).
+- The SPI input budget is tighter than a mode 0 host at 20 MHz gives (see `SPI`_).
+- Scan disturbs a connected SDRAM (see `Scan`_).
+
+What these notes rest on
+========================
+
+We read the pad order, cells and bond pad positions from run 19's final database and
+checked them against ``flow/pads.tcl`` and ``rtl/oleander_regen.sv``. The SDRAM
+schedule, initialization, refresh, resets, SPI and BIST were checked against the RTL,
+and the budgets against ``constraints/``. Timing, power and IR figures are those of run
+19's sign-off report at c597258, and the clock insertion figures come from its run
+record (Run 19: the clock balanced on the routed wires). Pad edges and the light-load
+estimate come from the kit's pad Liberty and were not timed. Nothing was simulated,
+timed or built for these notes.

@@ -10,6 +10,7 @@ include mk/directed.mk
 include mk/power.mk
 include mk/views.mk
 include mk/current.mk
+include mk/picture.mk
 
 # The whole chip from a clean checkout to GDS, the sign-off run, and the
 # project's own checks on the routed database. It takes hours.

@@ -33,7 +33,7 @@ checks: check-floorplan check-fourstate check-clocks check-ir-map check-scan che
 # The placed database by default; the routed one with FLOORPLAN_DB
 FLOORPLAN_DB ?= $(CHECKS_FLOW)/placed.odb
 check-floorplan: $(FLOORPLAN_DB)
-	CHECK_DB=$(CURDIR)/$< FLOW_DIR=$(CURDIR)/flow \
+	CHECK_DB=$(CURDIR)/$< FLOW_DIR=$(CURDIR)/flow CHECK_DEAD_CELLS=1 \
 	  timeout 1200 openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
 
 check-fourstate:

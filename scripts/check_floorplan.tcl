@@ -1,5 +1,6 @@
 # Floorplan and scan targets on a placed database
-# openroad -exit scripts/check_floorplan.tcl, with CHECK_DB and FLOW_DIR set
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_DB and FLOW_DIR set, and
+# CHECK_DEAD_CELLS=1 to count the cells that drive nothing
 foreach name {CHECK_DB FLOW_DIR FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)]} {
     puts "FLOORPLAN CHECK FAILED: $name is not set"
@@ -341,6 +342,140 @@ foreach net [$block getNets] {
   }
 }
 result $layer_ok "signal routing on Metal1 to Metal5"
+
+# Cells that drive nothing: no output reaches an output port or another cell,
+# directly or through cells that drive nothing themselves. Cells without a
+# signal output (fill, decap, tap, antenna, pad fillers, bond pads) are not
+# counted, and are no load either: a net that reaches only antenna diodes or
+# the bond pad of an input pad drives nothing.
+proc dead_class {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return macro
+  }
+  if {[string match PAD* [$master getType]]} {
+    return pad
+  }
+  if {[string match sg13g2_tie* $name]} {
+    return tie
+  }
+  if {![regexp {^sg13g2_(buf_|inv_|dlygate)} $name]} {
+    return logic
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+    return buffer
+  }
+  if {[string match clkload* [$inst getName]] && [regexp {^sg13g2_(buf|inv)_} $name]} {
+    return dummy
+  }
+  return clock_buffer
+}
+
+if {[info exists ::env(CHECK_DEAD_CELLS)] && $::env(CHECK_DEAD_CELLS) eq "1"} {
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers $inst 1
+        break
+      }
+    }
+  }
+
+  set live_loads [dict create]
+  set feeders [dict create]
+  set queue {}
+  set no_output 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $drivers $inst]} {
+      incr no_output
+      continue
+    }
+    set port 0
+    set loads [dict create]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} {
+          set port 1
+        }
+      }
+      foreach other [$net getITerms] {
+        set load [$other getInst]
+        if {[$other isInputSignal] && $load ne $inst && [dict exists $drivers $load]} {
+          dict set loads $load 1
+        }
+      }
+    }
+    if {$port} {
+      continue
+    }
+    dict set live_loads $inst [dict size $loads]
+    foreach load [dict keys $loads] {
+      dict lappend feeders $load $inst
+    }
+    if {![dict size $loads]} {
+      lappend queue $inst
+    }
+  }
+
+  # A cell whose every load drives nothing drives nothing too
+  set dead {}
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lreplace $queue end end]
+    lappend dead $inst
+    if {![dict exists $feeders $inst]} {
+      continue
+    }
+    foreach driver [dict get $feeders $inst] {
+      set count [expr {[dict get $live_loads $driver] - 1}]
+      dict set live_loads $driver $count
+      if {$count == 0} {
+        lappend queue $driver
+      }
+    }
+  }
+
+  set classes {dummy {} clock_buffer {} buffer {} tie {} logic {} pad {} macro {}}
+  foreach inst $dead {
+    dict lappend classes [dead_class $inst] $inst
+  }
+  set labels {
+    dummy        "tree builder's dummy loads (clkload)"
+    clock_buffer "clock buffers, inverters and delay cells"
+    buffer       "repair and ECO buffers, inverters and delay cells"
+    tie          "tie cells"
+    logic        "logic cells (gates, registers, latches)"
+    pad          "pad cells"
+    macro        "macros"
+  }
+  set accepted [llength [dict get $classes dummy]]
+  puts "     cells that drive nothing: [llength $dead] ($accepted accepted)"
+
+  # The tree builder's dummy loads are accepted: it hangs them on clock nets
+  # to even out the load of its buffers, and the signed-off latencies include
+  # their pin capacitance. Every other class fails.
+  puts [format "ok   %d %s drive nothing, accepted" $accepted [dict get $labels dummy]]
+  foreach class {clock_buffer buffer tie logic pad macro} {
+    set members [dict get $classes $class]
+    result [expr {![llength $members]}] "[llength $members] [dict get $labels $class] drive nothing"
+    foreach inst [lrange $members 0 4] {
+      puts "     [$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  puts "     $no_output cells without a signal output not counted"
+} else {
+  puts "     cells that drive nothing not counted, since CHECK_DEAD_CELLS is not 1"
+}
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

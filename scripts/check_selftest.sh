@@ -62,6 +62,24 @@ for fault in orientation:"FAIL macro orientations" column:"FAIL west column" pad
   expect fail "floorplan_$name" "${fault#*:}" floorplan "$build/$name.odb"
 done
 
+# Cells that drive nothing. The stand-in leaves its SRAMs and several pads
+# without loads, so these cases start from a copy in which every cell has one.
+for case in complete dummy buffer clock_buffer; do
+  (cd "$build" && GOOD_DB=good.odb BAD_DB=dead_$case.odb DEAD_CASE=$case $openroad_run "$cases/dead_cells.tcl" \
+    > "plant_dead_$case.log" 2>&1) || echo "FAIL could not make the case $case (log: $build/plant_dead_$case.log)"
+done
+dead_cells() {
+  CHECK_DEAD_CELLS=1 CHECK_DB=$1 FLOW_DIR=$root/flow $openroad_run "$root/scripts/check_floorplan.tcl"
+}
+expect pass dead_complete "cells that drive nothing: 0 (0 accepted)" dead_cells "$build/dead_complete.odb"
+expect pass dead_dummy "ok   1 tree builder's dummy loads (clkload) drive nothing, accepted" \
+  dead_cells "$build/dead_dummy.odb"
+expect fail dead_buffer "FAIL 1 repair and ECO buffers, inverters and delay cells drive nothing" \
+  dead_cells "$build/dead_buffer.odb"
+expect fail dead_clock_buffer "FAIL 1 clock buffers, inverters and delay cells drive nothing" \
+  dead_cells "$build/dead_clock_buffer.odb"
+expect fail dead_standin "FAIL 14 macros drive nothing" dead_cells "$build/good.odb"
+
 # Scan shift
 scan() {
   python3 "$root/scripts/scan_shift/scan_shift.py" "$1" --build "$build/scan_$2" --threads 2 --seconds 600

@@ -11,6 +11,12 @@ synth = "$layout/synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
+# Lost TMCC lock, 16 ms of simulated time, which the bench's 40 s cannot take
+[[extra_bench]]
+top = "oleander_tb"
+files = ["tb/spi_master.sv", "tb/demod_driver.sv", "tb/modulator_monitor.sv", "tb/sdram_model.sv", "tb/oleander_tb.sv"]
+plusargs = ["+test=lost_lock"]
+
 # Corners: the kit's, with the pads' Liberty beside the cells'
 [[corner]]
 name = "slow_1p08V_125C"

@@ -1511,6 +1511,132 @@ module oleander_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lost lock and a lock one symbol later
+  // ---------------------------------------------------------------------------
+
+  // Mode 1, one layer of 13 segments QPSK 1/2 at I of 0. Symbols up to the last short one
+  // carry TMCC carriers alone while the codec and the SDRAM port are held, and both are
+  // released in it. Frame 0 locks, frames 1 and 2 carry wrong sync words, and frame 2 carries
+  // w0 in B2 to B17 instead, so the lock drops on B16 and is found again on B17, one symbol
+  // off the running count. The layer has fewer than 204 bytes a symbol, so the packet under
+  // way at the drop is still under way when the numbering jumps.
+  localparam logic [15:0] LOST_LOCK_LAYER_A = 16'h001D;
+  localparam int LOST_LOCK_DELAY = 20;
+  localparam int LOST_LOCK_LAST_SHORT = 404;
+  localparam int LOST_LOCK_DROP = 2 * FRAME_SYMBOLS + 16;
+  localparam int LOST_LOCK_SYMBOLS = LOST_LOCK_DROP + 5;
+  localparam realtime LOST_LOCK_READ = 20000.0;
+
+  task automatic make_lost_lock_run();
+    int base;
+    set_bench_mode(1, LOST_LOCK_LAYER_A, 16'h0000, LOST_LOCK_DELAY);
+    case_length = LOST_LOCK_SYMBOLS;
+    for (int frame = 0; frame < 3; frame++) begin
+      make_tmcc_frame(frame, -1);
+    end
+    tmcc_bits[FRAME_SYMBOLS + 8] ^= 1'b1;
+    base = 2 * FRAME_SYMBOLS;
+    tmcc_bits[base + 1] = 1'b1;
+    for (int k = 1; k <= 16; k++) begin
+      tmcc_bits[base + k + 1] = SYNC_WORD[16 - k];
+    end
+    for (int number = 0; number <= LOST_LOCK_LAST_SHORT; number++) begin
+      make_symbol(number, 1'b1, number == LOST_LOCK_LAST_SHORT ? FRAME_END_PERIOD : SHORT_PERIOD);
+    end
+    for (int number = LOST_LOCK_LAST_SHORT + 1; number < LOST_LOCK_SYMBOLS; number++) begin
+      make_symbol(number, 1'b0, symbol_period);
+    end
+    preload_transmit_rows();
+
+    // TMCC-ring words from the last short symbol on: the running frame up to B15 of frame 2,
+    // the lost lock on B16 at the running position, then the new lock at position 16 again
+    for (int number = LOST_LOCK_LAST_SHORT; number < LOST_LOCK_SYMBOLS - 2; number++) begin
+      logic       locked;
+      logic [3:0] frame;
+      logic [7:0] position;
+      locked = number != LOST_LOCK_DROP;
+      frame = number < LOST_LOCK_DROP ? 4'(number / FRAME_SYMBOLS) : 4'd0;
+      position = number <= LOST_LOCK_DROP ? 8'(number % FRAME_SYMBOLS) : 8'(number % FRAME_SYMBOLS - 1);
+      u_sdram.expect_write((TMCC_BASE + number) | (1 << 22), 16'hFFFF,
+                           {2'b00, tmcc_bits[number], locked, frame, position});
+    end
+    $display("oleander_tb: lost lock in mode 1 from the bench, layer 0x%03h, lock dropped on symbol %0d",
+             params[2], LOST_LOCK_DROP);
+  endtask
+
+  task automatic check_tmcc_errors(input longint expected, input string when);
+    counters_t counters;
+    read_counters(counters, 1'b0);
+    check_range($sformatf("TMCC_ERRORS %s", when), counters.tmcc_errors, expected, expected);
+  endtask
+
+  task automatic run_lost_lock();
+    counters_t counters;
+    power_up();
+    program_chip();
+    wait_sdram_ready(200000.0);
+    u_spi.write_register(REG_CONTROL, CONTROL_CODEC | CONTROL_SDRAM);
+    #(200.0);
+    u_sdram.hold_reset();
+    for (int number = 0; number <= LOST_LOCK_LAST_SHORT; number++) begin
+      ignore_receive_symbol(number);
+    end
+    set_check(0, LOST_LOCK_LAST_SHORT, u_monitor.CHECK_CUT);
+    set_check(LOST_LOCK_LAST_SHORT + 1, LOST_LOCK_LAST_SHORT + 1, u_monitor.CHECK_LENGTH);
+    fork
+      send_plan(0, run_length);
+    join_none
+
+    // Lock on B16 of frame 0, a frame with correct parity, then one wrong sync word
+    wait_for_symbol(12, 2000.0);
+    check_lock_bit(1'b0, "before the sync word has ended");
+    wait_for_symbol(18, 2000.0);
+    check_lock_bit(1'b1, "after the sync word of frame 0");
+    wait_for_symbol(FRAME_SYMBOLS + 1, 2000.0);
+    check_tmcc_errors(0, "after frame 0");
+    wait_for_symbol(FRAME_SYMBOLS + 18, 2000.0);
+    check_lock_bit(1'b1, "after one wrong sync word");
+
+    // SDRAM port and codec released in the last short symbol
+    wait_for_symbol(LOST_LOCK_LAST_SHORT, 2000.0);
+    u_spi.write_register(REG_CONTROL, 16'h0000);
+    u_sdram.release_reset(u_spi.last_edge_time);
+    wait_sdram_ready(130000.0);
+    if (u_demod.symbol_number != LOST_LOCK_LAST_SHORT) begin
+      fail("SDRAM initialization did not end within the last short symbol");
+    end
+    wait_for_symbol(2 * FRAME_SYMBOLS + 1, 2000.0);
+    check_tmcc_errors(1, "after frame 1, whose sync word was wrong");
+
+    // B16 of frame 2 is decided at strobe 425 and drops the lock, B17 locks again at 426
+    wait_for_symbol(LOST_LOCK_DROP, LOST_LOCK_READ);
+    check_lock_bit(1'b1, "before the second wrong sync word");
+    wait_for_symbol(LOST_LOCK_DROP + 1, LOST_LOCK_READ);
+    check_lock_bit(1'b0, "after the second wrong sync word");
+    read_counters(counters, 1'b0);
+    check_range("TMCC_ERRORS after the lock was lost", counters.tmcc_errors, 2, 2);
+    check_range("CARRIER_ERRORS", counters.carrier_errors, LOST_LOCK_LAST_SHORT + 1, LOST_LOCK_LAST_SHORT + 1);
+    if (counters.packets == 0) begin
+      fail("PACKETS is 0 when the lock was lost");
+    end
+    wait_for_symbol(LOST_LOCK_DROP + 2, LOST_LOCK_READ);
+    check_lock_bit(1'b1, "after w0 one symbol late");
+
+    wait_for_symbol(LOST_LOCK_SYMBOLS - 1, LOST_LOCK_READ);
+    read_counters(counters, 1'b0);
+    check_range("TMCC_ERRORS at the end", counters.tmcc_errors, 2, 2);
+    check_range("CARRIER_ERRORS at the end", counters.carrier_errors, LOST_LOCK_LAST_SHORT + 1,
+                LOST_LOCK_LAST_SHORT + 1);
+    check_outputs_follow(1, chip_symbol);
+    check_receive_complete();
+    for (int number = LOST_LOCK_LAST_SHORT; number < LOST_LOCK_SYMBOLS - 2; number++) begin
+      if (!u_sdram.transmit_written((TMCC_BASE + number) | (1 << 22))) begin
+        fail($sformatf("TMCC-ring word of symbol %0d not written as expected", number));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -1531,6 +1657,8 @@ module oleander_tb;
     endcase
     if (test_name == "mode_two_three") begin
       make_tmcc_frame_run();
+    end else if (test_name == "lost_lock") begin
+      make_lost_lock_run();
     end else begin
       load_case();
     end
@@ -1541,6 +1669,7 @@ module oleander_tb;
       "virus": run_length = 22;
       "interleave_mix": run_length = 20;
       "mode_two_three": run_length = FRAME_RUN_SYMBOLS;
+      "lost_lock": run_length = LOST_LOCK_SYMBOLS;
       "uncorrectable": run_length = 21;
       "reset_carrier": run_length = 6;
       "reset_sdram": run_length = 5;
@@ -1558,6 +1687,9 @@ module oleander_tb;
     if (test_name == "mode_two_three") begin
       watchdog_limit = 10.0e6;
     end
+    if (test_name == "lost_lock") begin
+      watchdog_limit = 20.0e6;
+    end
     case (test_name)
       "virus": run_virus();
       "qpsk_half", "mixed", "uncorrectable", "tmcc_change", "guard_quarter", "qam16", "interleave_mix":
@@ -1569,6 +1701,7 @@ module oleander_tb;
         run_tmcc_frame();
         run_mode_three();
       end
+      "lost_lock": run_lost_lock();
       default: fail($sformatf("unknown run test=%s", test_name));
     endcase
     finish_run();

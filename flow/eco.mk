@@ -145,14 +145,18 @@ endef
 $(eval $(call clock_trim,clock_trim,eco_clock_hold,))
 $(eval $(call clock_trim,clock_trim2,eco_clock_trim_hold,cells))
 
-# Sign-off views: the last round's, with the supply pins of the cells that the
-# ECO marks dont_touch on their nets (flow/supplies.tcl)
-# FINAL_ROUND names the round whose database they take: the last balance
-# round's (run 19), or eco_close_hold for run 16's chain (with
-# CTS_SCRIPT=cts, signed off at 2b66a66).
+# FINAL_ROUND names the last round of the chain: the last balance round
+# (run 19), or eco_close_hold for run 16's chain (with CTS_SCRIPT=cts, signed
+# off at 2b66a66). A cleaning round follows it, which takes out the cells that
+# the rounds left driving nothing (flow/eco_clean.tcl).
 FINAL_ROUND ?= eco_clock_trim2_hold
-$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/$(FINAL_ROUND).odb FORCE
+$(eval $(call eco_round,eco_clean,$(FINAL_ROUND),$(ECO_FUNC_SDC),slow,clean,flow/eco_clean.tcl))
+$(FLOW_BUILD)/eco_clean.stamp: flow/eco_last.tcl
+
+# Sign-off views: the cleaning round's, with the supply pins of the cells
+# that the ECO marks dont_touch on their nets (flow/supplies.tcl)
+$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_clean.odb FORCE
 	$(call stamp,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
-	$(call run_stage,supplies,$(FLOW_BUILD)/$(FINAL_ROUND).odb)
-	cp $(FLOW_BUILD)/$(FINAL_ROUND).spef $(FLOW_BUILD)/final.spef
+	$(call run_stage,supplies,$(FLOW_BUILD)/eco_clean.odb)
+	cp $(FLOW_BUILD)/eco_clean.spef $(FLOW_BUILD)/final.spef

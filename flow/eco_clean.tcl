@@ -1,0 +1,104 @@
+# Last round: cells that drive nothing come out
+#
+# A round that moves loads can leave the cell that drove them with none: on
+# run 19's final database five buffers drove only antenna diodes, one from
+# eco_setup's fanout repair and four from eco_trim_shift. Such a cell, and any
+# cell whose every load is such a cell, is disconnected once the incremental
+# router is open, so that eco.tcl reroutes its input nets, and it is destroyed
+# with the diodes of its nets after the router has closed. The tree builder's
+# dummy loads stay: they balance the tree's buffers (specification, clock
+# section).
+rename global_route eco_clean_global_route
+
+proc signal_iterms {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc dead_cells {} {
+  set dead [dict create]
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $dead $inst] || [$master isBlock] || [string match PAD* [$master getType]]
+          || [string match clkload* [$inst getName]]} {
+        continue
+      }
+      set outputs 0
+      set live 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]]} {
+          set live 1
+        }
+        foreach other [$net getITerms] {
+          set load [$other getInst]
+          if {[$other isInputSignal] && $load ne $inst && ![dict exists $dead $load]
+              && ![string match sg13g2_antennanp* [[$load getMaster] getName]]} {
+            set live 1
+          }
+        }
+      }
+      if {$outputs && !$live} {
+        dict set dead $inst 1
+        set found 1
+      }
+    }
+  }
+  return [dict keys $dead]
+}
+
+proc global_route {args} {
+  eco_clean_global_route {*}$args
+  if {"-start_incremental" in $args} {
+    set ::cleaned_cells {}
+    set ::cleaned_nets {}
+    foreach inst [dead_cells] {
+      puts "eco $::stage drives nothing: [$inst getName] ([[$inst getMaster] getName])"
+      foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          foreach other [$net getITerms] {
+            set load [$other getInst]
+            if {[string match sg13g2_antennanp* [[$load getMaster] getName]]} {
+              $other disconnect
+              lappend ::cleaned_cells $load
+            }
+          }
+          lappend ::cleaned_nets $net
+        }
+        $iterm disconnect
+      }
+      lappend ::cleaned_cells $inst
+    }
+    puts "eco $::stage cells that drive nothing disconnected [llength $::cleaned_cells]"
+  } elseif {"-end_incremental" in $args && [info exists ::cleaned_cells]} {
+    foreach cell [lsort -unique $::cleaned_cells] {
+      odb::dbInst_destroy $cell
+    }
+    set nets 0
+    foreach net [lsort -unique $::cleaned_nets] {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        incr nets
+      }
+    }
+    puts "eco $::stage cells destroyed [llength [lsort -unique $::cleaned_cells]], nets $nets"
+  }
+}
+
+source $::env(FLOW_DIR)/eco.tcl

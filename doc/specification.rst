@@ -518,12 +518,60 @@ A core ring of two rails about 30 um wide on TopMetal1 and TopMetal2 lies in the
 between the pads and the core, fed by the five VDD and five VSS pads. TopMetal1 and
 TopMetal2 straps cross the core, Metal1 rails are tied to TopMetal1 by via stacks, and
 Metal5 straps cross every SRAM strip to tie the macros' Metal4 supply pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``) to TopMetal1. Signals route on Metal1 to Metal5.
+``VDDARRAY!``, ``VSS!``) to TopMetal1. Signals route on Metal1 to Metal5, so the two top
+metals carry the supplies alone.
 
 Static drop must stay within 2% of 1.2 V per rail at 1.25 times power-virus power. Drop is
 linear in current, so this is 1.6% (19.2 mV) at the virus power that the sign-off run
-measures. The worst drop is expected in the spine beside band E1, where the ACS array and
-its clock buffers are densest.
+measures. The pads' own current comes from IOVDD and is not counted.
+
+The grid is sized from the virus current. On run 19 (sign-off at c597258) the core draws
+81.7 mW of the chip's 121.9 mW at virus power, 68.1 mA on each rail, so 85.1 mA at 1.25
+times. Within 24 mV that allows 0.28 ohm from the pads to any cell. We give half the
+budget (12 mV) to the pads and the ring and half to the grid inside the core. The
+estimates below use the kit's resistances (TopMetal2 0.0145, TopMetal1 0.021 and Metal1
+0.135 ohm a square, 20 ohm a cut for Via1 to Via4, 4 ohm for TopVia1) at 85.1 mA.
+
+================= =============================================== =========================
+Part              Shipped, on each rail                           Estimate at 1.25 times
+================= =============================================== =========================
+Core ring         30 um, TopMetal1 on the west and east sides,    about 3 mV along the
+                  TopMetal2 on the north and south, 5 um apart    ring (0.48 and 0.70 mohm
+                  and 5 um from the core                          per um)
+TopMetal straps   8 um every 75.6 um (20 rows), 31 on each        0.9 mV for an even load
+                  layer, TopMetal1 north to south and TopMetal2   fed from four sides, 2 mV
+                  east to west, joined by 4 x 4 TopVia2 cuts at   with the load in the
+                  every crossing                                  bands and the spine
+Via stacks        at every crossing of a Metal1 rail with a       4.7 ohm a stack, 13 uA
+                  TopMetal1 strap of its net, 19 cuts on each of  each on average, 0.25 mV
+                  Via1 to Via4 and 9 of TopVia1 (6,400 a rail)    at four times that
+Metal1 rails      0.44 um, the cells' own, fed every 75.6 um      0.1 mV at four times the
+                                                                  mean current density
+Metal5 over SRAMs 3 um every 15 um across each strip              set by the pins, not by
+                                                                  current
+================= =============================================== =========================
+
+The ring's 30 um is what the 80 um between the pads and the core allows: two rails and
+5 um between them, 5 um to the core and 10 um to the pads' own TopMetal1 buses. The
+grid inside the core needs about a fifth of its 12 mV (2.4 mV), so straps of 8 um at
+75.6 um keep a wide margin while taking a tenth of each top metal for each rail. ``VDD!`` lies only near a macro's pin
+edge and ``VDDARRAY!`` over its array, so Metal5 at a 15 um pitch crosses both in either
+orientation. The 14 SRAMs draw 2.6 mW in all.
+
+Run 19 measured 4.60 mV (0.384%) on VDD and 4.04 mV (0.337%) on VSS at virus power,
+which is 5.75 and 5.06 mV at 1.25 times, against 24 mV. Cells within 30 um of the core
+edge are already 3.41 mV (VDD) and 2.82 mV (VSS) down on average, so the pads and the ring take about three
+quarters of the drop, and the grid inside the core 1.2 mV (1.5 mV at 1.25 times). The
+plan expected the worst drop in the spine beside band E1, at the ACS array. It lies in
+band E2 on VDD, at a cluster of core_clk buffers over the SDRAM staging logic, and in the
+spine beside FRI1 on VSS. Band E1 is at 4.02 mV (VDD) and 3.78 mV (VSS). No grid change
+has been needed for IR drop in any run.
+
+The ring is joined to the pads' own supply bus by TopMetal2 straps, one at each pad cell,
+and only on the west and east sides, where TopMetal2 runs from the pads to the ring. The
+north and south supply pads therefore feed the core through the I/O cells' bus and carry
+about 5% of the current each (run 19: VDD pads 23.6, 15.6 and 21.5 mA west, east south
+and east north, 3.8 mA north, 3.6 mA south).
 
 Clocks and timing
 =================

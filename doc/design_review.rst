@@ -40,8 +40,8 @@ S3        high     Nothing keeps a layer's Viterbi state while the  Each layer's
                    other layers are decoded                         upper half of STG0 and replayed at each block    ``test=virus`` for the throughput it costs
 S4        medium   The effect of a reset of one part alone on       The specification's reset table: both sides of   The reset runs (each reset alone in mid-traffic)
                    traffic and alignment was not defined            each crossing are cleared, traffic resumes
-                   traffic and alignment was not defined            at the next symbol with addresses from the
-                   traffic and alignment was not defined            running symbol count
+                                                                    at the next symbol with addresses from the
+                                                                    running symbol count
 ========= ======== ================================================ ================================================ ================================================
 
 Weaknesses found while building
@@ -51,48 +51,53 @@ These came up while the reference model, the RTL and the bench were built. They 
 listed with what was done, and with what stays open.
 
 ====== ======== ================================================ ================================================ ================================================
-Item   Severity Case                                             Action                                           Covered by
+Item   Severity Case                                             State and action                                 Covered by
 ====== ======== ================================================ ================================================ ================================================
-W1     high     A traceback from state 0 after 64 steps left     Traceback starts from the state with the         Viterbi unit cases against the model (noisy
-                0.05 to 0.3% of the bits wrong at rate 7/8 with  smallest metric, lowest state on a tie           cases make 1,000 to 15,000 bits depend on the
-                no noise at all                                                                                   start rule), every bench run
-W2     medium   After a start away from frame position 0, a      Not fixed. The specification tells the host to   Unit case of the outer codec with a start 37
-                layer whose ``d * Bsym`` is not a multiple of    mute the modulator until ``D`` symbols after     symbols off the frame. No bench run starts off
-                12 decodes wrongly placed bytes for up to        lock                                             the frame
-                ``2244 / Bsym`` symbols
-W3     medium   The frequency interleave rule ``13 * (k + s)``   Not fixed: the chip cannot relay a real          Nothing; the model and the RTL use the same
-                stands in for the ARIB STD-B31 randomization     broadcast until the table is built in            stand-in
-                table
-W4     low      The TMCC parity of a regenerated frame needs     Not tested. The bench runs are too short         Open (bench runs listed in the testbench
-                more than 103 output symbols to be seen          to reach an output frame's parity bits           description)
-W5     medium   A carrier reset also cleared the frequency       Fixed: ``freq_deint`` takes the stream reset,    ``test=reset_carrier``, ``test=chip_reset_bist``
-                deinterleaver, and the memory BIST restarted     and the row counters take the core reset alone
-                the time-interleave row counters
-W6     low      The output TMCC phase is not toggled by the      Not fixed. The first frame after lock falls in   Open: no bench run starts on a ``w1`` frame
-                unlocked bits B1 to B15 of the frame in which    the time the host keeps the modulator muted
-                lock is found, so it is inverted for the rest of
-                a first frame locked on ``w1``
-W7     low      After ``rst_n``, a strobe that comes while the   Not fixed: found after the RTL freeze. The       ``test=chip_reset_bist`` (the symbol is not
-                SDRAM is still being initialized makes the chip  host keeps the modulator muted after a reset     judged, as the testbench description says)
-                send one output symbol a strobe early, from a
-                buffer that no transmit read has filled
-W8     medium   From some random power-up states, a few          Fixed in the RTL at c52d40e, a change after the  Sign-off gate-level runs; ``make
-                transmit points after reset differ from the      freeze for this failing test.                    test-directed`` (``start_state.sh``) failed on
-                model (gate-level runs of run 4). A negative     ``output_position`` in the outer codec has no    the RTL of 6f16dc8 and passes on c52d40e
-                start value of ``output_position``, with         reset, and its wrap step ran whenever it was
-                ``output_read_layer`` on a layer of size 0,      negative, overriding the frame load. It now
-                sends the first byte with a wrong frame, so its  wraps only the byte under way. Layouts before
-                points land in another symbol's row              run 9 keep the fault. All sign-off gate-level
-                                                                 runs pass on run 10 (flow at de83071)
-W9     low      The kit's Liberty gives ``A_BIST_EN`` and        Not fixed. The wrappers launch it from a         ``make check-sram-pins`` lists the 18 pins as
-                ``B_BIST_EN`` no setup or hold check, though     falling-edge register like every other SRAM      having no Liberty check
-                the model uses them to select the BIST address,  input, so it changes while the macro clocks
-                data and clock. No tool times these 18 pins      are low
-W10    medium   In shift mode an ``sdr_dq`` input may change at  Fixed in the RTL at 1684b01, a change after the  Sign-off slack in the shift mode: no path from
-                the core_clk edge at its pin, and hold at the    freeze: in test mode the SDRAM data inputs read  ``sdr_dq`` to ``dq_in_q`` there, and hold met
-                ``dq_in_q`` flip-flops is missed by 0.88 ns      as zero ahead of ``dq_in_q``, so that shift      in every mode and corner (run 13: +0.171 ns
-                (slow) without delay; in func mode the same      mode has no path from these pads to the          slow, +0.037 ns fast). Before the fix, run 11:
-                path keeps only +0.02 to +0.33 ns of setup       flip-flops. Before it, the ECO's NAND4 and NOR4  -0.744 ns slow, -0.466 ns fast
-                after ``sdr_clk`` on the falling input           pairs met hold at 5 of 16 pins within the func
-                                                                 budget (run 11)
+W1     high     A traceback from state 0 after 64 steps left     Fixed: traceback starts from the state with the  Viterbi unit cases against the model; every
+                0.05 to 0.3% of the bits wrong at rate 7/8 with  smallest metric, lowest state on a tie           bench run (run 19's sign-off bench, c597258)
+                no noise at all
+W2     medium   After a start away from frame position 0, a      Open, listed miss. The RTL restarts that layer's make test-directed, directed_w2 (df4cf76): fails
+                layer whose d * Bsym is not a multiple of 12 has deinterleaver at lock and decodes none of the    on PACKETS, 68 against the model's 77 to 81,
+                wrongly placed bytes in its deinterleaver for up misplaced packets, where the specification says  with FAILED 0; bytes and output carriers after
+                to 2244 / Bsym symbols                           they are decoded and FAILED rises. The host      lock match the model
+                                                                 keeps the modulator muted until D symbols after
+                                                                 lock
+W3     medium   The frequency interleave rule 13 * (k + s)       Open. The chip cannot relay a real broadcast     Nothing: the model and the RTL use the same
+                stands in for the ARIB STD-B31 randomization     until the table is built in; the host must not   stand-in
+                table                                            use it on air
+W4     low      The TMCC parity of a regenerated frame needs     Closed, no fault found                           make test-directed, directed_w4 (df4cf76): a
+                more than 103 output symbols to be seen                                                           whole output frame from the TMCC ring, all 82
+                                                                                                                  parity bits right
+W5     medium   A carrier reset also cleared the frequency       Fixed: freq_deint takes the stream reset, and    test=reset_carrier, test=chip_reset_bist
+                deinterleaver, and the memory BIST restarted the the row counters take the core reset alone
+                time-interleave row counters
+W6     low      The output TMCC phase is not toggled by the      Open, listed miss. The first frame after lock    make test-directed, directed_w6 (df4cf76):
+                unlocked bits B1 to B15 of the frame in which    falls in the time the host keeps the modulator   fails, the lock frame's phase wrong at 195 of
+                lock is found, so it is inverted for the rest of muted                                            204 positions; parity and the next frame right
+                a first frame locked on w1
+W7     low      After rst_n, a strobe that comes while the SDRAM Open: found after the RTL freeze. The host keeps test=chip_reset_bist (the symbol is not judged,
+                is still being initialized makes the chip send   the modulator muted after a reset                as the testbench description says)
+                one output symbol a strobe early, from a buffer
+                that no transmit read has filled
+W8     medium   From some random power-up states, a few transmit Fixed in the RTL at c52d40e: output_position     Sign-off gate-level runs (24 of 24 in run 19);
+                points after reset differ from the model: a      wraps only the byte under way. Layouts before    make test-directed, start_state.sh (failed on
+                negative start value of output_position sent the run 9 keep the fault                             6f16dc8, passes on c52d40e)
+                first byte with a wrong frame
+W9     low      The kit's Liberty gives A_BIST_EN and B_BIST_EN  Open. The wrappers launch it from a falling-edge make check-sram-pins lists the 18 pins as having
+                no setup or hold check, though the model uses    register like every other SRAM input, so it      no Liberty check
+                them to select the BIST address, data and clock  changes while the macro clocks are low
+W10    medium   In shift mode an sdr_dq input may change at the  Fixed in the RTL at 1684b01: in test mode the    Sign-off slack in the shift mode: no path from
+                core_clk edge at its pin, and hold at the        SDRAM data inputs read as zero ahead of dq_in_q  sdr_dq to dq_in_q there, hold met in every mode
+                dq_in_q flip-flops was missed by 0.88 ns (slow)                                                   and corner (run 19)
+W11    low      In the frame in which lock is found, the output  Open, with W6: the host keeps the modulator      make test-directed, directed_w6 (7 of those 15
+                TMCC phase stays 0 at positions 1 to 15, also on muted then                                       positions wrong)
+                a lock on w0 (found by the W6 run)
+W12    low      The north and south core supply pads have no     Open. The drop is 5.75 mV at 1.25 times virus    runs/r20_power_integrity.rst (pad currents from
+                strap of their own to the core ring and feed it  power against 24 mV, so the grid was left as it  run 19's sign-off)
+                only through the pads' supply bus, about 5% of   is
+                the current each
+W13    low      The pad supplies are not analysed: the east side Open. The board should decouple IOVDD close to   Nothing; the integration notes list it
+                has 18 output drivers of 16 mA beside one IOVSS  the east side
+                pad and no IOVDD pad, and simultaneous switching
+                on the SDRAM port is not checked
 ====== ======== ================================================ ================================================ ================================================

@@ -57,8 +57,15 @@ def main():
     parser.add_argument("--final", default="eco_clock_trim2_hold")
     args = parser.parse_args()
 
-    rows = []
+    rounds = []
     for name, start in ROUNDS:
+        rounds.append((name, start))
+        if name == args.final:
+            break
+    rounds.append(("eco_clean", args.final))
+
+    rows = []
+    for name, start in rounds:
         before_path, after_path = args.build / f"{start}.v", args.build / f"{name}.v"
         for path in (before_path, after_path):
             if not path.is_file():
@@ -70,8 +77,6 @@ def main():
         diodes = added.pop("diode", 0) - removed.pop("diode", 0)
         edits = sum(added.values()) + sum(removed.values()) + resized
         rows.append((name, sum(added.values()), sum(removed.values()), resized, diodes, edits, added))
-        if name == args.final:
-            break
 
     print(f"{'round':24} {'added':>6} {'removed':>8} {'resized':>8} {'diodes':>7} {'edits':>6}  added by kind")
     for name, added, removed, resized, diodes, edits, by_kind in rows:

@@ -28,7 +28,7 @@ signoff: flow-gds
 	    CLOCK_SPEF_TYP=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef" \
 	  "check-ir-map IR_DIR=$(SIGNOFF_OUT)/ir" "check-floorplan FLOORPLAN_DB=$(FLOW_BUILD)/final.odb" \
 	  "check-sram-pins SRAM_PIN_DB=$(FLOW_BUILD)/final.odb SRAM_PIN_SPEF=$(SIGNOFF_OUT)/parasitics" \
-	  "check-current CURRENT_IR_DIR=$(SIGNOFF_OUT)/ir CURRENT_DB=$(FLOW_BUILD)/final.odb"; do \
+	  "check-current CURRENT_IR_DIR=$(SIGNOFF_OUT)/ir CURRENT_DB=$(FLOW_BUILD)/final.odb" "views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT)"; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $${check%% *} failed"; status=1; }; \
 	done; \
 	exit $$status

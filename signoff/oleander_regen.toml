@@ -17,6 +17,16 @@ top = "oleander_tb"
 files = ["tb/spi_master.sv", "tb/demod_driver.sv", "tb/modulator_monitor.sv", "tb/sdram_model.sv", "tb/oleander_tb.sv"]
 plusargs = ["+test=lost_lock"]
 
+# Hand-off views: the LEF abstract and the Liberty model of each corner, made by
+# make views from the final database and committed
+[[rebuilt]]
+committed = "views/oleander_regen.lef"
+built = "build/views/oleander_regen.lef"
+
+[[rebuilt]]
+committed = "views/oleander_regen_*.lib"
+built = "build/views/oleander_regen_*.lib"
+
 # Corners: the kit's, with the pads' Liberty beside the cells'
 [[corner]]
 name = "slow_1p08V_125C"

@@ -599,3 +599,21 @@ of 2 ns is met with delay on the data side at the pads.
 
 The core clock insertion delay must stay within 3.5 ns and its skew within 0.7 ns, and
 every timing target holds in every mode after the last grid change.
+
+The tree builder hangs dummy loads (``clkload`` inverters and buffers with open outputs)
+on the rising-edge trees to even out the load of its buffers. Run 19's final database
+has 968 of them: 920 on core_clk (876 on nets that reach only tree cells, 44 beside
+register clock pins), 33 on car_clk, 12 on sdram_clk and 3 on spi_sclk. They buy little
+skew. With all of them taken out of a copy of that database and sign-off's parasitics
+kept, the core_clk register skew moves by 0.023 ns at most at any corner:
+
+============================ ====================== ====================== ======================
+core_clk registers (ns)      Slow                   Typical                Fast
+============================ ====================== ====================== ======================
+Run 19, as built             2.936 to 3.461, 0.525  1.994 to 2.498, 0.504  1.343 to 1.944, 0.602
+Without the 968 dummy loads  2.936 to 3.455, 0.519  1.971 to 2.498, 0.527  1.337 to 1.944, 0.607
+============================ ====================== ====================== ======================
+
+They stay, since a tree built without them would need its balance rounds and a sign-off
+run again. The floorplan check counts every cell that drives nothing and accepts only
+these (``runs/r19_dummy_loads.rst``).

@@ -1,0 +1,83 @@
+=======================================
+Run 20: the chip from a clean checkout
+=======================================
+
+Run 20 is the whole chip built by ``make flow-gds`` in a fresh clone with an empty build
+folder (``build`` a link to an empty folder under ``/var/cache``), at 8 threads a stage and
+14 for detailed routing and the ECO rounds. It was started on 2f42a17 and resumed twice in
+the same folder, each time from the stages already built, after a flow change made at the
+stage where the figure moved:
+
+=========== =============================================== ==============================
+Commit      Change                                          Resumed from
+=========== =============================================== ==============================
+2f42a17     none (start: synthesis)                         --
+3385bd4     global route repairs setup without buffering    global route
+38776a1     cleaning round after the last ECO round         second ECO round (eco_hold
+                                                            had finished and was kept)
+=========== =============================================== ==============================
+
+Synthesis, floorplan and power grid repeat run 19's databases byte for byte. Placement
+does not: one register (``u_outer_codec.u_syndrome.prbs[17]_reg``) is placed FN in run 19
+and N here, and a second placement of the same grid database on this machine gave this
+run's database again, byte for byte. Run 19's placement came from an earlier session on
+another machine, so the tools there differ in this one decision. From the clock tree on
+the two runs differ (other clusters, another tree), so run 20 is a new layout, not a
+copy of run 19.
+
+Global route
+============
+
+With the flow of 2f42a17, the global-route stage's setup repair made things worse. Its
+first round, judging new nets on placement estimates, strung 49 one-drive rebuffer cells
+on one path of the outer codec and read -0.071 ns; the next round's parasitics showed that
+path at -1.33 ns, and the stage ended at -2.82 ns, against -1.48 ns before any repair::
+
+    0* | ... | -1.110 | -14.8 | ... | u_regen_core.u_outer_codec.patch_count\[21\]_reg/D
+    final | 0 | 35 | 78 | ... | -0.071 | -0.2 | ... | u_regen_core.u_outer_codec.patch_count\[25\]_reg/D
+    ...
+    wns max -2.82     (reports/global_route.rpt)
+
+Detailed routing was stopped. Two repairs were tried on the same clock-tree database: one
+that takes chains of four or more rebuffer cells out at the start of each later round (it
+stopped with EST-0104 in its second round), and one without buffering at this stage
+(sizing and pin swaps only). The second ended at -0.48 ns (TNS -23.05 ns), as run 19 did
+(-0.46 ns, TNS -17.57 ns), with no overflow, and it is in the flow since 3385bd4. Buffering
+is left to the ECO rounds, which judge it on extracted wires.
+
+======================== ============= ============= ==========
+Global route, slow       WNS (ns)      TNS (ns)      Overflow
+======================== ============= ============= ==========
+Run 19                   -0.46         -17.57        0
+Run 20, 2f42a17's flow   -2.82         -64.34        0
+Run 20, 3385bd4's flow   -0.48         -23.05        0
+======================== ============= ============= ==========
+
+Cleaning round
+==============
+
+The floorplan check counts cells that drive nothing since b09d66f. On run 19's final
+database it found, beside the tree builder's 968 dummy loads, five buffers that drive
+only antenna diodes. A cleaning round after the last ECO round (``flow/eco_clean.tcl``)
+takes such cells out with their diodes. On a copy of run 19's last round it removed the
+five buffers and 21 diodes, routed with no violation and left every slack as it was; the
+floorplan check then passed. The round went into the chain while run 20 was in its second
+ECO round.
+
+Results
+=======
+
+The first six ECO rounds have run. Setup at the slow corner after each, on its own
+extracted wires (the rounds' summary lines):
+
+================= ================ ======================================
+Round             Setup WNS (ns)   Cells changed or moved
+================= ================ ======================================
+eco_setup         -0.709           272
+eco_hold          met (fast)       89
+eco_shift         -0.036 (shift)   12
+eco_finish        -0.394           72
+eco_last_setup    met              6
+================= ================ ======================================
+
+The rest of the chain, the GDS and the sign-off run had not run when this was written.

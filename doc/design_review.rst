@@ -92,7 +92,7 @@ W10    medium   In shift mode an sdr_dq input may change at the  Fixed in the RT
 W11    low      In the frame in which lock is found, the output  Open, with W6: the host keeps the modulator      make test-directed, directed_w6 (7 of those 15
                 TMCC phase stays 0 at positions 1 to 15, also on muted then                                       positions wrong)
                 a lock on w0 (found by the W6 run)
-W12    low      The north and south core supply pads have no     Open. The drop is 5.75 mV at 1.25 times virus    runs/r20_power_integrity.rst (pad currents from
+W12    low      The north and south core supply pads have no     Open. The drop is 5.75 mV at 1.25 times virus    runs/r19_power_integrity.rst (pad currents from
                 strap of their own to the core ring and feed it  power against 24 mV, so the grid was left as it  run 19's sign-off)
                 only through the pads' supply bus, about 5% of   is
                 the current each

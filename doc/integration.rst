@@ -16,7 +16,9 @@ and the Oleander-REGEN specification. The layout figures here are those of run 1
 whose GDS was signed off with the flow of c597258 (SIGNOFF PASS) in the func, shift and bist
 modes at three corners: slow (1.08 V core, 3.0 V pads, 125 C), typical (1.2 V, 3.3 V,
 25 C) and fast (1.32 V, 3.6 V, -40 C). We cite them as run 19, sign-off at c597258, and
-each table names its source.
+each table names its source. The power, the supply pad currents, the hand-off views and
+the ``core_clk`` duty-cycle range were measured on run 19's final database after its
+sign-off, and are cited as run 19 too.
 
 Pads
 ====
@@ -198,28 +200,99 @@ IOVSS feed only the pad drivers and run round the die in the abutted pad ring, s
 pad draws its I/O current through the ring from the nearest I/O supply pads. All
 signal pins work at 3.3 V levels, and the SDRAM must be a 3.3 V part.
 
-Sign-off measured the power at the power-virus load of the testbench run
-``test=virus`` (all layers 64QAM 7/8 in mode 1 at 1/32 guard, eight byte errors in
-every packet, the SDRAM schedule in full), in the func mode at the typical corner
-(run 19, sign-off at c597258). The activity comes from a simulation without cell
-delays, so glitch power is left out.
+Power
+-----
 
-==================== ===========
-Group                Power (mW)
-==================== ===========
-clock network        50.66
-pads                 40.21
-sequential cells     24.76
-combinational cells  3.62
-SRAM macros          2.65
-total                121.89
-==================== ===========
+The power was measured at the power-virus load of the testbench run ``test=virus``
+(all layers 64QAM 7/8 in mode 1 at 1/32 guard, eight byte errors in every packet, the
+SDRAM schedule in full), in the func mode at the typical corner. Sign-off reports it
+for run 19 (sign-off at c597258). It was measured again on run 19's final database
+(``make power-virus``, ``make power``), with the activity of every cell pin taken from
+that test on the final netlist, and split it by group. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
-Of the total, 74.94 mW is internal, 46.93 mW switching and 0.02 mW leakage. At this
-load the static IR drop was 4.60 mV (0.38%) on VDD and 4.04 mV (0.34%) on VSS, against
-a limit of 19.2 mV (1.6% of 1.2 V at the virus power, which is 2% at 1.25 times that
-power), fed at the five pads of each rail. That analysis left out the pads' own
-current, and IOVDD and IOVSS were not analysed at all.
+=============== ======== ========= ======= ================
+Group           Internal Switching Total   Sign-off, run 19
+=============== ======== ========= ======= ================
+Clock tree      34.459   16.507    50.972  50.658
+Pads            12.836   27.384    40.220  40.207
+Registers       24.495   0.507     25.009  24.764
+Other logic     1.084    2.527     3.616   3.616
+SRAM macros     2.628    0.000     2.633   2.649
+Total           75.503   46.924    122.450 121.894
+=============== ======== ========= ======= ================
+
+All figures are in mW, those of the power report first. Leakage is 0.023 mW in all. The clock
+tree holds the buffers, inverters, clock gates and dummy loads of the clock networks,
+and the registers' own clock pins count under registers. Without the pads the core
+draws 82.2 mW, which is 68.5 mA at 1.2 V (run 19). The pads' own 40.2 mW, most of it
+switching into the board loads, is left out of the supply analysis below.
+
+Core supply pad currents
+------------------------
+
+Sign-off feeds each core rail at the TopMetal2 pins of its five pads. The power report summed
+sign-off's grid segment currents across each pin (run 19, sign-off at c597258) to give
+the current of each pad at the virus load. The five pads of a rail carry 68.08 mA
+(VDD) and 68.07 mA (VSS). The last column is the current at 1.25 times the virus load,
+where the specification sets the IR drop limit. The pin column gives the side and the
+pad number of the pad tables.
+
+==== ======== ======== ====== ================
+Rail Pin      mA       Share  mA at 1.25 times
+==== ======== ======== ====== ================
+VDD  west 10  23.61    34.7%  29.51
+VDD  north 11 3.79     5.6%   4.74
+VDD  east 1   15.61    22.9%  19.51
+VDD  east 22  21.50    31.6%  26.88
+VDD  south 7  3.56     5.2%   4.45
+VSS  west 11  28.68    42.1%  35.85
+VSS  north 12 2.72     4.0%   3.40
+VSS  east 2   18.79    27.6%  23.49
+VSS  east 23  14.93    21.9%  18.66
+VSS  south 8  2.95     4.3%   3.69
+==== ======== ======== ====== ================
+
+The west and east pads carry 89% of the VDD current and 92% of the VSS current. The
+core ring is joined to the pads' own supply bus by TopMetal2 straps, one at each pad
+cell, and only on the west and east sides, where TopMetal2 runs from the pads to the
+ring. The north and south pads therefore reach the core only through the supply bus of
+the pad ring and round the corners (weakness W12 below). All ten core supply pads were
+connected in the analysis, and a package that leaves any of them out has not been
+analysed.
+
+IR drop and current density
+---------------------------
+
+At the virus load sign-off measured a static IR drop of 4.60 mV (0.38%) on VDD and
+4.04 mV (0.34%) on VSS (run 19, sign-off at c597258). That is 5.75 mV and 5.06 mV at
+1.25 times the load, against the specification's limit of 2% of 1.2 V (24 mV) there.
+The worst VDD drop lies between the STG1 and STG0 SRAMs, at a cluster of ``core_clk``
+buffers over the SDRAM staging logic, and the worst VSS drop in the logic spine beside
+FRI1, at a ``core_clk`` buffer. The pad cells, their straps and the core ring take
+about three quarters of the drop (run 19). The analysis left out the pads' own current,
+and IOVDD and IOVSS were not analysed at all.
+
+``make check-current`` sets the same segment currents, scaled to 1.25 times the virus
+load, against the kit's DC current-density limits from its technology LEF (run 19,
+sign-off at c597258). It passes, and the worst segment of each kind is:
+
+========================= ===================== ============ ======
+Part                      Worst at 1.25 times   Kit's limit  Share
+========================= ===================== ============ ======
+Metal1                    0.421 mA/um           1 mA/um      42.1%
+Metal2                    0.118 mA/um           2 mA/um      5.9%
+Metal3 to Metal5          0.263 mA/um           2 mA/um      13.1%
+TopMetal1                 1.114 mA/um           15 mA/um     7.4%
+TopMetal2                 0.954 mA/um           16 mA/um     6.0%
+Via1 to TopVia2           0.257 mA a cut        10 mA a cut  2.6%
+Supply pad connections    0.393 mA/um           16 mA/um     2.5%
+========================= ===================== ============ ======
+
+The worst Metal1 segment is the VDD pin of a small buffer of the clock-balance rounds
+(``sg13g2_buf_2`` at 2,336.8, 1,674.5 um), beside the VDD hot spot. Every strap of the
+grid and every pad connection stays under 14% of its limit. The vias are given as the
+worst share of any via layer (TopVia2 here).
 
 Clocks
 ======
@@ -239,13 +312,14 @@ Clock           Pin          Frequency              Setup       Hold        Sour
 =============== ============ ====================== =========== =========== ========================
 
 The periods are those signed off in run 19. A clock may run slower than that, never
-faster, and ``core_clk`` has a lower limit as well. The setup uncertainty is all that
-sign-off keeps back for the source's period jitter, so a clock source must keep its
-cycle-to-cycle jitter inside it. Sign-off timed each clock input at a 50% duty cycle
-at its pin, with a 1.0 ns edge. ``core_clk`` is used on both edges, because the
-registers that launch the SRAM inputs take its falling edge (Oleander-REGEN
-specification, Memories), so its high and low phases both bound paths of half a
-period.
+faster, and ``core_clk`` has a lower limit as well. Sign-off propagates the clock trees
+and derates every cell and net, so skew and on-chip variation are inside the timed
+paths, and the setup uncertainty is all that it keeps back for the source's jitter. A
+clock source must keep its period jitter inside that figure. Sign-off timed each clock
+input at a 50% duty cycle at its pin, with a 1.0 ns edge. ``core_clk`` is used on both
+edges, because the registers that launch the SRAM inputs take its falling edge
+(Oleander-REGEN specification, Memories), so its high and low phases both bound paths
+of half a period (see `Duty cycle and jitter of core_clk`_).
 
 The lower limit of ``core_clk`` is set by the SDRAM schedule rather than by timing.
 The controller never stalls, so a symbol's slots must fit in the symbol. At 1/32 guard
@@ -270,6 +344,42 @@ For reference, run 19's clock script on the sign-off parasitics measured the
 ``core_clk`` register clock pins at 2.936 to 3.461 ns after the pad's edge at the slow
 corner (skew 0.525 ns), 1.994 to 2.498 ns typical (0.504 ns) and 1.343 to 1.944 ns
 fast (0.602 ns).
+
+Duty cycle and jitter of core_clk
+---------------------------------
+
+We timed the func and bist modes of run 19's final database with sign-off's
+parasitics while moving the high time of ``core_clk`` away from 50% in steps of 1%
+(``make duty-cycle``). Each step keeps the clock's 0.25 ns setup uncertainty, and the
+sweep stops where a path fails, at 30% and 70% at most. Every path is met from 48% to
+55% high at the slow corner and from 30% to 70% at the fast corner, so the chip's range
+is 48% to 55% high at its pin. The worst setup slack at the slow corner, the same in
+both modes:
+
+====== =========== =======================================================
+High   Slack (ns)  Worst path
+====== =========== =======================================================
+45%    -0.196      rising edge into the BIST write register of SRV0's wrapper
+47%    -0.029      rising edge into the BIST write register of SRV0's wrapper
+48%    +0.054
+50%    +0.068      as signed off
+55%    +0.068
+56%    -0.014      falling-edge launch into ``A_BIST_DIN[0]`` of FDI4
+====== =========== =======================================================
+
+Each 1% of duty moves a half-cycle path by 83 ps. Hold does not move (+0.125 ns slow,
++0.025 ns fast at every step), because the worst hold paths are same-edge paths. A
+common oscillator specified for 45% to 55% duty is outside the range at the slow corner,
+where a high time of 45% misses setup by 0.196 ns. The ``core_clk`` source must be
+chosen or trimmed for a high time of 48% to 55% at the chip's pin.
+
+The 0.25 ns setup uncertainty holds a period jitter of 0.25 ns peak, so no period may be
+more than 0.25 ns short. For random jitter exceeded once in 10^12 cycles (7 standard
+deviations) that is 36 ps rms. Because the sweep keeps the 0.25 ns on every setup check,
+a source may have that jitter and a high time anywhere from 48% to 55% at once. The hold
+uncertainty of 0.05 ns holds no jitter, since a same-edge hold check sees none. The
+shift mode and the typical corner were not swept, and minimum pulse width was judged at
+50% only (run 19).
 
 Port timing
 ===========
@@ -494,35 +604,95 @@ power-up states.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from the final database of the flow into
-``build/views/`` (rules in ``mk/views.mk``). ``views/`` holds the LEF abstract and the
-Liberty models, which are committed.
+``make views`` writes the hand-off views of the flow's final database into
+``build/views/`` (rules in ``mk/views.mk``). The views follow the database's files in
+the flow's build folder (``final.odb``, ``final.def``, ``final.gds`` and ``final.spef``)
+without making them, so ``make flow-gds`` must run first. They were built from run
+19's final database. ``CORNER`` below is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C``, and ``MODE`` is ``func``, ``shift`` or ``bist``.
 
-=================== ======================================================================
-View                Content and origin
-=================== ======================================================================
-GDS                 The chip with seal ring and fill. ``make flow-gds`` streams the final
-                    DEF over the kit's cell, pad and SRAM layouts (``flow/stream.py``),
-                    adds the kit's seal ring and metal fill, and then the project's own
-                    Activ and GatPoly fill (``flow/fill.py``). ``make views`` checks that
-                    the seal ring and fill are there and copies it.
-LEF abstract        The die outline with its pins and blockages, written by OpenROAD from
-                    the final database, for placing the die in a package.
-Liberty             A timing model of the chip's ports in the func mode, one for each of
-                    the slow, typical and fast corners, made by OpenROAD with that
-                    corner's parasitics.
-Netlist             The final Verilog netlist, once with supply pins and once without.
-SPEF                The flow's extraction of the final database, which is sign-off's
-                    nominal one, scaled to each corner as sign-off scales it
-                    (capacitance times 1.12 slow and 0.88 fast).
-SDC                 One file per mode (func, shift, bist) as the timer holds the mode's
-                    constraints, so that it sources nothing.
-=================== ======================================================================
+================================== ========================================================== ========
+File in ``build/views/``           Made by                                                    Size
+================================== ========================================================== ========
+``oleander_regen.gds``             The flow's GDS, copied once the seal ring at the die edge  174.3 MB
+                                   and fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1
+                                   and TopMetal2 are found in it
+``oleander_regen.lef``             ``write_abstract_lef``, the die outline with its pins and  869 kB
+                                   blockages
+``oleander_regen.v``               ``write_verilog`` without supply pins                      10.8 MB
+``oleander_regen.pg.v``            ``write_verilog`` with supply pins                         13.0 MB
+``oleander_regen_CORNER.spef``     The flow's own extraction of the final database, which is  72.9 MB
+                                   sign-off's nominal one, with the capacitance unit set to   each
+                                   1.12, 1 and 0.88 pF as sign-off scales it
+``oleander_regen_MODE.sdc``        ``write_sdc`` after the mode's constraint files, so that   25 to 26
+                                   it sources nothing, with the analysis type added           kB
+``oleander_regen_CORNER.lib``      ``write_timing_model`` in the func mode, one session a     35 kB
+                                   corner                                                     each
+================================== ========================================================== ========
+
+The flow's GDS comes from ``make flow-gds``, which streams the final DEF over the kit's
+cell, pad and SRAM layouts (``flow/stream.py``) and adds the kit's seal ring and metal
+fill and then the project's own Activ and GatPoly fill (``flow/fill.py``). The netlists
+leave out the cells without a signal pin (fill, pad fillers and corners). The three SPEF
+files equal sign-off's parasitics of run 19 line for line but for the ``*DATE`` line.
+The SDC files hold no ``-reference_pin``, because every port delay of these modes counts
+from its clock. Two more builds into other folders gave the same files byte for byte
+(run 19).
+
+``views/`` in the repository holds the LEF abstract and the three Liberty models, each
+with a first line that names its generator. Sign-off's rebuilt check compares them with
+those that ``make views`` builds, so they are committed again whenever the final
+database changes.
+
+Read-back
+---------
+
+``make views-check`` reads the views back and fails on any mismatch, and ``make
+signoff`` runs it after the sign-off run. Each mode's SDC with each corner's SPEF and the
+netlist, in a plain timer session without the database, must give sign-off's worst
+slack within 3 ps. On run 19's views (run 19) every figure equals sign-off's:
+
+===== ========================== ==========================
+Mode  Setup, slow / typ / fast   Hold, slow / typ / fast
+===== ========================== ==========================
+func  +0.068 / +1.445 / +2.047   +0.125 / +0.087 / +0.025
+shift +0.130 / +6.067 / +9.149   +0.125 / +0.087 / +0.040
+bist  +0.068 / +1.445 / +2.047   +0.125 / +0.087 / +0.025
+===== ========================== ==========================
+
+All figures are in ns. The LEF reads into a fresh database over the kit's technology
+LEF as one block of 3,149 x 3,149 um with 76 signal pins and 4 supply pins (VDD, VSS,
+IOVDD and IOVSS). In the Liberty models, each of the 54 arcs a corner that the func
+constraints budget (setup and hold of the carrier inputs, ``spi_cs_n`` and
+``spi_mosi``, and the output delay of the carrier outputs and ``spi_miso``) agrees with
+the netlist's slack at that port within 1 ps and holds its budget, 162 arcs in all,
+against a tolerance of 10 ps (run 19).
+
+Limits of the Liberty model
+---------------------------
+
+The Liberty model covers less than sign-off does:
+
+- It has no arcs for the SDRAM port. The port's delays count from ``sdr_clk``, a clock
+  that the chip makes and forwards, and the model relates arcs only to clocks at input
+  ports, so the ``sdr_*`` outputs and the ``sdr_dq`` inputs get none. The SDRAM port
+  must be timed with the netlist, the SPEF and the func SDC, as the read-back does
+  (output hold +0.025 ns on ``sdr_we_n`` at the fast corner, run 19).
+- It has no minimum clock-to-output tables, so output hold is not in it.
+- It is timed without the sign-off derates and without clock uncertainty, so its
+  margins are larger than sign-off's. The user must add the clocks' uncertainty.
+- It holds the func mode alone.
+- The constraints set no driving cell, so every input, the clocks among them, has the
+  board's 1.0 ns edge, and the model's margins are for that edge.
+
+It also has arcs that the constraints give no port budget: ``rst_n`` against
+``core_clk`` (a maximum delay) and ``car_in_data[5:0]`` against the falling edge of
+``core_clk`` (the scan inputs).
 
 Weaknesses and what the host does
 =================================
 
-The design review lists ten weaknesses found while the chip was built (Design review,
+The design review lists thirteen weaknesses found while the chip was built (Design review,
 Weaknesses found while building). Those still open need care on the board or in the
 host software.
 
@@ -532,20 +702,22 @@ Item Status   What the host or board does
 W1   fixed    A traceback from state 0 lost bits at rate 7/8. The traceback now
               starts from the best state, and nothing is needed.
 W2   open     After a start away from frame position 0, a layer can decode wrongly
-              placed bytes for up to ``2244 / Bsym`` symbols after lock. Keep the
-              modulator muted until ``D`` symbols after ``STATUS`` bit 0 shows lock.
+              placed bytes for up to ``2244 / Bsym`` symbols after lock. Its directed
+              run fails as a listed miss. Keep the modulator muted until ``D``
+              symbols after ``STATUS`` bit 0 shows lock.
 W3   open     The frequency interleave uses the stand-in rule ``13 * (k + s)`` in
               place of the ARIB STD-B31 randomization table, in both directions. The
               chip cannot relay a real broadcast. It works only between a
               demodulator and a modulator that use the same rule, and no host
               setting changes this.
-W4   open     No testbench run reaches the TMCC parity bits of a regenerated frame.
-              Check the output TMCC parity with a reference receiver before the
-              chip relays anything.
+W4   closed   The TMCC parity bits of a regenerated frame were not reached by any
+              run. Its directed run now checks a whole output frame, with all 82
+              parity bits right, and nothing is needed.
 W5   fixed    A carrier reset also cleared the frequency deinterleaver. Nothing is
               needed.
 W6   open     In the first frame locked on ``w1`` the output TMCC phase is inverted.
-              Keep the modulator muted as for W2, which covers that frame.
+              Its directed run fails as a listed miss. Keep the modulator muted as
+              for W2, which covers that frame.
 W7   open     After ``rst_n``, a symbol strobe during the SDRAM initialization makes
               the chip send one output symbol a strobe early, from a buffer that no
               SDRAM read has filled. Hold the demodulator's strobes off until
@@ -560,14 +732,27 @@ W9   open     The kit's Liberty gives the SRAMs' BIST enable pins no timing chec
               sign of a fault there.
 W10  fixed    Shift-mode hold at the ``sdr_dq`` inputs. Since 1684b01 ``sdr_dq``
               reads as zero with ``test_mode`` at 1, which a tester must expect.
+W11  open     In the frame in which lock is found, the output TMCC phase stays 0 at
+              positions 1 to 15, also after a lock on ``w0``. Keep the modulator
+              muted as for W2.
+W12  open     The north and south core supply pads have no strap of their own to
+              the core ring and carry about 5% of their rail's current each (see
+              `Core supply pad currents`_). The drop stays within its limit, so
+              nothing is needed beyond connecting all ten core supply pads.
+W13  open     The I/O supplies were not analysed. The east side carries 18 of the
+              16 mA drivers (``sdr_dq`` and ``sdr_dqm``) with one IOVSS pad and no
+              IOVDD pad of its own, and the 36 SDRAM outputs beside ``sdr_clk``
+              switch together on one edge. Their simultaneous switching has not
+              been checked. Decouple IOVDD close to the east side.
 ==== ======== ====================================================================
 
 Further limits at the chip's boundary, which the review does not list:
 
-- The I/O supplies were not analysed. The east side carries 18 of the 16 mA drivers
-  (``sdr_dq`` and ``sdr_dqm``) with one IOVSS pad and no IOVDD pad of its own, and the
-  36 SDRAM outputs beside ``sdr_clk`` switch together on one edge. Their simultaneous
-  switching has not been checked.
+- ``core_clk`` must have a high time of 48% to 55% at the slow corner, a narrower
+  range than a common 45/55 oscillator gives (see `Duty cycle and jitter of
+  core_clk`_).
+- The Liberty model has no arcs for the SDRAM port and no output hold (see `Limits of
+  the Liberty model`_).
 - The SDRAM port's hold margin was signed off at 8 pF on each pin and shrinks at
   lighter loads (see `SDRAM port board budget`_).
 - Refresh is fixed at 4,096 rows in 64 ms, and a longer SDRAM power-up wait needs the
@@ -583,6 +768,11 @@ checked them against ``flow/pads.tcl`` and ``rtl/oleander_regen.sv``. The SDRAM
 schedule, initialization, refresh, resets, SPI and BIST were checked against the RTL,
 and the budgets against ``constraints/``. Timing, power and IR figures are those of run
 19's sign-off report at c597258, and the clock insertion figures come from its run
-record (Run 19: the clock balanced on the routed wires). Pad edges and the light-load
-estimate come from the kit's pad Liberty and were not timed. Nothing was simulated,
-timed or built for these notes.
+record (Run 19: the clock balanced on the routed wires). The power by group, the pad
+currents and the hot spots come from the record Run 19: power integrity, and
+the current density from ``make check-current`` on run 19's sign-off, with the cell at
+its worst segment looked up in run 19's final database. The views, their
+read-back and the duty-cycle sweep come from the record Run 19: hand-off views and the
+core clock's duty cycle, and the views' make rules were read in ``mk/views.mk``. Pad
+edges and the light-load estimate come from the kit's pad Liberty and were not timed.
+Nothing was simulated, timed or built for these notes.

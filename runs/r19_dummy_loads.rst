@@ -1,10 +1,10 @@
 =====================================================================
-Run 20: cells that drive nothing, and what the dummy loads buy
+Run 19: cells that drive nothing, and what the dummy loads buy
 =====================================================================
 
 The clock-tree builder hangs dummy loads (``clkload``, inverters and buffers whose
 output is left open) on clock nets to even out the load of its own buffers. Run 16's
-final database had 1,133 of them. This run adds a count of every cell that drives
+final database had 1,133 of them. The floorplan check now adds a count of every cell that drives
 nothing to the floorplan check and measures, on run 19's final database, the skew that
 the dummy loads buy. No flow stage was run, and run 19's databases were read from a
 copy.

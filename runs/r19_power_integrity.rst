@@ -1,8 +1,8 @@
-==============================================
-Run 20: power integrity of run 19
-==============================================
+===========================
+Run 19: power integrity
+===========================
 
-Run 20 builds no layout. It is the power and IR drop record of run 19's final database
+This is the power and IR drop record of run 19's final database
 (sign-off at c597258, ``r19_clock_trim.rst``): the power-virus activity on the final
 netlist, the power of each group at the typical corner, the current of each core supply
 pad, and the static drop of each rail at the virus power and at 1.25 times it. The drop

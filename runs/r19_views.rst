@@ -1,8 +1,8 @@
-=====================================================================
-Run 20: hand-off views and the core clock's duty cycle
-=====================================================================
+======================================================
+Run 19: hand-off views and the core clock's duty cycle
+======================================================
 
-Run 20 builds nothing new in the layout. It writes the hand-off views of run 19's final
+This record gives the hand-off views of run 19's final
 database (flow of c597258, signed off as run 19s) with ``make views``, reads them back
 with ``make views-check`` against run 19's sign-off report, and times the func and bist
 modes with the core_clk waveform moved off 50% with ``make duty-cycle``. The scripts are

@@ -51,7 +51,7 @@ Open:
   `test=lost_lock` did not catch the `rs_syndrome` one, and `tb/README.rst` gives the
   reason for each.
 - The core_clk duty cycle at its pad must stay between 48% and 55% high at the slow
-  corner (run 19, `runs/r20_views.rst`).
+  corner (run 19, `runs/r19_views.rst`).
 - The Liberty model of the chip has no arcs for the SDRAM port, which is timed against
   the forwarded `sdr_clk`.
 - The bench's run time follows the machine's load (30 s in run 19's sign-off against
@@ -65,7 +65,7 @@ Open:
 | Setup WNS, sign-off | at least 0 | func and bist +0.068 ns slow, +1.445 typical, +2.047 fast; shift +0.130, +6.067, +9.149 | run 19, c597258 |
 | Hold WNS, sign-off | at least 0 | +0.125 ns slow, +0.087 typical, +0.025 fast (SDRAM output hold at `sdr_we_n`) | run 19, c597258 |
 | core_clk insertion and skew, registers | 3.5 ns, 0.7 ns | 3.461 ns and 0.525 ns slow, 2.498 and 0.504 typical, 1.944 and 0.602 fast | run 19, `make check-clocks` |
-| Static IR drop per rail | 1.6% at virus power (24 mV at 1.25 times) | VDD 0.384% (4.60 mV), VSS 0.337% (4.04 mV) at 121.89 mW; 5.75 and 5.06 mV at 1.25 times | run 19, `runs/r20_power_integrity.rst` |
+| Static IR drop per rail | 1.6% at virus power (24 mV at 1.25 times) | VDD 0.384% (4.60 mV), VSS 0.337% (4.04 mV) at 121.89 mW; 5.75 and 5.06 mV at 1.25 times | run 19, `runs/r19_power_integrity.rst` |
 | Supply current density | kit's DC limits | worst 42.1% of the limit at 1.25 times virus current | run 19, `make check-current` |
 | DRC, antennas, LVS | clean | 0 markers, 0 antennas, 27 of 27 | run 19, sign-off |
 | Global route overflow | 0 | 0 | run 19 (run 18's routing) |

@@ -148,9 +148,10 @@ $(eval $(call clock_trim,clock_trim2,eco_clock_trim_hold,cells))
 # FINAL_ROUND names the last round of the chain: the last balance round
 # (run 19), or eco_close_hold for run 16's chain (with CTS_SCRIPT=cts, signed
 # off at 2b66a66). A cleaning round follows it, which takes out the cells that
-# the rounds left driving nothing (flow/eco_clean.tcl).
+# the rounds left driving nothing and repairs functional setup at the slow
+# corner (flow/eco_clean.tcl).
 FINAL_ROUND ?= eco_clock_trim2_hold
-$(eval $(call eco_round,eco_clean,$(FINAL_ROUND),$(ECO_FUNC_SDC),slow,clean,flow/eco_clean.tcl))
+$(eval $(call eco_round,eco_clean,$(FINAL_ROUND),$(ECO_FUNC_SDC),slow,clean setup,flow/eco_clean.tcl))
 $(FLOW_BUILD)/eco_clean.stamp: flow/eco_last.tcl
 
 # Sign-off views: the cleaning round's, with the supply pins of the cells

@@ -8,6 +8,13 @@
 # with the diodes of its nets after the router has closed. The tree builder's
 # dummy loads stay: they balance the tree's buffers (specification, clock
 # section).
+#
+# The round also repairs functional setup at the slow corner, without
+# buffering, as the rounds of flow/eco_last.tcl do. The last balance round's
+# own routing can leave a setup miss that no later round repairs, since those
+# time the shift mode and fast-corner hold: on run 20 it left
+# u_outer_codec's sequence_stage[0] to byd_byte[1] at -0.007 ns, launched
+# through three balance cells.
 rename global_route eco_clean_global_route
 
 proc signal_iterms {inst} {
@@ -101,4 +108,4 @@ proc global_route {args} {
   }
 }
 
-source $::env(FLOW_DIR)/eco.tcl
+source $::env(FLOW_DIR)/eco_last.tcl

@@ -658,69 +658,73 @@ counted).
 
 ====================== ============ ====================================== ====================================== ================
 Round                  Mode,        Repairs                                Why the round before cannot            Cells edited,
-                       corners                                                                                    run 19
+                       corners                                                                                    run 20
 ====================== ============ ====================================== ====================================== ================
-eco_setup              func, slow   Port delay chains, clock-tree fanout   First round on extracted wires. The    282 (254 in, 0
-                                    and slow sink edges, slew and          tree stage and global route judge      out, 28 resized)
+eco_setup              func, slow   Port delay chains, clock-tree fanout   First round on extracted wires. The    272 (242 in, 0
+                                    and slow sink edges, slew and          tree stage and global route judge      out, 30 resized)
                                     capacitance on the extracted wires,    estimates, and the port budgets follow
                                     setup and hold                         the built tree
-eco_hold               func, fast   Hold at the fast corner                With both corners loaded, the          84 (84 in, 0
+eco_hold               func, fast   Hold at the fast corner                With both corners loaded, the          89 (89 in, 0
                                                                            generated SDRAM clocks take the slow   out, 0 resized)
                                                                            latency at the fast corner, so
                                                                            eco_setup cannot judge fast hold
-eco_shift              shift, both  Shift setup without buffering, shift   The shift mode has its own constraints 6 (4 in, 0 out,
-                                    hold with the sdr_dq inputs left alone and no generated clock, and the func   2 resized)
+eco_shift              shift, both  Shift setup without buffering, shift   The shift mode has its own constraints 12 (10 in, 0
+                                    hold with the sdr_dq inputs left alone and no generated clock, and the func   out, 2 resized)
                                                                            rounds do not time it
-eco_finish             func, slow   A delay cell after each input pad that The input-pad delay needs the shift    87 (77 in, 0
-                                    drives a flip-flop, rise-delay pairs   round's hold to be settled first, and  out, 10 resized)
+eco_finish             func, slow   A delay cell after each input pad that The input-pad delay needs the shift    72 (67 in, 0
+                                    drives a flip-flop, rise-delay pairs   round's hold to be settled first, and  out, 5 resized)
                                     at sdr_dq, TopMetal2 stripes narrowed  the rounds before left wires that
                                     beside the pad straps, slew,           change setup
                                     capacitance, setup and hold
 eco_last_setup         func, slow   Rebuffer chains taken out, setup       Eco_finish's own routing undoes some   6 (2 in, 0 out,
                                     without buffering, hold with a delay   of its setup repair, and its buffering 4 resized)
                                     cell at each pin the resizer leaves    can string rebuffer chains
-eco_last_shift         shift, both  Slew and capacitance on the extracted  The func rounds' routing leaves pins   6 (6 in, 0 out,
-                                    wires, shift setup                     over the limits and moves shift paths  0 resized)
+eco_last_shift         shift, both  Slew and capacitance on the extracted  The func rounds' routing leaves pins   8 (7 in, 0 out,
+                                    wires, shift setup                     over the limits and moves shift paths  1 resized)
 eco_last_hold          func, fast   Fast hold with per-pin delay cells     The two rounds before it change hold   2 (2 in, 0 out,
                                                                            paths at the fast corner               0 resized)
-eco_trim_shift         shift, both  Late falling-edge leaves hung on new   Shift port skew is judged on routed    16 (16 in, 0
+eco_trim_shift         shift, both  Late falling-edge leaves hung on new   Shift port skew is judged on routed    14 (14 in, 0
                                     buffers from the trunk, a buffer       latencies, which no earlier round has  out, 0 resized)
                                     beside each clock pin with a slow
                                     edge, slew, capacitance, setup and
                                     hold
-eco_trim_setup         func, slow   Setup and hold                         Eco_trim_shift's new clock buffers     1 (1 in, 0 out,
-                                                                           move func paths                        0 resized)
+eco_trim_setup         func, slow   Setup and hold                         Eco_trim_shift's new clock buffers     3 (1 in, 0 out,
+                                                                           move func paths                        2 resized)
 eco_trim_hold          func, fast   Fast hold                              As eco_hold, after eco_trim_setup      0
 eco_close_electrical   func, slow   Slew and capacitance                   The trim rounds' own routing can leave 2 (2 in, 0 out,
                                                                            a net over its limit                   0 resized)
-eco_close_hold         func, fast   Fast hold, with delay cells at the     The resizer reads a pin that fails by  0
-                                    pins that fail on the extracted wires  a fraction of a picosecond on
+eco_close_hold         func, fast   Fast hold, with delay cells at the     The resizer reads a pin that fails by  4 (4 in, 0 out,
+                                    pins that fail on the extracted wires  a fraction of a picosecond on          0 resized)
                                     before the resizer runs                extracted wires as met
-eco_clock              func, slow   Clock balance from latencies measured  The tree stage balances on placement   1592 (1581 in, 7
-                                    on its input (delay cells out ahead of estimates, and routing moves the sinks out, 4 resized)
-                                    late leaves, in ahead of early ones),  unevenly
+eco_clock              func, slow   Clock balance from latencies measured  The tree stage balances on placement   1455 (1417 in,
+                                    on its input (delay cells out ahead of estimates, and routing moves the sinks 27 out, 11
+                                    late leaves, in ahead of early ones),  unevenly                               resized)
                                     setup and hold
-eco_clock_shift        shift, both  Slew, capacitance and shift setup      Eco_clock's cells move shift paths     1 (1 in, 0 out,
+eco_clock_shift        shift, both  Slew, capacitance and shift setup      Eco_clock's cells move shift paths     3 (3 in, 0 out,
                                                                                                                   0 resized)
-eco_clock_hold         func, fast   Fast hold                              Eco_clock's cells move hold paths      10 (10 in, 0
+eco_clock_hold         func, fast   Fast hold                              Eco_clock's cells move hold paths      28 (28 in, 0
                                                                                                                   out, 0 resized)
-eco_clock_trim         func, slow   Second balance: rising-edge roots      The first balance round works on the   47 (35 in, 2
-                                    moved, late leaves' cells out or       latencies before its own edits and     out, 10 resized)
+eco_clock_trim         func, slow   Second balance: rising-edge roots      The first balance round works on the   405 (398 in, 1
+                                    moved, late leaves' cells out or       latencies before its own edits and     out, 6 resized)
                                     smaller, early leaves raised, on       routing
                                     latencies measured on its input
-eco_clock_trim_shift   shift, both  Slew, capacitance, shift setup and     As eco_clock_shift                     12 (12 in, 0
-                                    hold                                                                          out, 0 resized)
-eco_clock_trim_hold    func, fast   Fast hold                              As eco_clock_hold                      0
-eco_clock_trim2        func, slow   Third balance, also on the tree's cell The second round still works on        37 (3 in, 14
-                                    delays measured on its input           nominal cell delays                    out, 20 resized)
-eco_clock_trim2_shift  shift, both  Slew, capacitance, shift setup and     As eco_clock_shift                     0
+eco_clock_trim_shift   shift, both  Slew, capacitance, shift setup and     As eco_clock_shift                     0
                                     hold
+eco_clock_trim_hold    func, fast   Fast hold                              As eco_clock_hold                      0
+eco_clock_trim2        func, slow   Third balance, also on the tree's cell The second round still works on        1405 (1401 in, 0
+                                    delays measured on its input           nominal cell delays                    out, 4 resized)
+eco_clock_trim2_shift  shift, both  Slew, capacitance, shift setup and     As eco_clock_shift                     13 (13 in, 0
+                                    hold                                                                          out, 0 resized)
 eco_clock_trim2_hold   func, fast   Fast hold                              As eco_clock_hold                      0
-eco_clean              func, slow   Cells that drive nothing, with their   A round that moves loads can leave the 5 (0 in, 5 out,
-                                    antenna diodes                         driver without any                     0 resized)
+eco_clean              func, slow   Cells that drive nothing, with their   A round that moves loads can leave the 7 (0 in, 3 out,
+                                    antenna diodes, and setup without      driver without any, and no later round 4 resized)
+                                    buffering                              times func setup at the slow corner
+                                                                           after the last balance round
 ====================== ============ ====================================== ====================================== ================
 
-On run 19, five rounds edited no cell: eco_trim_hold, eco_close_hold,
-eco_clock_trim_hold, eco_clock_trim2_shift and eco_clock_trim2_hold. Each of them left
-the layout exactly as it found it (its DEF equals its input's), so they cost only run
-time. They come out of the chain when a clean rebuild also finds them idle.
+On run 20, the clean rebuild, four rounds edited no cell: eco_trim_hold,
+eco_clock_trim_shift, eco_clock_trim_hold and eco_clock_trim2_hold. Each left the layout
+exactly as it found it (its DEF equals its input's). Three of them were idle on run 19
+too, with eco_close_hold and eco_clock_trim2_shift, which edited 4 and 13 cells on run 20.
+The four come out of the chain after run 20's sign-off run, so that run 20 stays the
+output of one flow; the next rebuild will be the first without them.

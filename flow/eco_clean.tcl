@@ -1,4 +1,5 @@
-# Last round: cells that drive nothing come out
+# Last round: cells that drive nothing come out, slow clock pins are
+# buffered and setup is repaired
 #
 # A round that moves loads can leave the cell that drove them with none: on
 # run 19's final database five buffers drove only antenna diodes, one from
@@ -106,6 +107,36 @@ proc global_route {args} {
     }
     puts "eco $::stage cells destroyed [llength [lsort -unique $::cleaned_cells]], nets $nets"
   }
+}
+
+# Register clock pins with a slow edge get a buffer each, beside the pin. The
+# trim rounds buffer such pins a net at a time, with one buffer at the centre
+# of the net's slow pins: on run 20, eco_trim_shift's buffer for a pin in
+# u_fdi3 and one in u_fdi4, on either side of the two macros, drove both over
+# the macros' edge, and sign-off read 178.6 ps at the typical corner against
+# 150 ps at the u_fdi4 pin. Nothing after the trim rounds looks at these
+# pins. The threshold is the trim rounds' slow-corner one.
+set ::slow_clock_pin 0.16
+rename repair_timing eco_clean_repair_timing
+proc repair_timing {args} {
+  if {![info exists ::clock_pins_done]} {
+    set ::clock_pins_done 1
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $::slow_clock_pin} {
+        continue
+      }
+      set iterm [$::block findITerm [db_name [get_full_name $pin]]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      puts "eco $::stage slow clock pin [get_full_name $pin]: [format %.3f [get_property $pin slew_max]] ns"
+      buffer_loads [list $iterm] sg13g2_buf_8 [pin_centre [list $iterm]]
+      incr count
+    }
+    puts "eco $::stage slow clock pins buffered $count"
+  }
+  eco_clean_repair_timing {*}$args
 }
 
 source $::env(FLOW_DIR)/eco_last.tcl

@@ -121,7 +121,7 @@ rename repair_timing eco_clean_repair_timing
 proc repair_timing {args} {
   if {![info exists ::clock_pins_done]} {
     set ::clock_pins_done 1
-    set count 0
+    set nets [dict create]
     foreach pin [all_registers -clock_pins] {
       if {[get_property $pin slew_max] <= $::slow_clock_pin} {
         continue
@@ -131,10 +131,24 @@ proc repair_timing {args} {
         continue
       }
       puts "eco $::stage slow clock pin [get_full_name $pin]: [format %.3f [get_property $pin slew_max]] ns"
-      buffer_loads [list $iterm] sg13g2_buf_8 [pin_centre [list $iterm]]
-      incr count
+      dict lappend nets [$iterm getNet] $iterm
     }
-    puts "eco $::stage slow clock pins buffered $count"
+    # The slow pins, and every other sink of their nets more than 150 um from
+    # the driver, get a buffer each: with the slow pin buffered alone, the
+    # net's rerouted wire left the other sink of run 20's pair at 0.228 ns
+    # (sign-off, slow corner)
+    set count 0
+    dict for {net slow} $nets {
+      lassign [pin_centre [list [net_driver $net]]] driver_x driver_y
+      foreach iterm [net_loads $net] {
+        lassign [pin_centre [list $iterm]] x y
+        if {$iterm in $slow || abs($x - $driver_x) + abs($y - $driver_y) > 150.0} {
+          buffer_loads [list $iterm] sg13g2_buf_8 [list $x $y]
+          incr count
+        }
+      }
+    }
+    puts "eco $::stage clock nets with slow pins [dict size $nets], sinks buffered $count"
   }
   eco_clean_repair_timing {*}$args
 }

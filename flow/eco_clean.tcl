@@ -115,8 +115,11 @@ proc global_route {args} {
 # u_fdi3 and one in u_fdi4, on either side of the two macros, drove both over
 # the macros' edge, and sign-off read 178.6 ps at the typical corner against
 # 150 ps at the u_fdi4 pin. Nothing after the trim rounds looks at these
-# pins. The threshold is the trim rounds' slow-corner one.
-set ::slow_clock_pin 0.16
+# pins. The threshold is 0.2 ns at the slow corner, about 140 ps at the
+# typical one: at 0.16 ns the buffer also took a traceback register over the
+# 3.5 ns insertion limit (3.521 ns), where its 0.175 ns edge was no miss. The
+# SRAMs' clock pins are left alone, as sign-off leaves them.
+set ::slow_clock_pin 0.2
 rename repair_timing eco_clean_repair_timing
 proc repair_timing {args} {
   if {![info exists ::clock_pins_done]} {
@@ -127,7 +130,7 @@ proc repair_timing {args} {
         continue
       }
       set iterm [$::block findITerm [db_name [get_full_name $pin]]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
         continue
       }
       puts "eco $::stage slow clock pin [get_full_name $pin]: [format %.3f [get_property $pin slew_max]] ns"

@@ -144,6 +144,9 @@ proc repair_timing {args} {
     dict for {net slow} $nets {
       lassign [pin_centre [list [net_driver $net]]] driver_x driver_y
       foreach iterm [net_loads $net] {
+        if {[string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
         lassign [pin_centre [list $iterm]] x y
         if {$iterm in $slow || abs($x - $driver_x) + abs($y - $driver_y) > 150.0} {
           buffer_loads [list $iterm] sg13g2_buf_8 [list $x $y]

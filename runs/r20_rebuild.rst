@@ -64,6 +64,47 @@ five buffers and 21 diodes, routed with no violation and left every slack as it 
 floorplan check then passed. The round went into the chain while run 20 was in its second
 ECO round.
 
+Closing the chain
+=================
+
+The ECO chain ran as on run 19 and met setup and hold in every round's own summary until
+the last balance round: its routing left one functional path at the slow corner at -0.007
+ns (``u_outer_codec`` ``sequence_stage[0]`` to ``byd_byte[1]``, launched through three
+balance cells), and no later round times functional setup at the slow corner. The
+cleaning round now repairs setup too, without buffering (94a6390), and ended at 0.
+
+The first sign-off run of run 20 (at 5708bdf) then failed one item class, clock slew:
+
+::
+
+    FAIL  clocks       24 of 27 items passed, 240 s
+        fail slew/func/typ_1p20V_25C: 178.61 ps (at most 150), u_regen_core.u_freq_deint.u_fdi4.read_data[24]_reg/CLK; 1 of 10542 pins over
+
+Every other check that had finished passed (slack 63 of 63, electrical, grid, structure,
+equivalence, crossings, bench, coverage). The pin hangs on a buffer that eco_trim_shift
+placed at the centre of two slow clock pins, one in ``u_fdi3`` and one in ``u_fdi4``, on
+either side of the back-to-back FDI3 and FDI4 macros, so it drove a wire around them.
+Nothing after the trim rounds looks at clock pin edges. The run was stopped and the
+cleaning round given that repair: first a buffer beside each register clock pin slower
+than 0.16 ns at the slow corner (8ae85ca). On that
+database sign-off's clock check (``--only clocks``) still read 161.6 ps at the ``u_fdi4``
+pin: the flow had seen only the ``u_fdi3`` pin as slow, and the rerouted net then left the
+other one slow. Now every other sink of such a net more than 150 um from the driver gets
+its own buffer too (a36073d). On that database the clock check passed, but sign-off's
+clock arrivals put ``u_traceback`` ``stack_q[0][1]`` at 3.521 ns at the slow corner, over
+the 3.5 ns insertion limit: the round had buffered its 0.175 ns edge, which sign-off does
+not fail. The threshold is now 0.2 ns at the slow corner (about 140 ps at the typical
+one), and the SRAMs' clock pins, which sign-off does not judge, are left alone (c9ccc0c).
+That round buffered the net's two antenna diodes as sinks too, which would have left two
+buffers driving nothing, and diodes are no sinks since c9bfd56.
+
+While the clock-slew fix was pulled into the build's checkout, a commit that takes the
+idle rounds out of the chain (14f45a1) came with it, and make began eco_close_electrical
+again. It was stopped before it wrote anything but the stage's stamp. That commit was
+reverted on main (c02eb6c) so that run 20 is made by the chain it was built with, the
+stamp was written again from the unchanged inputs, with the same content as before, and
+its date set back before the stage's database, so that make took the stage as built.
+
 Results
 =======
 

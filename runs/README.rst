@@ -48,6 +48,9 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 18c 09:51 ECO, clock round  0 (37)      0        -0.025      0        0 (6)   0.839      `r18_falling_trees.rst`_
 19  13:42 ECO, clock rounds 0 (38)      0        0           0        0 (6)   0.839      `r19_clock_trim.rst`_
 19s 15:00 sign-off (GDS)    +0.068      0        +0.025      0        0       0.839      `r19_clock_trim.rst`_
+20a 18:05 global route      -2.82 (39)  -64.34   -0.12       0        -       0.839      `r20_rebuild.rst`_
+20  22:35 ECO, 22 rounds    0 (40)      0        0           0        0 (6)   0.839      `r20_rebuild.rst`_
+20s 23:32 sign-off (GDS)    +0.044      0        +0.013      0        0       0.839      `r20_rebuild.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -119,6 +122,12 @@ the last round on its own extraction. core_clk registers on the final database: 
 to 3.461 ns, skew 0.525 ns slow; skew 0.602 ns fast (flow extraction scaled to the
 corner). Its sign-off run (19s, c597258): SIGNOFF PASS, 29 passed, in every mode at
 the three corners; check-clocks on sign-off's parasitics passes with the same figures.
+(39) Run 20, the clean rebuild, with 2f42a17's flow: the global-route stage's repair
+strung 49 rebuffer cells on one path; with repair by sizing alone (3385bd4) the stage
+ended at -0.48 ns, TNS -23.05 ns. (40) Flow of c9bfd56, resumed three times in the same
+build folder; the cleaning round's own summary. Its sign-off run (20s, d6c7e60): SIGNOFF
+PASS, 30 passed; check-clocks fails by 0.020 ns (3.520 ns insertion at the slow
+corner at one register).
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -140,3 +149,4 @@ the three corners; check-clocks on sign-off's parasitics passes with the same fi
 .. _r17_clock_trials.rst: r17_clock_trials.rst
 .. _r18_falling_trees.rst: r18_falling_trees.rst
 .. _r19_clock_trim.rst: r19_clock_trim.rst
+.. _r20_rebuild.rst: r20_rebuild.rst

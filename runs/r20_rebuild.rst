@@ -108,17 +108,70 @@ its date set back before the stage's database, so that make took the stage as bu
 Results
 =======
 
-The first six ECO rounds have run. Setup at the slow corner after each, on its own
-extracted wires (the rounds' summary lines):
+The sign-off run of run 20, from ``make signoff SIGNOFF_FLAGS=--record`` on d6c7e60 in
+the build's checkout::
 
-================= ================ ======================================
-Round             Setup WNS (ns)   Cells changed or moved
-================= ================ ======================================
-eco_setup         -0.709           272
-eco_hold          met (fast)       89
-eco_shift         -0.036 (shift)   12
-eco_finish        -0.394           72
-eco_last_setup    met              6
-================= ================ ======================================
+    PASS  slack        63 of 63 items passed, 170 s
+    PASS  clocks       27 of 27 items passed, 251 s
+    PASS  lvs          27 of 27 items passed, 2739 s
+    SIGNOFF PASS oleander_regen: 30 passed; not applicable: frozen, levels, faults, record
 
-The rest of the chain, the GDS and the sign-off run had not run when this was written.
+Worst slack, setup / hold (ns), against run 19:
+
+======= ================= ================= ================= ======================
+Mode    Slow              Typical           Fast              Run 19, slow and fast
+======= ================= ================= ================= ======================
+func    +0.044 / +0.062   +1.311 / +0.071   +1.984 / +0.013   +0.068 / +0.025
+shift   +0.216 / +0.062   +6.108 / +0.071   +9.172 / +0.041   +0.130 / +0.040
+bist    +0.044 / +0.062   +1.311 / +0.071   +1.984 / +0.013   +0.068 / +0.025
+======= ================= ================= ================= ======================
+
+================================ ================== ==================
+Figure                           Run 20             Run 19
+================================ ================== ==================
+Global route WNS, overflow       -0.48 ns, 0        -0.46 ns, 0
+Detailed route violations        0                  0
+DRC, antennas, LVS               0, 0, 27 of 27     0, 0, 27 of 27
+Gate-level runs                  24 of 24           24 of 24
+IR drop VDD, VSS                 4.79 mV, 4.48 mV   4.60 mV, 4.04 mV
+Power (virus, typical)           124.69 mW          121.89 mW
+Clock tree power                 53.44 mW           50.66 mW
+Utilization                      56.9%              56.6%
+Placed cells                     72,796             71,194
+logic_cells, decoded_mbps        46,732, 57.03      46,732, 57.03
+Coverage, lines and branches     98.75%, 96.88%     98.43%, 96.35%
+Mutants, all and control         26 of 30, 15 of 20 26 of 30, 15 of 20
+================================ ================== ==================
+
+The fast hold margin (+0.013 ns) and the
+slow setup margin (+0.044 ns) are thinner than run 19's. Coverage counts the extra bench
+run ``test=lost_lock`` (fb64990). ``runs/signoff.csv`` holds the recorded figures.
+
+The project's checks that ``make signoff`` runs after the sign-off run:
+
+================= ======================================================================
+Check             Result on run 20
+================= ======================================================================
+check-fourstate   pass
+check-scan        pass, 6 chains of 1,754 to 1,757, each shifted 3,556 cycles
+check-clocks      **fail**: core_clk registers 2.944 to 3.520 ns, skew 0.576 ns slow;
+                  1.926 to 2.580, skew 0.653 typical; 1.350 to 2.010, skew 0.659 fast
+check-ir-map      maps ``r20_ir_vdd.png``, ``r20_ir_vss.png`` (4.79 and 4.48 mV)
+check-floorplan   pass, utilization 56.9%, 968 cells drive nothing, all dummy loads
+check-sram-pins   pass, slow hold at least 3.447 ns, setup at least 0.223 ns; fast hold
+                  4.141 ns, setup 1.984 ns; 18 BIST enables without a Liberty check (W9)
+check-current     pass, worst 41.2% of the limit at 1.25 times virus current
+views-check       pass, 185 items; every slack equal to sign-off's
+================= ======================================================================
+
+The clock miss is the cleaning round's own: the register whose clock pin it buffered to
+mend the clock slew (``u_fdi4`` ``read_data[24]``) now comes 3.520 ns after the clock at
+the slow corner, by check-clocks' late arrival with the 5% derate (sign-off's arrival there is 3.352
+ns). Its edge was slow because its buffer stood far away, so the better repair moves
+or splits that buffer rather than adding a stage; a further round was not run, since the
+next sign-off run would not have ended inside this session. The miss stands in
+``signoff/pending``.
+
+Not run on run 20: the power-virus activity and power report of ``make power`` (the
+power record is run 19's), ``make duty-cycle``, and a rebuild of the chain without the
+four idle rounds.

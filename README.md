@@ -9,9 +9,9 @@ time-interleave delay lines and the TMCC delay ring, and a host sets the chip up
 The chip is one flat level, `oleander_regen`, in IHP SG13G2: 92 pads, 14 SRAM macros,
 a 120 MHz core clock, a 2,344 um core on a 3,149 um die (9.92 mm2).
 
-![run 19, placed cells by unit](runs/r19_units.png)
+![run 20, placed cells by unit](runs/r20_units.png)
 
-Run 19's final database (`make flow-units-image`): cells coloured by unit, the SRAM
+Run 20's final database (`make flow-units-image`): cells coloured by unit, the SRAM
 strips in the west and east columns, the TopMetal straps and the pad ring.
 
 The design is in `doc/specification.rst` (function, memories, floorplan, pads, power grid,
@@ -22,18 +22,30 @@ designer). Run records are in `runs/`, the testbench in `tb/README.rst`.
 
 ## Status
 
-**Run 19 is signed off and meets every target.** Its GDS ends its sign-off run in
-`SIGNOFF PASS oleander_regen: 29 passed` (every check in the func, shift and bist modes
-at the slow, typical and fast corners), and the project's own checks pass on it
-(`runs/r19_clock_trim.rst`). Run 19 was assembled from run 18's databases with its last
-balance rounds run by hand, so it is not the output of one `make signoff`. Run 20, the
-rebuild from a clean checkout with the flow of this tree, is under way
-(`runs/r20_rebuild.rst`); until its sign-off run passes, the figures below are run 19's.
+**Run 20 passes the sign-off command (`SIGNOFF PASS`) but misses one project target, the
+core_clk insertion limit, by 0.020 ns at one register, so it is not yet signed off.** It
+is the chip built by `make signoff` from a clean checkout
+with an empty build folder: the flow ran in one build folder and was resumed three times
+from the stages already built after a flow change at the stage where a figure moved, and
+the sign-off run and the project's checks ran on d6c7e60 (`runs/r20_rebuild.rst`). The
+sign-off run ends in `SIGNOFF PASS oleander_regen: 30 passed` (every check in the func,
+shift and bist modes at the slow, typical and fast corners, with the hand-off views held
+equal to the committed ones), with no pending row. The figures below are run
+20's unless a row names another run. Run 19, signed off before it, was assembled from run
+18's databases with rounds run by hand.
 
-Since run 19 the flow repairs setup at global route without buffering (the clean
-rebuild's first try strung 49 buffers on one path, 3385bd4), and a last ECO round takes
-out the cells that drive nothing (38776a1; run 19 had five buffers driving only antenna
-diodes, and the floorplan check now fails on such cells).
+The changes that run 20 needed: global route repairs setup without buffering (3385bd4),
+and a last cleaning round takes out cells that drive nothing, repairs functional setup at
+the slow corner and gives slow register clock pins a buffer each (38776a1 to c9bfd56).
+After it, the four ECO rounds that edited no cell on run 20 came out of the chain; no
+rebuild has run that chain yet.
+
+The project's checks after the sign-off run: four-state, scan (six chains flushed),
+IR maps, floorplan (with the cells that drive nothing), SRAM pins (slow hold at least
+3.447 ns, setup at least 0.223 ns) and supply current density pass. check-clocks fails by
+0.020 ns: the register whose clock pin the cleaning round buffered, to mend sign-off's
+clock slew there, reaches 3.520 ns of insertion at the slow corner against 3.5 ns. So
+`make signoff` ends in failure, and the miss stands in `signoff/pending`. The views read back (`make views-check`, 185 passed).
 
 Open:
 
@@ -61,23 +73,24 @@ Open:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.333 ns (120 MHz) | met in every mode and corner | run 19, sign-off, c597258 |
-| Setup WNS, sign-off | at least 0 | func and bist +0.068 ns slow, +1.445 typical, +2.047 fast; shift +0.130, +6.067, +9.149 | run 19, c597258 |
-| Hold WNS, sign-off | at least 0 | +0.125 ns slow, +0.087 typical, +0.025 fast (SDRAM output hold at `sdr_we_n`) | run 19, c597258 |
-| core_clk insertion and skew, registers | 3.5 ns, 0.7 ns | 3.461 ns and 0.525 ns slow, 2.498 and 0.504 typical, 1.944 and 0.602 fast | run 19, `make check-clocks` |
-| Static IR drop per rail | 1.6% at virus power (24 mV at 1.25 times) | VDD 0.384% (4.60 mV), VSS 0.337% (4.04 mV) at 121.89 mW; 5.75 and 5.06 mV at 1.25 times | run 19, `runs/r19_power_integrity.rst` |
-| Supply current density | kit's DC limits | worst 42.1% of the limit at 1.25 times virus current | run 19, `make check-current` |
-| DRC, antennas, LVS | clean | 0 markers, 0 antennas, 27 of 27 | run 19, sign-off |
-| Global route overflow | 0 | 0 | run 19 (run 18's routing) |
-| Utilization | 56% | 56.6% | run 19, `make check-floorplan` |
-| Die area (`die_area_um2`) | at most 9,916,201 um2 | 3,149 um square, 9.92 mm2 | a68a3af, runs 16 to 19 |
-| Standard cells (logic_cells) | about 31,000 planned | 46,732 | run 19, sign-off |
-| Decoded rate, power virus (`decoded_mbps`) | at least 54 Mbit/s | 57.03 Mbit/s | run 19, sign-off bench |
-| Coverage, lines and branches | 90% each | 98.43% and 96.35% (98.75% and 96.88% with the extra bench run) | run 19; fb64990 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | run 19; fb64990 |
-| Gate-level runs | every run | 24 of 24 | run 19, sign-off |
-| Scan | six chains | 6 chains of 1,754 to 1,757, shift simulation passes | run 19, `make check-scan` |
-| Hand-off views | read back | sign-off's worst slack in every mode and corner to the picosecond | run 19, `make views-check` |
+| Core clock | 8.333 ns (120 MHz) | met in every mode and corner | run 20, sign-off, d6c7e60 |
+| Setup WNS, sign-off | at least 0 | func and bist +0.044 ns slow, +1.311 typical, +1.984 fast; shift +0.216, +6.108, +9.172 | run 20, d6c7e60 |
+| Hold WNS, sign-off | at least 0 | +0.062 ns slow, +0.071 typical, +0.013 fast (shift +0.041 fast) | run 20, d6c7e60 |
+| core_clk insertion and skew, registers | 3.5 ns, 0.7 ns | slow 2.944 to **3.520 ns** (over by 0.020 ns at one register, listed in `signoff/pending`), skew 0.576; typical 1.926 to 2.580, skew 0.653; fast 1.350 to 2.010, skew 0.659 | run 20, `make check-clocks` |
+| Static IR drop per rail | 1.6% at virus power (24 mV at 1.25 times) | VDD 0.399% (4.79 mV), VSS 0.373% (4.48 mV) at 124.69 mW; 5.99 and 5.60 mV at 1.25 times | run 20, sign-off |
+| Supply current density | kit's DC limits | worst 41.2% of the limit at 1.25 times virus current (a Metal1 supply pin); straps and pad connections at most 13.6% | run 20, `make check-current` |
+| DRC, antennas, LVS | clean | 0 markers, 0 antennas, 27 of 27 | run 20, sign-off |
+| Global route overflow | 0 | 0 (WNS -0.48 ns at global route) | run 20 |
+| Utilization | 56% | 56.9% | run 20, sign-off |
+| Die area (`die_area_um2`) | at most 9,916,201 um2 | 9,916,201 um2 (3,149 um square) | run 20, sign-off goals |
+| Standard cells (logic_cells) | about 31,000 planned | 46,732 | run 20, sign-off |
+| Decoded rate, power virus (`decoded_mbps`) | at least 54 Mbit/s | 57.03 Mbit/s | run 20, sign-off bench |
+| Coverage, lines and branches | 90% each | 98.75% and 96.88% (with the extra run `test=lost_lock`) | run 20 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | run 20 |
+| Gate-level runs | every run | 24 of 24 | run 20, sign-off |
+| Cells that drive nothing | none but accepted dummy loads | 968, all the tree builder's dummy loads (the cleaning round took out 3 buffers and their diodes) | run 20, `make check-floorplan` |
+| Scan | six chains | 6 chains of 1,754 to 1,757, every chain flushed | run 20, `make check-scan` |
+| Hand-off views | read back | sign-off's worst slack in every mode and corner to the picosecond, 185 checks passed | run 20, `make views-check` |
 
 ## Test command
 

@@ -726,5 +726,9 @@ On run 20, the clean rebuild, four rounds edited no cell: eco_trim_hold,
 eco_clock_trim_shift, eco_clock_trim_hold and eco_clock_trim2_hold. Each left the layout
 exactly as it found it (its DEF equals its input's). Three of them were idle on run 19
 too, with eco_close_hold and eco_clock_trim2_shift, which edited 4 and 13 cells on run 20.
-The four come out of the chain after run 20's sign-off run, so that run 20 stays the
-output of one flow; the next rebuild will be the first without them.
+The four came out of the chain after run 20 was built (the table keeps them with run
+20's counts), so the flow now ends eco_trim_setup, eco_close_electrical, ...,
+eco_clock_trim, eco_clock_trim2, eco_clock_trim2_shift, eco_clean. Since each left its
+input unchanged, the chain without them gives run 20's layout on its inputs; no rebuild
+has run it yet. eco_clock_trim_shift edited 12 cells on run 19, so a later rebuild may
+need a shift round after the first trim round again.

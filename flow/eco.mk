@@ -6,7 +6,7 @@ flow-eco: $(FLOW_BUILD)/eco_close_hold.odb
 flow-eco-last: $(FLOW_BUILD)/eco_close_hold.odb
 flow-final: $(FLOW_BUILD)/final.odb
 flow-eco-clock: $(FLOW_BUILD)/eco_clock_hold.odb
-flow-eco-clock-trim: $(FLOW_BUILD)/eco_clock_trim2_hold.odb
+flow-eco-clock-trim: $(FLOW_BUILD)/eco_clock_trim2_shift.odb
 
 ECO_FUNC_SDC = $(addprefix $(CURDIR)/constraints/,clocks.sdc func.sdc ports.sdc crossings.sdc)
 ECO_SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
@@ -63,12 +63,12 @@ $(eval $(call eco_round,eco_last_hold,eco_last_shift,$(ECO_FUNC_SDC),fast,hold,f
 # late falling-edge leaves hung on new buffers from the trunk with their
 # registers' scan enables on a branch of their own, a buffer beside each
 # clock pin with a slow edge, slew and capacitance on the extracted wires,
-# setup, and hold with the nets from the bidirectional pads left alone; then functional setup and hold at the slow corner, and
-# functional hold at the fast corner.
+# setup, and hold with the nets from the bidirectional pads left alone; then
+# functional setup and hold at the slow corner. A third round of functional
+# hold at the fast corner edited no cell on run 20 and came out.
 $(eval $(call eco_round,eco_trim_shift,eco_last_hold,$(ECO_SHIFT_SDC),slow fast,early sinks electrical setup hold,flow/eco_trim.tcl))
 $(eval $(call eco_round,eco_trim_setup,eco_trim_shift,$(ECO_FUNC_SDC),slow,design setup hold,flow/eco_trim.tcl))
-$(eval $(call eco_round,eco_trim_hold,eco_trim_setup,$(ECO_FUNC_SDC),fast,hold,flow/eco_trim.tcl))
-$(FLOW_BUILD)/eco_trim_shift.stamp $(FLOW_BUILD)/eco_trim_setup.stamp $(FLOW_BUILD)/eco_trim_hold.stamp: flow/eco_last.tcl
+$(FLOW_BUILD)/eco_trim_shift.stamp $(FLOW_BUILD)/eco_trim_setup.stamp: flow/eco_last.tcl
 
 # Two closing rounds for what the trim rounds' own routing left (run 16's
 # sign-off run: one net at 304.7 fF against 300 fF with its three loads at a
@@ -77,7 +77,7 @@ $(FLOW_BUILD)/eco_trim_shift.stamp $(FLOW_BUILD)/eco_trim_setup.stamp $(FLOW_BUI
 # the fast corner alone with a delay cell at each pin that fails on the
 # extracted wires before the resizer runs, and at each that it leaves
 # (flow/eco_close.tcl)
-$(eval $(call eco_round,eco_close_electrical,eco_trim_hold,$(ECO_FUNC_SDC),slow,electrical,flow/eco_last.tcl))
+$(eval $(call eco_round,eco_close_electrical,eco_trim_setup,$(ECO_FUNC_SDC),slow,electrical,flow/eco_last.tcl))
 $(eval $(call eco_round,eco_close_hold,eco_close_electrical,$(ECO_FUNC_SDC),fast,hold,flow/eco_close.tcl))
 $(FLOW_BUILD)/eco_close_hold.stamp: flow/eco_last.tcl
 
@@ -113,10 +113,11 @@ $(FLOW_BUILD)/eco_clock_hold.stamp: flow/eco_last.tcl
 # rising-edge tree moved up by a cell ahead of each of its roots where that
 # brings the corners' skews closer, cells above late leaves out or smaller,
 # early leaves raised; the second also on the delays of the tree's cells
-# measured there (flow/clock_cells.tcl). Each is followed, as the first
-# balance round is, by the shift mode's slew, capacitance, setup and hold (the
-# nets from the bidirectional pads left alone, flow/eco_trim.tcl) at both
-# corners and functional hold at the fast corner.
+# measured there (flow/clock_cells.tcl). The second is followed by the shift
+# mode's slew, capacitance, setup and hold (the nets from the bidirectional
+# pads left alone, flow/eco_trim.tcl) at both corners. The first round's shift
+# and fast hold rounds, and the second's fast hold round, edited no cell on
+# run 20 and came out.
 # $(1) the round, $(2) the round before, $(3) "cells" to measure the cells too
 define clock_trim
 $(FLOW_BUILD)/$(1)_measured.stamp: flow/clock_leaves.tcl flow/clock_cells.tcl flow/setup.tcl flow/parasitics.tcl \
@@ -136,21 +137,20 @@ $(FLOW_BUILD)/$(1)_cells_slow.txt $(FLOW_BUILD)/$(1)_cells_fast.txt: $(FLOW_BUIL
 	  || (tail -20 $(FLOW_BUILD)/logs/$(1)_cells_$$*.log; exit 1)
 $$(eval $$(call eco_round,eco_$(1),$(2),$$(ECO_FUNC_SDC),slow,trim design setup hold,flow/eco_clock_trim.tcl,\
   CLOCK_TRIM_LEAVES=$(CURDIR)/$(FLOW_BUILD)/$(1)_leaves $(if $(3),CLOCK_TRIM_CELLS=$(CURDIR)/$(FLOW_BUILD)/$(1)_cells)))
-$$(eval $$(call eco_round,eco_$(1)_shift,eco_$(1),$$(ECO_SHIFT_SDC),slow fast,electrical setup hold,flow/eco_trim.tcl))
-$$(eval $$(call eco_round,eco_$(1)_hold,eco_$(1)_shift,$$(ECO_FUNC_SDC),fast,hold,flow/eco_close.tcl))
 $(FLOW_BUILD)/eco_$(1).stamp: flow/eco_last.tcl $(FLOW_BUILD)/$(1)_leaves_slow.txt $(FLOW_BUILD)/$(1)_leaves_fast.txt \
   $(if $(3),$(FLOW_BUILD)/$(1)_cells_slow.txt $(FLOW_BUILD)/$(1)_cells_fast.txt)
-$(FLOW_BUILD)/eco_$(1)_shift.stamp $(FLOW_BUILD)/eco_$(1)_hold.stamp: flow/eco_last.tcl
 endef
 $(eval $(call clock_trim,clock_trim,eco_clock_hold,))
-$(eval $(call clock_trim,clock_trim2,eco_clock_trim_hold,cells))
+$(eval $(call clock_trim,clock_trim2,eco_clock_trim,cells))
+$(eval $(call eco_round,eco_clock_trim2_shift,eco_clock_trim2,$(ECO_SHIFT_SDC),slow fast,electrical setup hold,flow/eco_trim.tcl))
+$(FLOW_BUILD)/eco_clock_trim2_shift.stamp: flow/eco_last.tcl
 
-# FINAL_ROUND names the last round of the chain: the last balance round
-# (run 19), or eco_close_hold for run 16's chain (with CTS_SCRIPT=cts, signed
+# FINAL_ROUND names the last round of the chain: the shift round after the
+# last balance round, or eco_close_hold for run 16's chain (with CTS_SCRIPT=cts, signed
 # off at 2b66a66). A cleaning round follows it, which takes out the cells that
 # the rounds left driving nothing and repairs functional setup at the slow
 # corner (flow/eco_clean.tcl).
-FINAL_ROUND ?= eco_clock_trim2_hold
+FINAL_ROUND ?= eco_clock_trim2_shift
 $(eval $(call eco_round,eco_clean,$(FINAL_ROUND),$(ECO_FUNC_SDC),slow,clean setup,flow/eco_clean.tcl))
 $(FLOW_BUILD)/eco_clean.stamp: flow/eco_last.tcl
 

@@ -14,12 +14,10 @@ ROUNDS = [
     ("eco_setup", "extracted"), ("eco_hold", "eco_setup"), ("eco_shift", "eco_hold"),
     ("eco_finish", "eco_shift"), ("eco_last_setup", "eco_finish"), ("eco_last_shift", "eco_last_setup"),
     ("eco_last_hold", "eco_last_shift"), ("eco_trim_shift", "eco_last_hold"),
-    ("eco_trim_setup", "eco_trim_shift"), ("eco_trim_hold", "eco_trim_setup"),
-    ("eco_close_electrical", "eco_trim_hold"), ("eco_close_hold", "eco_close_electrical"),
+    ("eco_trim_setup", "eco_trim_shift"), ("eco_close_electrical", "eco_trim_setup"), ("eco_close_hold", "eco_close_electrical"),
     ("eco_clock", "eco_close_hold"), ("eco_clock_shift", "eco_clock"), ("eco_clock_hold", "eco_clock_shift"),
-    ("eco_clock_trim", "eco_clock_hold"), ("eco_clock_trim_shift", "eco_clock_trim"),
-    ("eco_clock_trim_hold", "eco_clock_trim_shift"), ("eco_clock_trim2", "eco_clock_trim_hold"),
-    ("eco_clock_trim2_shift", "eco_clock_trim2"), ("eco_clock_trim2_hold", "eco_clock_trim2_shift"),
+    ("eco_clock_trim", "eco_clock_hold"), ("eco_clock_trim2", "eco_clock_trim"),
+    ("eco_clock_trim2_shift", "eco_clock_trim2"),
 ]
 
 
@@ -54,7 +52,7 @@ def kind(master):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", type=Path)
-    parser.add_argument("--final", default="eco_clock_trim2_hold")
+    parser.add_argument("--final", default="eco_clock_trim2_shift")
     args = parser.parse_args()
 
     rounds = []

@@ -110,12 +110,14 @@ proc global_route {args} {
 }
 
 # Register clock pins with a slow edge get a buffer each, beside the pin. The
-# trim rounds buffer such pins a net at a time, with one buffer at the centre
-# of the net's slow pins: on run 20, eco_trim_shift's buffer for a pin in
+# trim rounds buffer such pins a net at a time, one buffer for each group of
+# the net's slow pins within 100 um; up to run 20 one buffer stood at the
+# centre of them all, and on run 20 eco_trim_shift's buffer for a pin in
 # u_fdi3 and one in u_fdi4, on either side of the two macros, drove both over
-# the macros' edge, and sign-off read 178.6 ps at the typical corner against
-# 150 ps at the u_fdi4 pin. Nothing after the trim rounds looks at these
-# pins. The threshold is 0.2 ns at the slow corner, about 140 ps at the
+# the macros' edge: sign-off read 178.6 ps at the typical corner against
+# 150 ps at the u_fdi4 pin, and this round's buffer beside it took the pin's
+# insertion to 3.520 ns at the slow corner. Nothing after the trim rounds
+# looks at these pins. The threshold is 0.2 ns at the slow corner, about 140 ps at the
 # typical one: at 0.16 ns the buffer also took a traceback register over the
 # 3.5 ns insertion limit (3.521 ns), where its 0.175 ns edge was no miss. The
 # SRAMs' clock pins are left alone, as sign-off leaves them.

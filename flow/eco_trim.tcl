@@ -40,6 +40,7 @@ set ::early_window 1.2
 set ::early_tap_margin 0.2
 set ::early_repeat_um 400.0
 set ::slow_sink_slew 0.16
+set ::slow_sink_reach 100.0
 
 rename global_route eco_trim_global_route
 proc global_route {args} {
@@ -374,11 +375,44 @@ proc slow_sinks {} {
       dict lappend slow [[$iterm getNet] getName] $iterm
     }
   }
+  set buffers 0
   dict for {net_name iterms} $slow {
-    buffer_loads $iterms sg13g2_buf_8 [pin_centre $iterms]
-    puts "eco $::stage clock net $net_name: [llength $iterms] slow sinks buffered"
+    set groups [place_groups $iterms $::slow_sink_reach]
+    foreach group $groups {
+      buffer_loads $group sg13g2_buf_8 [pin_centre $group]
+      incr buffers
+    }
+    puts "eco $::stage clock net $net_name: [llength $iterms] slow sinks buffered in [llength $groups] groups"
   }
-  puts "eco $::stage slow-sink nets [dict size $slow]"
+  puts "eco $::stage slow-sink nets [dict size $slow], buffers $buffers"
+}
+
+# Pins in groups whose members lie within reach (um, Manhattan) of the group's
+# first pin, in the order given. One buffer at the centre of a net's slow pins
+# served run 19; on run 20 it stood between a pin in u_fdi3 and one in u_fdi4,
+# on either side of the two macros, and drove both over the macros' edge:
+# sign-off read 178.6 ps at the typical corner at the u_fdi4 pin, and the
+# buffer that the cleaning round then put beside that pin took its insertion
+# to 3.520 ns at the slow corner, over the 3.5 ns limit.
+proc place_groups {iterms reach} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [pin_centre [list $iterm]] x y
+    set found 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y members
+      if {abs($x - $group_x) + abs($y - $group_y) <= $reach} {
+        lappend members $iterm
+        lset groups $i [list $group_x $group_y $members]
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
 }
 
 source $::env(FLOW_DIR)/eco_last.tcl

@@ -16,9 +16,14 @@ and the Oleander-REGEN specification. The layout figures here are those of run 1
 whose GDS was signed off with the flow of c597258 (SIGNOFF PASS) in the func, shift and bist
 modes at three corners: slow (1.08 V core, 3.0 V pads, 125 C), typical (1.2 V, 3.3 V,
 25 C) and fast (1.32 V, 3.6 V, -40 C). We cite them as run 19, sign-off at c597258, and
-each table names its source. The power, the supply pad currents, the hand-off views and
-the ``core_clk`` duty-cycle range were measured on run 19's final database after its
-sign-off, and are cited as run 19 too.
+each table names its source. The power, the supply pad currents and the hand-off views'
+read-back were measured on run 19's final database after its sign-off, and are cited as
+run 19 too. Run 21, the release build (sign-off with ``--release``, ``runs/r21_release.rst``),
+is the same design laid out again by the same flow with one change to the clock-pin
+repair. The ``core_clk`` duty-cycle range and the clock insertion below are run 21's,
+and so are the views in ``views/``. A figure cited as run 19's was not measured again on
+run 21 unless ``runs/r21_release.rst`` gives it; the duty-cycle range shows that such a
+figure can move between layouts.
 
 Pads
 ====
@@ -340,43 +345,47 @@ the modulator comes out of the carrier output budget below. ``car_clk`` and
 ``spi_sclk`` are asynchronous to ``core_clk``, and ``spi_sclk`` needs to run only while
 ``spi_cs_n`` is low.
 
-For reference, run 19's clock script on the sign-off parasitics measured the
-``core_clk`` register clock pins at 2.936 to 3.461 ns after the pad's edge at the slow
-corner (skew 0.525 ns), 1.994 to 2.498 ns typical (0.504 ns) and 1.343 to 1.944 ns
-fast (0.602 ns).
+For reference, the clock script (``make check-clocks``) on the parasitics of run 21's
+release sign-off run measured the ``core_clk`` register clock pins at 2.869 to 3.481 ns
+after the pad's edge at the slow corner (skew 0.612 ns), 1.959 to 2.563 ns typical
+(0.604 ns) and 1.379 to 1.996 ns fast (0.616 ns).
 
 Duty cycle and jitter of core_clk
 ---------------------------------
 
-We timed the func and bist modes of run 19's final database with sign-off's
-parasitics while moving the high time of ``core_clk`` away from 50% in steps of 1%
-(``make duty-cycle``). Each step keeps the clock's 0.25 ns setup uncertainty, and the
+We timed the func and bist modes of run 21's final database with the parasitics of its
+release sign-off run while moving the high time of ``core_clk`` away from 50% in steps of
+1% (``make duty-cycle``). Each step keeps the clock's 0.25 ns setup uncertainty, and the
 sweep stops where a path fails, at 30% and 70% at most. Every path is met from 48% to
-55% high at the slow corner and from 30% to 70% at the fast corner, so the chip's range
-is 48% to 55% high at its pin. The worst setup slack at the slow corner, the same in
+52% high at the slow corner and from 30% to 70% at the fast corner, so the chip's range
+is 48% to 52% high at its pin. The worst setup slack at the slow corner, the same in
 both modes:
 
 ====== =========== =======================================================
 High   Slack (ns)  Worst path
 ====== =========== =======================================================
-45%    -0.196      rising edge into the BIST write register of SRV0's wrapper
-47%    -0.029      rising edge into the BIST write register of SRV0's wrapper
-48%    +0.054
-50%    +0.068      as signed off
-55%    +0.068
-56%    -0.014      falling-edge launch into ``A_BIST_DIN[0]`` of FDI4
+45%    -0.202      rising edge into the BIST address register of FDI0's wrapper
+47%    -0.036      rising edge into the BIST address register of FDI0's wrapper
+48%    +0.048      rising edge into the BIST address register of FDI0's wrapper
+50%    +0.069      as signed off
+52%    +0.069      as signed off
+53%    -0.012      falling-edge launch into ``A_BIST_DIN[0]`` of FDI4
+55%    -0.179      falling-edge launch into ``A_BIST_DIN[0]`` of FDI4
 ====== =========== =======================================================
 
-Each 1% of duty moves a half-cycle path by 83 ps. Hold does not move (+0.125 ns slow,
-+0.025 ns fast at every step), because the worst hold paths are same-edge paths. A
+Each 1% of duty moves a half-cycle path by 83 ps. Hold does not move (+0.055 ns slow,
++0.029 ns fast at every step), because the worst hold paths are same-edge paths. A
 common oscillator specified for 45% to 55% duty is outside the range at the slow corner,
-where a high time of 45% misses setup by 0.196 ns. The ``core_clk`` source must be
-chosen or trimmed for a high time of 48% to 55% at the chip's pin.
+where a high time of 45% misses setup by 0.202 ns and one of 55% by 0.179 ns. The
+``core_clk`` source must be chosen or trimmed for a high time of 48% to 52% at the chip's
+pin. Run 19's layout allowed 48% to 55%: on run 21 the falling-edge path into FDI4's
+BIST data input has about 0.25 ns less to spare at 50% (about 0.24 ns, against about
+0.48 ns on run 19, from the slack where the sweep stops and 83 ps a step).
 
 The 0.25 ns setup uncertainty holds a period jitter of 0.25 ns peak, so no period may be
 more than 0.25 ns short. For random jitter exceeded once in 10^12 cycles (7 standard
 deviations) that is 36 ps rms. Because the sweep keeps the 0.25 ns on every setup check,
-a source may have that jitter and a high time anywhere from 48% to 55% at once. The hold
+a source may have that jitter and a high time anywhere from 48% to 52% at once. The hold
 uncertainty of 0.05 ns holds no jitter, since a same-edge hold check sees none. The
 shift mode and the typical corner were not swept, and minimum pulse width was judged at
 50% only (run 19).
@@ -748,7 +757,7 @@ W13  open     The I/O supplies were not analysed. The east side carries 18 of th
 
 Further limits at the chip's boundary, which the review does not list:
 
-- ``core_clk`` must have a high time of 48% to 55% at the slow corner, a narrower
+- ``core_clk`` must have a high time of 48% to 52% at the slow corner (run 21), a narrower
   range than a common 45/55 oscillator gives (see `Duty cycle and jitter of
   core_clk`_).
 - The Liberty model has no arcs for the SDRAM port and no output hold (see `Limits of

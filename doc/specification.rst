@@ -658,7 +658,7 @@ counted).
 
 ====================== ============ ====================================== ====================================== ================
 Round                  Mode,        Repairs                                Why the round before cannot            Cells edited,
-                       corners                                                                                    run 20
+                       corners                                                                                    run 21
 ====================== ============ ====================================== ====================================== ================
 eco_setup              func, slow   Port delay chains, clock-tree fanout   First round on extracted wires. The    272 (242 in, 0
                                     and slow sink edges, slew and          tree stage and global route judge      out, 30 resized)
@@ -683,52 +683,47 @@ eco_last_shift         shift, both  Slew and capacitance on the extracted  The f
                                     wires, shift setup                     over the limits and moves shift paths  1 resized)
 eco_last_hold          func, fast   Fast hold with per-pin delay cells     The two rounds before it change hold   2 (2 in, 0 out,
                                                                            paths at the fast corner               0 resized)
-eco_trim_shift         shift, both  Late falling-edge leaves hung on new   Shift port skew is judged on routed    14 (14 in, 0
-                                    buffers from the trunk, a buffer       latencies, which no earlier round has  out, 0 resized)
-                                    beside each clock pin with a slow
-                                    edge, slew, capacitance, setup and
-                                    hold
+eco_trim_shift         shift, both  Late falling-edge leaves hung on new   Shift port skew is judged on routed    18 (18 in, 0
+                                    buffers from the trunk, a buffer for   latencies, which no earlier round has  out, 0 resized)
+                                    each group of a net's clock pins with
+                                    a slow edge, slew, capacitance, setup
+                                    and hold
 eco_trim_setup         func, slow   Setup and hold                         Eco_trim_shift's new clock buffers     3 (1 in, 0 out,
                                                                            move func paths                        2 resized)
-eco_trim_hold          func, fast   Fast hold                              As eco_hold, after eco_trim_setup      0
 eco_close_electrical   func, slow   Slew and capacitance                   The trim rounds' own routing can leave 2 (2 in, 0 out,
                                                                            a net over its limit                   0 resized)
-eco_close_hold         func, fast   Fast hold, with delay cells at the     The resizer reads a pin that fails by  4 (4 in, 0 out,
+eco_close_hold         func, fast   Fast hold, with delay cells at the     The resizer reads a pin that fails by  3 (3 in, 0 out,
                                     pins that fail on the extracted wires  a fraction of a picosecond on          0 resized)
                                     before the resizer runs                extracted wires as met
-eco_clock              func, slow   Clock balance from latencies measured  The tree stage balances on placement   1455 (1417 in,
+eco_clock              func, slow   Clock balance from latencies measured  The tree stage balances on placement   1395 (1357 in,
                                     on its input (delay cells out ahead of estimates, and routing moves the sinks 27 out, 11
                                     late leaves, in ahead of early ones),  unevenly                               resized)
                                     setup and hold
 eco_clock_shift        shift, both  Slew, capacitance and shift setup      Eco_clock's cells move shift paths     3 (3 in, 0 out,
                                                                                                                   0 resized)
-eco_clock_hold         func, fast   Fast hold                              Eco_clock's cells move hold paths      28 (28 in, 0
+eco_clock_hold         func, fast   Fast hold                              Eco_clock's cells move hold paths      32 (32 in, 0
                                                                                                                   out, 0 resized)
-eco_clock_trim         func, slow   Second balance: rising-edge roots      The first balance round works on the   405 (398 in, 1
-                                    moved, late leaves' cells out or       latencies before its own edits and     out, 6 resized)
+eco_clock_trim         func, slow   Second balance: rising-edge roots      The first balance round works on the   203 (197 in, 1
+                                    moved, late leaves' cells out or       latencies before its own edits and     out, 5 resized)
                                     smaller, early leaves raised, on       routing
                                     latencies measured on its input
-eco_clock_trim_shift   shift, both  Slew, capacitance, shift setup and     As eco_clock_shift                     0
-                                    hold
-eco_clock_trim_hold    func, fast   Fast hold                              As eco_clock_hold                      0
-eco_clock_trim2        func, slow   Third balance, also on the tree's cell The second round still works on        1405 (1401 in, 0
-                                    delays measured on its input           nominal cell delays                    out, 4 resized)
-eco_clock_trim2_shift  shift, both  Slew, capacitance, shift setup and     As eco_clock_shift                     13 (13 in, 0
-                                    hold                                                                          out, 0 resized)
-eco_clock_trim2_hold   func, fast   Fast hold                              As eco_clock_hold                      0
-eco_clean              func, slow   Cells that drive nothing, with their   A round that moves loads can leave the 7 (0 in, 3 out,
-                                    antenna diodes, and setup without      driver without any, and no later round 4 resized)
+eco_clock_trim2        func, slow   Third balance, also on the tree's cell The second round still works on        1195 (1189 in, 1
+                                    delays measured on its input           nominal cell delays                    out, 5 resized)
+eco_clock_trim2_shift  shift, both  Slew, capacitance, shift setup and     As eco_clock_shift                     1 (1 in, 0 out,
+                                    hold                                                                          0 resized)
+eco_clean              func, slow   Cells that drive nothing, with their   A round that moves loads can leave the 6 (0 in, 3 out,
+                                    antenna diodes, and setup without      driver without any, and no later round 3 resized)
                                     buffering                              times func setup at the slow corner
                                                                            after the last balance round
 ====================== ============ ====================================== ====================================== ================
 
-On run 20, the clean rebuild, four rounds edited no cell: eco_trim_hold,
-eco_clock_trim_shift, eco_clock_trim_hold and eco_clock_trim2_hold. Each left the layout
-exactly as it found it (its DEF equals its input's). Three of them were idle on run 19
-too, with eco_close_hold and eco_clock_trim2_shift, which edited 4 and 13 cells on run 20.
-The four came out of the chain after run 20 was built (the table keeps them with run
-20's counts), so the flow now ends eco_trim_setup, eco_close_electrical, ...,
-eco_clock_trim, eco_clock_trim2, eco_clock_trim2_shift, eco_clean. Since each left its
-input unchanged, the chain without them gives run 20's layout on its inputs; no rebuild
-has run it yet. eco_clock_trim_shift edited 12 cells on run 19, so a later rebuild may
-need a shift round after the first trim round again.
+The chain has no round that edits nothing on run 21. The four rounds that edited no cell
+on run 20 (eco_trim_hold, eco_clock_trim_shift, eco_clock_trim_hold and
+eco_clock_trim2_hold, each of which left its DEF equal to its input's) came out of the
+chain after run 20, and run 21 is the first build without them. From eco_trim_shift on,
+run 21 also differs from run 20 by one change (6c14bb3): a net's slow clock pins get one
+buffer for each group within 100 um, where run 20 put one buffer at the centre of them
+all. On run 20 that buffer stood between a pin in ``u_fdi3`` and one in ``u_fdi4``, on
+either side of the two macros, and the cleaning round then had to buffer the ``u_fdi4``
+pin for its edge, which took that register over the insertion limit. On run 21 the
+cleaning round found no slow clock pin.

@@ -62,7 +62,7 @@ Open:
 - Nine mutants survive (4 of 30 and 5 of 20, inside the bars). The extra bench run
   `test=lost_lock` did not catch the `rs_syndrome` one, and `tb/README.rst` gives the
   reason for each.
-- The core_clk duty cycle at its pad must stay between 48% and 55% high at the slow
+- The core_clk duty cycle at its pad must stay between 48% and 52% high at the slow
   corner (run 19, `runs/r19_views.rst`).
 - The Liberty model of the chip has no arcs for the SDRAM port, which is timed against
   the forwarded `sdr_clk`.

@@ -51,6 +51,8 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 20a 18:05 global route      -2.82 (39)  -64.34   -0.12       0        -       0.839      `r20_rebuild.rst`_
 20  22:35 ECO, 22 rounds    0 (40)      0        0           0        0 (6)   0.839      `r20_rebuild.rst`_
 20s 23:32 sign-off (GDS)    +0.044      0        +0.013      0        0       0.839      `r20_rebuild.rst`_
+21  05:52 ECO, 18 rounds    0 (41)      0        0           0        0 (6)   0.839      `r21_release.rst`_
+21s 07:14 sign-off (GDS)    +0.069      0        +0.029      0        0       0.839      `r21_release.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -128,6 +130,11 @@ ended at -0.48 ns, TNS -23.05 ns. (40) Flow of c9bfd56, resumed three times in t
 build folder; the cleaning round's own summary. Its sign-off run (20s, d6c7e60): SIGNOFF
 PASS, 30 passed; check-clocks fails by 0.020 ns (3.520 ns insertion at the slow
 corner at one register).
+(41) Run 21, the release build: a fresh checkout with an empty build folder, the chain
+without run 20's four idle rounds, and a buffer for each group of a net's slow clock pins
+(6c14bb3); the cleaning round's own summary. Its release sign-off run (21s, started on
+4d89248): SIGNOFF PASS, 31 passed, with ``--release``; every project check passes, and
+check-clocks reads 3.481 ns at the slow corner.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -150,3 +157,4 @@ corner at one register).
 .. _r18_falling_trees.rst: r18_falling_trees.rst
 .. _r19_clock_trim.rst: r19_clock_trim.rst
 .. _r20_rebuild.rst: r20_rebuild.rst
+.. _r21_release.rst: r21_release.rst

@@ -16,12 +16,11 @@ and the Oleander-REGEN specification. The layout figures here are those of run 1
 whose GDS was signed off with the flow of c597258 (SIGNOFF PASS) in the func, shift and bist
 modes at three corners: slow (1.08 V core, 3.0 V pads, 125 C), typical (1.2 V, 3.3 V,
 25 C) and fast (1.32 V, 3.6 V, -40 C). We cite them as run 19, sign-off at c597258, and
-each table names its source. The power, the supply pad currents and the hand-off views'
-read-back were measured on run 19's final database after its sign-off, and are cited as
-run 19 too. Run 21, the release build (sign-off with ``--release``, ``runs/r21_release.rst``),
+each table names its source. The power and the supply pad currents were measured on run
+19's final database after its sign-off, and are cited as run 19 too. Run 21, the release build (sign-off with ``--release``, ``runs/r21_release.rst``),
 is the same design laid out again by the same flow with one change to the clock-pin
-repair. The ``core_clk`` duty-cycle range and the clock insertion below are run 21's,
-and so are the views in ``views/``. A figure cited as run 19's was not measured again on
+repair. The ``core_clk`` duty-cycle range, the clock insertion and the views' read-back
+below are run 21's, and so are the views in ``views/``. A figure cited as run 19's was not measured again on
 run 21 unless ``runs/r21_release.rst`` gives it; the duty-cycle range shows that such a
 figure can move between layouts.
 
@@ -659,14 +658,15 @@ Read-back
 ``make views-check`` reads the views back and fails on any mismatch, and ``make
 signoff`` runs it after the sign-off run. Each mode's SDC with each corner's SPEF and the
 netlist, in a plain timer session without the database, must give sign-off's worst
-slack within 3 ps. On run 19's views (run 19) every figure equals sign-off's:
+slack within 3 ps. On run 21's views, after its release sign-off run, every figure equals
+sign-off's (185 checks passed):
 
 ===== ========================== ==========================
 Mode  Setup, slow / typ / fast   Hold, slow / typ / fast
 ===== ========================== ==========================
-func  +0.068 / +1.445 / +2.047   +0.125 / +0.087 / +0.025
-shift +0.130 / +6.067 / +9.149   +0.125 / +0.087 / +0.040
-bist  +0.068 / +1.445 / +2.047   +0.125 / +0.087 / +0.025
+func  +0.069 / +1.320 / +1.989   +0.055 / +0.073 / +0.029
+shift +0.223 / +6.112 / +9.175   +0.055 / +0.073 / +0.041
+bist  +0.069 / +1.320 / +1.989   +0.055 / +0.073 / +0.029
 ===== ========================== ==========================
 
 All figures are in ns. The LEF reads into a fresh database over the kit's technology
@@ -675,7 +675,7 @@ IOVDD and IOVSS). In the Liberty models, each of the 54 arcs a corner that the f
 constraints budget (setup and hold of the carrier inputs, ``spi_cs_n`` and
 ``spi_mosi``, and the output delay of the carrier outputs and ``spi_miso``) agrees with
 the netlist's slack at that port within 1 ps and holds its budget, 162 arcs in all,
-against a tolerance of 10 ps (run 19).
+against a tolerance of 10 ps (run 21, and run 19 before it).
 
 Limits of the Liberty model
 ---------------------------
@@ -686,7 +686,7 @@ The Liberty model covers less than sign-off does:
   that the chip makes and forwards, and the model relates arcs only to clocks at input
   ports, so the ``sdr_*`` outputs and the ``sdr_dq`` inputs get none. The SDRAM port
   must be timed with the netlist, the SPEF and the func SDC, as the read-back does
-  (output hold +0.025 ns on ``sdr_we_n`` at the fast corner, run 19).
+  (output hold +0.029 ns on ``sdr_we_n`` at the fast corner, run 21).
 - It has no minimum clock-to-output tables, so output hold is not in it.
 - It is timed without the sign-off derates and without clock uncertainty, so its
   margins are larger than sign-off's. The user must add the clocks' uncertainty.
@@ -781,7 +781,10 @@ record (Run 19: the clock balanced on the routed wires). The power by group, the
 currents and the hot spots come from the record Run 19: power integrity, and
 the current density from ``make check-current`` on run 19's sign-off, with the cell at
 its worst segment looked up in run 19's final database. The views, their
-read-back and the duty-cycle sweep come from the record Run 19: hand-off views and the
-core clock's duty cycle, and the views' make rules were read in ``mk/views.mk``. Pad
+read-back and the duty-cycle sweep of run 19 come from the record Run 19: hand-off views
+and the core clock's duty cycle; those of run 21, and its clock insertion, from ``make
+signoff`` and ``make duty-cycle`` on run 21 (Run 21: the release build). The views' make
+rules were read in ``mk/views.mk``. Pad
 edges and the light-load estimate come from the kit's pad Liberty and were not timed.
-Nothing was simulated, timed or built for these notes.
+Beyond ``make duty-cycle`` on run 21, nothing was simulated, timed or built for these
+notes.

@@ -25,7 +25,8 @@ designer). Run records are in `runs/`, the testbench in `tb/README.rst`.
 **Release 1.0 is run 21: `make signoff` with `--release` ends in `SIGNOFF PASS
 oleander_regen: 31 passed`, with nothing pending, and every project check passes.**
 Run 21 is the chip built by `make flow-gds` from a fresh checkout with an empty build
-folder. The release sign-off run started on 4d89248 and read the record of 6d9bc41
+folder. The release commit is 6d9bc41. The release sign-off run started on 4d89248, and
+6d9bc41 adds only the record `runs/signoff.csv`, which the run read at its end
 (`runs/r21_release.rst`). It checks every mode (func, shift, bist) at the slow, typical
 and fast corners, the kit's main DRC rules, LVS, and the hand-off views against the
 committed ones. Its record check compares with `runs/signoff.csv`, which a separate
@@ -34,8 +35,9 @@ only in separate runs.
 
 The project's checks after the sign-off run all pass: four-state, scan (six chains
 flushed), clocks at three corners, IR maps, floorplan (with the cells that drive
-nothing), SRAM pins, supply current density and the views' read-back. The views read back with sign-off's worst slack in
-every mode and corner to the picosecond (`make views-check`, 185 passed).
+nothing), SRAM pins, supply current density and the views' read-back. The views read
+back with sign-off's worst slack in every mode and corner to the picosecond (`make
+views-check`, 185 passed).
 
 What 1.0 contains: the RTL and its bench (`tb/`), the constraints of the three modes,
 the flow from RTL to GDS (`flow/`, `make flow-gds`), the hand-off views (`views/` holds

@@ -5,8 +5,14 @@
 // moves one entry a cycle into an entry register and holds a symbol start there
 // one cycle longer, so that symbol_strobe comes a cycle before its carrier. Data
 // carriers past 13 * Nc are cut, and a symbol with another count raises
-// carrier_error at the next strobe, as does every symbol start on the pads while
-// the carrier reset is held.
+// carrier_error at the next strobe.
+//
+// Every car_in_sym on the pads gives exactly one symbol_strobe, so that the
+// chip's symbol count follows the input through a carrier reset or a BIST run.
+// A symbol start that the FIFO does not deliver (one that falls in the reset on
+// either side of the crossing, in the cycles in which a side leaves it, or that
+// the reset cuts off inside the crossing) gives a strobe without carriers, 32
+// core_clk cycles after its mark has crossed, and raises carrier_error.
 module carrier_in
   import oleander_pkg::*;
 (
@@ -196,7 +202,6 @@ module carrier_in
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_strobe <= 1'b0;
       data_valid <= 1'b0;
       data_first <= 1'b0;
       tmcc_valid <= 1'b0;
@@ -204,7 +209,6 @@ module carrier_in
       count_error <= 1'b0;
       carrier <= '0;
     end else begin
-      symbol_strobe <= strobe_due;
       data_valid <= accept_data & within_limit;
       data_first <= accept_data & (data_count == 13'd0);
       tmcc_valid <= accept_tmcc;
@@ -217,16 +221,17 @@ module carrier_in
   end
 
   // ---------------------------------------------------------------------------
-  // Symbols dropped while the carrier reset is held
+  // Symbol count through carrier resets
   // ---------------------------------------------------------------------------
 
   // The mark is high for one car_clk period, more than three core_clk periods,
-  // so its rising edge is always seen after the synchronizer.
+  // so its rising edge is always seen after the synchronizer. It is set for
+  // every symbol start on the pads, whether the FIFO takes the symbol or not.
   logic mark_synced;
   logic mark_seen;
   logic running;
   logic running_once;
-  logic dropped_error;
+  logic mark_edge;
 
   // Low while the carrier reset is held
   always_ff @(posedge clk or negedge rst_n) begin
@@ -244,18 +249,57 @@ module carrier_in
     .data_out(mark_synced)
   );
 
-  // Counting starts once the carrier logic has run, to keep power-up quiet
+  // Marks count once the carrier logic has run, to keep power-up quiet
+  assign mark_edge = running_once & mark_synced & ~mark_seen;
+
+  // A mark and a strobe from the FIFO cancel, in either order. A mark that no
+  // FIFO strobe meets within the wait gives a strobe of its own: the FIFO path
+  // takes at most a few cycles, so by then the symbol cannot come through it.
+  localparam logic [4:0] MARK_WAIT = 5'd31;
+
+  logic       mark_pending;
+  logic       strobe_ahead;
+  logic [4:0] mark_wait;
+  logic       dropped_due;
+  logic       dropped_error;
+
+  assign dropped_due = mark_pending & (mark_wait == MARK_WAIT);
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mark_seen <= 1'b0;
       running_once <= 1'b0;
+      mark_pending <= 1'b0;
+      strobe_ahead <= 1'b0;
+      mark_wait <= '0;
+      symbol_strobe <= 1'b0;
       dropped_error <= 1'b0;
     end else begin
       mark_seen <= mark_synced;
       if (running) begin
         running_once <= 1'b1;
       end
-      dropped_error <= running_once & ~running & mark_synced & ~mark_seen;
+      symbol_strobe <= strobe_due | dropped_due;
+      dropped_error <= dropped_due;
+
+      if (mark_edge & ~strobe_due) begin
+        if (strobe_ahead) begin
+          strobe_ahead <= 1'b0;
+        end else begin
+          mark_pending <= 1'b1;
+          mark_wait <= '0;
+        end
+      end else if (strobe_due & ~mark_edge) begin
+        if (mark_pending) begin
+          mark_pending <= 1'b0;
+        end else begin
+          strobe_ahead <= 1'b1;
+        end
+      end else if (dropped_due) begin
+        mark_pending <= 1'b0;
+      end else if (mark_pending) begin
+        mark_wait <= mark_wait + 5'd1;
+      end
     end
   end
 

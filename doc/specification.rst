@@ -132,10 +132,23 @@ Carrier input
 The demodulator delivers each symbol's carriers in order of position, segment 0 first,
 with the TMCC carriers among them flagged by ``car_in_tmcc``. ``car_in_sym`` marks the
 first carrier of a symbol. ``carrier_in`` registers the pads on ``car_clk`` and passes the
-carriers through a 16-entry Gray-pointer FIFO into ``core_clk``. Each ``car_in_sym`` that
-arrives in core_clk is a symbol strobe and advances the chip's symbol number ``n``. A
-symbol with fewer data carriers than ``13 * Nc`` leaves the missing carriers undefined,
-a longer one is cut, and either counts one carrier error.
+carriers through a 16-entry Gray-pointer FIFO into ``core_clk``. Every ``car_in_sym`` on
+the pads gives exactly one symbol strobe in core_clk, which advances the chip's symbol
+number ``n`` and the TMCC frame position. A symbol with fewer data carriers than
+``13 * Nc`` leaves the missing carriers undefined, a longer one is cut, and either counts
+one carrier error.
+
+A ``car_in_sym`` that the FIFO does not deliver still gives its strobe, about 35
+core_clk cycles after it (32 cycles after its mark has crossed), but no carriers, and it
+counts one carrier error. This is the case for a symbol start that falls in a carrier
+reset or a BIST run on either side of the crossing, in the cycles in which either side
+leaves that reset, or whose FIFO entry the reset takes before the core side has read it.
+The units take such a symbol as one whose carriers are all missing: the frequency
+deinterleaver reads out the stale half of its buffer, the TMCC bit decided for the symbol
+is 0, and the next symbol's bit is decided against the last TMCC carriers received, so
+that it is the sum of both bits. From 2D symbols after the release the output is the
+corrected broadcast again. Where a dropped symbol falls in B20 to B121, the parity bits
+that the chip computes again for the output of that frame follow the decided bits.
 
 Frequency deinterleave
 ----------------------
@@ -375,9 +388,13 @@ one part of the chip alone, and are held while they read 1.
 ================= ====================================== =============================================
 Reset             What it clears                         What happens to traffic
 ================= ====================================== =============================================
-carrier           ``carrier_in``, ``carrier_out`` and    Input carriers are dropped (the carrier error
-                  both sides of their FIFOs              count rises once a symbol). After release the
-                                                         input resumes at the next ``car_in_sym`` and
+carrier           ``carrier_in``, ``carrier_out`` and    Input carriers are dropped, but every
+                  both sides of their FIFOs              ``car_in_sym`` still gives a strobe without
+                                                         carriers, so the symbol count and the frame
+                                                         position run on with the input (the carrier
+                                                         error count rises once a symbol). After
+                                                         release the input resumes at the next
+                                                         ``car_in_sym`` that the carrier side takes and
                                                          the output at the next strobe.
 codec             demap, bit deinterleave, Viterbi,      The SDRAM schedule runs on. Received
                   outer decoder, re-encoder              carriers are dropped and no transmit writes

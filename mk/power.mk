@@ -24,8 +24,9 @@ POWER_LAYOUT = $(POWER_BUILD)/layout.tsv
 .PHONY: power power-virus power-report ir-report
 power: power-report ir-report
 
-# The bench's test=virus run on the final netlist: a 10 minute build on two
-# threads and a 36 minute run on one, for run 19's netlist
+# The bench's test=virus run on the final netlist, over its power window (from
+# symbol 19 to the end of the input): one build on two threads, then two runs side
+# by side, to the window's start and to its end
 power-virus: $(POWER_SAIF)
 $(POWER_SAIF): $(POWER_NETLIST) scripts/power_virus.py
 	python3 scripts/power_virus.py $(POWER_NETLIST) --out $(POWER_BUILD)/virus --threads 2

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Power-virus activity of the final netlist: the bench's test=virus run with a SAIF dump."""
+"""Power-virus activity of the final netlist over the bench's power window of test=virus.
+
+Verilator's SAIF counts from time 0 to the end of the simulation, so the run is made
+twice from the same build and seed: once to the window's start and once to its end.
+The window's SAIF is the second less the first, net by net.
+"""
 
 import argparse
 import json
@@ -47,12 +52,32 @@ EMPTY_CELLS = ("sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g
 WRAPPER = """`timescale 1ns/1ps
 module power_virus_top;
   oleander_tb bench ();
+  string saif;
   initial begin
-    $dumpfile("{saif}");
+    if (!$value$plusargs("saif=%s", saif)) begin
+      $display("ERROR power_virus_top: no +saif given");
+      $finish;
+    end
+    $dumpfile(saif);
     $dumpvars(0, bench.dut);
+  end
+
+  // One run ends as the bench opens its power window, the other as it closes it
+  initial begin
+    wait (bench.power_window);
+    if ($test$plusargs("stop_at_window_start")) begin
+      $display("WINDOW START %0.3f", $realtime);
+      $finish;
+    end
+    wait (!bench.power_window);
+    $display("WINDOW END %0.3f", $realtime);
+    $finish;
   end
 endmodule
 """
+
+SAIF_FIELDS = re.compile(r"\((T0|T1|TZ|TX|TB|TC|IG) (\d+)\)")
+SAIF_DURATION = re.compile(r"^\(DURATION (\d+)\)$")
 
 
 class ActivityError(Exception):
@@ -123,6 +148,45 @@ def build_models(build, cells):
     return [cells_v, stub] + models
 
 
+def subtract_saif(whole, prefix, out):
+    """Write whole less prefix, line by line; both come from one build, so they differ only in counts."""
+    duration = None
+    with open(whole) as late, open(prefix) as early, open(out, "w") as stream:
+        for number, (line, before) in enumerate(zip(late, early), start=1):
+            found = SAIF_DURATION.match(line.strip())
+            if found:
+                previous = SAIF_DURATION.match(before.strip())
+                if not previous:
+                    raise ActivityError(f"{prefix}:{number}: no DURATION beside that of {whole}")
+                duration = int(found.group(1)) - int(previous.group(1))
+                if duration <= 0:
+                    raise ActivityError(f"{whole}: DURATION not after that of {prefix}")
+                stream.write(f"(DURATION {duration})\n")
+                continue
+            fields = SAIF_FIELDS.findall(line)
+            if not fields:
+                if line != before:
+                    raise ActivityError(f"{whole}:{number} and {prefix}:{number} differ outside the counts")
+                stream.write(line)
+                continue
+            earlier = SAIF_FIELDS.findall(before)
+            if [name for name, _ in fields] != [name for name, _ in earlier] \
+                    or SAIF_FIELDS.sub("", line) != SAIF_FIELDS.sub("", before):
+                raise ActivityError(f"{whole}:{number} and {prefix}:{number} name different nets or fields")
+            values = {}
+            for (name, value), (_, old) in zip(fields, earlier):
+                if int(value) < int(old):
+                    raise ActivityError(f"{whole}:{number}: {name} below the prefix's, the runs differ")
+                values[name] = int(value) - int(old)
+            line = SAIF_FIELDS.sub(lambda match: f"({match.group(1)} {values[match.group(1)]})", line)
+            stream.write(line)
+        if next(late, None) is not None or next(early, None) is not None:
+            raise ActivityError(f"{whole} and {prefix} have different lengths")
+    if duration is None:
+        raise ActivityError(f"{whole}: no DURATION")
+    return duration
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path, help="final netlist of the chip")
@@ -143,7 +207,7 @@ def main():
 
         models = build_models(build, netlist_cells(arguments.netlist))
         wrapper = build / "power_virus_top.sv"
-        wrapper.write_text(WRAPPER.format(saif=saif))
+        wrapper.write_text(WRAPPER)
 
         # Zero delay, and unknown start values drawn from the seed. Verilator
         # leaves names that begin with an underscore out of the dump unless
@@ -158,18 +222,51 @@ def main():
         print(f"building the simulation in {objects}")
         run(command, build / "build.log", arguments.seconds)
 
-        log = build / "run.log"
-        print(f"running test={arguments.test}, log {log}")
-        run([objects / "Vpower_virus_top", "+verilator+seed+1", f"+test={arguments.test}",
-             f"+period_ns={arguments.period}"], log, arguments.seconds)
-        report = log.read_text(errors="replace").splitlines()
-        for line in report:
-            if line.startswith("FIGURE") or line.startswith("BENCH"):
-                print(line)
-        if "BENCH PASS" not in report:
-            raise ActivityError(f"the bench did not pass on the netlist; see {log}")
-        if not saif.is_file() or saif.stat().st_size == 0:
-            raise ActivityError(f"{saif}: no SAIF written")
+        # Both runs at once, from the same seed
+        runs = {}
+        for part, stop in (("start", ["+stop_at_window_start"]), ("end", [])):
+            part_saif = build / f"{arguments.test}_{part}.saif"
+            part_saif.unlink(missing_ok=True)
+            log = build / f"run_{part}.log"
+            command = [objects / "Vpower_virus_top", "+verilator+seed+1", f"+test={arguments.test}",
+                       f"+period_ns={arguments.period}", f"+saif={part_saif}"] + stop
+            stream = open(log, "w")
+            stream.write(" ".join(str(word) for word in command) + "\n")
+            stream.flush()
+            runs[part] = (subprocess.Popen([str(word) for word in command], stdout=stream,
+                                           stderr=subprocess.STDOUT, cwd=ROOT), stream, log, part_saif)
+        print(f"running test={arguments.test} to the window's start and to its end, logs in {build}")
+        for part, (process, stream, log, _) in runs.items():
+            try:
+                status = process.wait(timeout=arguments.seconds)
+            except subprocess.TimeoutExpired:
+                process.kill()
+                raise ActivityError(f"the run to the window's {part} ran past {arguments.seconds} s; see {log}")
+            finally:
+                stream.close()
+            if status != 0:
+                raise ActivityError(f"the run to the window's {part} failed with exit code {status}; see {log}")
+
+        times = {}
+        for part, (_, _, log, part_saif) in runs.items():
+            report = log.read_text(errors="replace").splitlines()
+            errors = [line for line in report if line.startswith("ERROR") or line.startswith("BENCH FAIL")]
+            if errors:
+                raise ActivityError(f"the run to the window's {part} reported errors, first: {errors[0]}")
+            marks = [line.split()[-1] for line in report if line.startswith(f"WINDOW {part.upper()} ")]
+            if len(marks) != 1:
+                raise ActivityError(f"the run to the window's {part} did not reach it; see {log}")
+            times[part] = float(marks[0])
+            for line in report:
+                if line.startswith("FIGURE"):
+                    print(f"{part}: {line}")
+            if not part_saif.is_file() or part_saif.stat().st_size == 0:
+                raise ActivityError(f"{part_saif}: no SAIF written")
+        window_ps = subtract_saif(runs["end"][3], runs["start"][3], saif)
+        print(f"power window {times['start']:.3f} ns to {times['end']:.3f} ns "
+              f"({(times['end'] - times['start']) / 1000.0:.3f} us, SAIF duration {window_ps} ps)")
+        if abs(window_ps / 1000.0 - (times["end"] - times["start"])) > 0.01:
+            raise ActivityError("the SAIF durations do not match the window")
     except ActivityError as error:
         print(f"power-virus: FAIL: {error}", file=sys.stderr)
         return 1

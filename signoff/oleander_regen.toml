@@ -11,6 +11,13 @@ synth = "$layout/synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
+# Power window of the virus run: from symbol 19, once the RS decoder and the
+# re-encoder work on every packet after the lock, to the end of the input. The
+# bench prints both times.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # Lost TMCC lock, 16 ms of simulated time, which the bench's 40 s cannot take
 [[extra_bench]]
 top = "oleander_tb"

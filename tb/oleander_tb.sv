@@ -899,6 +899,13 @@ module oleander_tb;
     check_transmit_writes();
   endtask
 
+  // Power window of the virus run. The lock is found in symbol 16 and the first
+  // corrected packets leave the RS decoder between strobes 18 and 19; the re-encoder's
+  // delay lines take well under a symbol more. From symbol 19 on every unit works at
+  // its full rate, so the window runs from there to the end of the input.
+  localparam int POWER_FIRST_SYMBOL = 19;
+  bit power_window = 1'b0;
+
   // Power virus: the decoded rate over the symbols after lock
   task automatic run_virus();
     counters_t first;
@@ -907,12 +914,24 @@ module oleander_tb;
     real       decoded_mbps;
     longint    gap_cycles;
     start_traffic();
+    fork
+      begin
+        wait_for_symbol(POWER_FIRST_SYMBOL, 0.0);
+        power_window = 1'b1;
+        $display("FIGURE power_from_ns %0.3f", $realtime);
+      end
+    join_none
     wait_for_symbol(17, 10000.0);
     read_counters(first, 1'b1);
 
     // Increments between the snapshot and the CLEAR are lost: one transfer of 32 SCLK cycles
     gap_cycles = longint'(2000.0 / period_ns);
     wait_until_symbol_time(run_length, 0.0);
+    if (!power_window) begin
+      fail("input ended before the power window opened");
+    end
+    power_window = 1'b0;
+    $display("FIGURE power_to_ns %0.3f", $realtime);
     read_counters(window, 1'b0);
     if (window.busy > 0) begin
       decoded_mbps = real'(window.bits) * 1000.0 / (real'(window.busy) * period_ns);
@@ -1666,7 +1685,7 @@ module oleander_tb;
     // Symbols sent in each run. The SDRAM schedule fixes a symbol at about 30,000 core cycles,
     // so only three runs go past the TMCC lock on symbol 16.
     case (test_name)
-      "virus": run_length = 22;
+      "virus": run_length = 26;
       "interleave_mix": run_length = 20;
       "mode_two_three": run_length = FRAME_RUN_SYMBOLS;
       "lost_lock": run_length = LOST_LOCK_SYMBOLS;

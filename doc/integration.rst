@@ -523,11 +523,13 @@ outputs are idle (``sdr_cs_n`` high, ``car_out_valid`` low), ``sdr_dq`` is not d
    its first symbol strobe (weakness W7 below).
 5. The first output symbol follows the second strobe after the SDRAM is ready. The
    modulator must stay muted until ``D`` symbols after ``STATUS`` bit 0 shows the TMCC
-   lock (weaknesses W2, W6 and W7), and ``D`` must be at least the bound of the
-   Oleander-REGEN specification (End-to-end delay).
+   lock (weaknesses W6 and W7), and ``D`` must be at least the bound of the
+   Oleander-REGEN specification (End-to-end delay). While ``STATUS`` bit 0 shows no
+   lock, and until 2D symbols after it shows lock again, the output is not valid and
+   the modulator must be muted.
 
-A reset of one part of the chip alone, by ``CONTROL``, is described in the
-Oleander-REGEN specification (Resets and modes).
+A reset of one part of the chip alone, by ``CONTROL``, and how long the modulator stays
+muted after it, are described in the Oleander-REGEN specification (Resets and modes).
 
 SPI
 ===
@@ -535,8 +537,10 @@ SPI
 A transfer is 32 ``spi_sclk`` cycles with ``spi_cs_n`` low, most significant bit
 first: a read flag, a 7-bit register address, 8 turnaround bits and 16 data bits. The
 register map and what happens where requests meet are in the Oleander-REGEN interface
-(SPI, Registers). ``spi_cs_n`` must stay high for at least 100 ns between transfers,
-and a transfer that is cut short has no effect.
+(SPI, Registers). ``spi_cs_n`` must stay high for at least 100 ns between transfers.
+A write that is cut short has no effect. A read acts once its address is complete
+(bit 24), so a read of ``BITS_LO`` that stops after that bit still takes the counter
+snapshot.
 
 The chip samples ``spi_mosi`` on the rising edge of ``spi_sclk`` and changes
 ``spi_miso`` just after it, and the host samples ``spi_miso`` on the next rising edge.
@@ -602,9 +606,10 @@ The memory BIST runs a March C- test over all 14 SRAMs at once at the full
 3. Read ``BIST_FAIL`` (0x09). Bits 0 to 13 flag FDI0 to FDI4, FRI0, FRI1, BYD, BYI,
    BDI, SRV0, SRV1, STG0 and STG1, and 0 means that all macros passed.
 
-While the BIST runs, the carrier, codec and SDRAM-side logic is held in reset, so
-traffic is lost and restarts as after that reset, while the SDRAM keeps being
-refreshed. The done and fail bits stay until the next start, and a start while busy is
+A BIST run acts as the carrier, codec and SDRAM-side resets together, except that the
+SDRAM is neither reset nor initialized again, and it keeps being refreshed. The host
+mutes the modulator after it as after those resets (Oleander-REGEN specification,
+Resets and modes). The done and fail bits stay until the next start, and a start while busy is
 ignored. The bist timing mode was signed off in run 19, and the testbench run
 ``test=chip_reset_bist`` passed on the final netlist in that sign-off from four
 power-up states.

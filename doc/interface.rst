@@ -50,7 +50,9 @@ Carrier input
 A symbol is a burst of carriers with ``car_in_valid`` high, and gaps are allowed
 anywhere. ``car_in_sym`` is high with the first carrier only. Carriers come in order of
 position, segment 0 first, with ``13 * Nt`` TMCC carriers among the ``13 * Nc`` data
-carriers. Successive ``car_in_sym`` must be at least 800 ``car_clk`` cycles apart.
+carriers. Successive ``car_in_sym`` must be at least one symbol at 1/32 guard apart
+(8,448, 16,896 and 33,792 ``car_clk`` cycles in modes 1, 2 and 3), as an ISDB-T
+demodulator sends them.
 
 Carrier output
 --------------
@@ -77,7 +79,8 @@ Bits  Content
 ``spi_miso`` changes after each rising edge and is sampled by the host on the next one.
 A read returns the register as it stood when the address was complete (bit 24). A write
 takes effect within 8 ``core_clk`` cycles of the last rising edge. ``spi_cs_n`` must stay
-high for at least 100 ns between transfers. A transfer that is cut short has no effect.
+high for at least 100 ns between transfers. A write that is cut short has no effect. A
+read acts once its address is complete (bit 24).
 Requests that reach the core while its reset is asserted are ignored and reads return
 zero.
 
@@ -114,13 +117,20 @@ Address Name               Access Content
 0x15    ``CORRECTED``      R      bytes corrected (snapshot)
 0x16    ``FAILED``         R      uncorrectable packets (snapshot)
 0x17    ``TMCC_ERRORS``    R      TMCC frames with a parity or sync error (snapshot)
-0x18    ``CARRIER_ERRORS`` R      symbols with a wrong carrier count (snapshot)
+0x18    ``CARRIER_ERRORS`` R      symbols with a wrong carrier count or dropped at the carrier
+                                  input (snapshot)
 0x1F    ``CLEAR``          W      any write clears every counter
 ======= ================== ====== ==============================================================
 
 The layer, mode and delay registers must be written only while the codec reset is held.
+``LAYER_A`` to ``LAYER_C``, ``DELAY`` and ``BIST_FAIL`` reset to 0. ``BIST``, ``CLEAR`` and
+unused addresses read 0.
+
 Counters are 32 bits (decoded bits and busy cycles) or 16 bits, and stop at their largest
-value.
+value. A packet is counted when the RS decoder has finished it, at most two packets of its
+layer after its last byte left the deinterleaver, so the last packets before the input
+stops may stay uncounted. A TMCC frame is counted at its B203, or at its B16 when that
+sync word drops the lock.
 
 Where requests meet
 -------------------
@@ -132,9 +142,9 @@ Where requests meet
   of that cycle, so no event is lost.
 - SPI write against a datapath update: no register is written by both, so the order is
   free.
-- BIST start during traffic: accepted. The carrier, codec and SDRAM-side logic is held in
-  reset while the BIST runs and restarts as after its own reset. The SDRAM keeps being
-  refreshed. A second start while busy is ignored.
+- BIST start during traffic: accepted. A BIST run acts as the carrier, codec and
+  SDRAM-side resets together, except that the SDRAM is neither reset nor initialized
+  again. It keeps being refreshed. A second start while busy is ignored.
 - SDRAM slots against refresh: a due refresh takes the next slot, and the carrier slot
   waits 12 cycles.
 - Soft reset during a transfer of the other side: see the reset table of the

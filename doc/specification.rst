@@ -336,9 +336,11 @@ carrier ``j`` follow.
 Time interleave
 ---------------
 
-A regenerated point of pre-interleave symbol ``s`` on carrier ``j`` is written to the
-transmit ring at row ``(s + m_i * I + D) mod (D + 1)``. During symbol ``n`` the
-transmit reads take row ``(n + 1) mod (D + 1)`` in the order ``j``.
+During symbol ``n`` the transmit reads take row ``r`` in the order ``j``. ``r`` is 1 at
+the first strobe after ``rst_n`` and rises by one at each later strobe, to 0 after ``D``
+(also when a smaller ``D`` is written). A point of pre-interleave symbol ``s`` on carrier
+``j`` is written at row ``(r + s - n - 1 + m_i * I + D) mod (D + 1)``. Until ``D`` is
+changed, ``r = (n + 1) mod (D + 1)``.
 
 Frequency re-interleave and carrier output
 ------------------------------------------
@@ -397,16 +399,23 @@ carrier           ``carrier_in``, ``carrier_out`` and    Input carriers are drop
                                                          ``car_in_sym`` that the carrier side takes and
                                                          the output at the next strobe.
 codec             demap, bit deinterleave, Viterbi,      The SDRAM schedule runs on. Received
-                  outer decoder, re-encoder              carriers are dropped and no transmit writes
-                                                         are made. After release every layer
-                                                         restarts at its next block, with positions
-                                                         from the running symbol count.
+                  outer decoder, re-encoder              carriers are dropped, no new points are
+                                                         formed, and points already queued for the
+                                                         SDRAM are still written. After release
+                                                         every layer restarts at the next block
+                                                         start that reaches the decoder, which can be
+                                                         one kept in the receive FIFO through the
+                                                         reset, with positions from the running
+                                                         symbol count.
 SDRAM port        ``sdram_ctrl`` and the SDRAM side of   Slots stop, the receive stream carries zero
                   ``time_il``                            carriers in their place, and the SDRAM is
                                                          initialized again. Slots resume at the next
                                                          strobe with addresses from the symbol count.
 ``rst_n``         everything                             as after power-up
 ================= ====================================== =============================================
+
+After a carrier, codec or SDRAM port reset or a BIST run, the output is valid again from
+2D symbols after the release. The host keeps the modulator muted until then.
 
 The SPI shift logic is reset by ``spi_cs_n`` high and by nothing else, so the first
 transfer after any reset is framed correctly. The core side ignores SPI requests until

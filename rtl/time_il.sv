@@ -563,8 +563,9 @@ module time_il
   end
 
   // Rows of symbol N (counted from the first strobe): receive (N - 1) mod W, transmit
-  // read (N + 1) mod (D + 1), TMCC (N - 1) mod 4096. Only rst_n clears them, so that after
-  // a BIST run the rows go on with the chip's symbol count.
+  // read r, TMCC (N - 1) mod 4096. r is 1 at the first strobe and wraps to 0 after D, also
+  // when a smaller D is written, so r = (N + 1) mod (D + 1) only until D changes. Only rst_n
+  // clears them, so that after a BIST run the rows go on with the chip's symbol count.
   always_ff @(posedge clk or negedge count_rst_n) begin
     if (!count_rst_n) begin
       counting <= 1'b0;

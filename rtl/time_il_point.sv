@@ -2,9 +2,9 @@
 //
 // Regenerated points are queued in STG1 (port A writes, port B reads), one point a
 // word as {tag, carrier, value}. One point at a time is read back and placed at
-// j * (D + 1) + (s + m_i * I + D) mod (D + 1): the product comes from a shift-and-add
-// multiply, and the row from the tag difference to the symbol being processed, worked
-// out one addition a cycle alongside it. The address is held until a slot takes it.
+// j * (D + 1) + (r + s - n - 1 + m_i * I + D) mod (D + 1), with r the transmit read row of
+// the symbol n being processed: the product comes from a shift-and-add multiply, and the
+// row from the tag difference to that symbol, worked out one addition a cycle alongside it. The address is held until a slot takes it.
 // A late point is still written at its own row, where the next point for that row
 // overwrites it before the row is read again.
 module time_il_point

@@ -56,12 +56,12 @@ Item   Severity Case                                             State and actio
 W1     high     A traceback from state 0 after 64 steps left     Fixed: traceback starts from the state with the  Viterbi unit cases against the model; every
                 0.05 to 0.3% of the bits wrong at rate 7/8 with  smallest metric, lowest state on a tie           bench run (run 19's sign-off bench, c597258)
                 no noise at all
-W2     medium   After a start away from frame position 0, a      Open, listed miss. The RTL restarts that layer's make test-directed, directed_w2 (df4cf76): fails
-                layer whose d * Bsym is not a multiple of 12 has deinterleaver at lock and decodes none of the    on PACKETS, 68 against the model's 77 to 81,
-                wrongly placed bytes in its deinterleaver for up misplaced packets, where the specification says  with FAILED 0; bytes and output carriers after
-                to 2244 / Bsym symbols                           they are decoded and FAILED rises. The host      lock match the model
-                                                                 keeps the modulator muted until D symbols after
-                                                                 lock
+W2     medium   After a start away from frame position 0, a      Closed, no fault in the RTL. The RTL restarts    make test-directed, directed_w2: passes,
+                layer whose d * Bsym is not a multiple of 12 has that layer's deinterleaver at lock and decodes   PACKETS 68 within the model's 66 to 70, FAILED
+                wrongly placed bytes in its deinterleaver for up none of the misplaced packets, as the            0, bytes and output carriers after lock as the
+                to 2244 / Bsym symbols                           specification and the model say (Positions       model gives
+                                                                 and lock). The host keeps the modulator muted
+                                                                 until 2D symbols after lock
 W3     medium   The frequency interleave rule 13 * (k + s)       Open. The chip cannot relay a real broadcast     Nothing: the model and the RTL use the same
                 stands in for the ARIB STD-B31 randomization     until the table is built in; the host must not   stand-in
                 table                                            use it on air

@@ -522,8 +522,8 @@ outputs are idle (``sdr_cs_n`` high, ``car_out_valid`` low), ``sdr_dq`` is not d
 4. Wait for ``STATUS`` bit 1 (about 100.3 us after step 2) before the demodulator sends
    its first symbol strobe (weakness W7 below).
 5. The first output symbol follows the second strobe after the SDRAM is ready. The
-   modulator must stay muted until ``D`` symbols after ``STATUS`` bit 0 shows the TMCC
-   lock (weaknesses W6 and W7), and ``D`` must be at least the bound of the
+   modulator must stay muted until ``2D`` symbols after ``STATUS`` bit 0 shows the TMCC
+   lock (weaknesses W2, W6 and W7), and ``D`` must be at least the bound of the
    Oleander-REGEN specification (End-to-end delay). While ``STATUS`` bit 0 shows no
    lock, and until 2D symbols after it shows lock again, the output is not valid and
    the modulator must be muted.
@@ -715,10 +715,11 @@ Item Status   What the host or board does
 ==== ======== ====================================================================
 W1   fixed    A traceback from state 0 lost bits at rate 7/8. The traceback now
               starts from the best state, and nothing is needed.
-W2   open     After a start away from frame position 0, a layer can decode wrongly
-              placed bytes for up to ``2244 / Bsym`` symbols after lock. Its directed
-              run fails as a listed miss. Keep the modulator muted until ``D``
-              symbols after ``STATUS`` bit 0 shows lock.
+W2   closed   After a start away from frame position 0, a layer whose ``d * Bsym``
+              is not a multiple of 12 restarts its byte deinterleaver at lock and
+              decodes no packet for about ``2244 / Bsym`` symbols, while its bytes
+              pass uncorrected. Keep the modulator muted until ``2D`` symbols after
+              ``STATUS`` bit 0 shows lock.
 W3   open     The frequency interleave uses the stand-in rule ``13 * (k + s)`` in
               place of the ARIB STD-B31 randomization table, in both directions. The
               chip cannot relay a real broadcast. It works only between a

@@ -291,15 +291,22 @@ position taken from such a tag is off from the true one by ``d * Ibits`` bits, w
 waits for lock, and its branches are right only where ``d * Bsym`` is a multiple of 12.
 Packet boundaries and the dispersal phase need the true frame position, so the RS
 decoder starts with the first packet whose first byte left the deinterleaver from a
-locked block.
+locked block, and only once its deinterleaver has taken 2,268 bytes since its last
+restart.
 
-When the chip starts at frame position 0 (as every bench run does) nothing is lost. When
-it starts elsewhere, a layer whose ``d * Bsym`` is not a multiple of 12 decodes packets
-from wrongly placed bytes until its deinterleaver has taken 2,244 bytes from locked
-blocks, so ``FAILED`` rises and the regenerated signal is wrong for up to ``2244 / Bsym``
-symbols after lock. The host must keep the modulator muted until ``D`` symbols after
-``STATUS`` shows lock. A layer with fewer than about 140 bytes a symbol behaves the same
-way after any start, because the deinterleaver contents from before the start are stale.
+A layer's byte deinterleaver restarts when the layer starts (``rst_n``, a codec reset, a
+BIST run) and wherever the layer's byte numbering moves its bytes onto other branches,
+for example at lock when ``d * Bsym`` is not a multiple of 12, and after an SDRAM port
+reset. The 2,268 bytes are the 2,244 that fill the branches and the 24 by which the
+syndromes trail the deinterleaver's output, so packets of stale or wrongly placed bytes
+are neither decoded nor counted, and their bytes reach the re-encoder uncorrected. When
+the chip starts at frame position 0 (as every bench run does) only a layer of fewer than
+about 150 bytes a symbol waits past the lock, about ``2244 / Bsym`` symbols after the
+start. When it starts elsewhere, a layer whose ``d * Bsym`` is not a multiple of 12
+decodes its first packet about ``2244 / Bsym`` symbols after lock. Since ``D`` is at
+least ``2652 / Bsym + 3`` symbols (End-to-end delay), the output of every layer is the
+corrected broadcast from ``2D`` symbols after ``STATUS`` shows lock, and the host keeps
+the modulator muted until then.
 
 Outer decoder
 -------------

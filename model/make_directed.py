@@ -14,11 +14,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from oleander import vectors  # noqa: E402
 from oleander.broadcast import Broadcast  # noqa: E402
 from oleander.chain import byte_interleave  # noqa: E402
-from oleander.chip import TMCC_BIT, TMCC_FRAME_MASK, TMCC_LOCK, ChipRun, LayerResult, ceil_div  # noqa: E402
-from oleander.config import (BYTE_INTERLEAVE_DELAY, DECODE_BYTES, FRAME_SYMBOLS,  # noqa: E402
-                             PACKET_BYTES, REPLAY_STEPS, TRACEBACK_DEPTH, TRANSMIT_BANK, Layer,
+from oleander.chip import TMCC_BIT, TMCC_FRAME_MASK, TMCC_LOCK, ChipRun, ceil_div  # noqa: E402
+from oleander.config import (DECODE_BYTES, FRAME_SYMBOLS, PACKET_BYTES, TRANSMIT_BANK, Layer,  # noqa: E402
                              RunConfig)
-from oleander.receiver import decode_layer_blocks  # noqa: E402
 
 QPSK, QAM16, QAM64 = 1, 2, 3
 RATE_1_2, RATE_2_3, RATE_3_4, RATE_5_6, RATE_7_8 = range(5)
@@ -50,9 +48,9 @@ class DirectedRun(ChipRun):
 
     The lock is found on the symbol that carries B16 of the first whole sync word. Before it
     a block's tag holds n mod 204, so a layer whose offset * Bsym is not a multiple of 12
-    puts its bytes into the wrong deinterleaver branches. Its packets count as valid only
-    when every byte of them entered the deinterleaver from a locked block, 2,244 bytes
-    after the first such byte.
+    puts its bytes into the wrong deinterleaver branches. The chip restarts that layer's
+    deinterleaver at the lock, and the layer decodes nothing until it has taken 2,268
+    bytes from locked blocks.
 
     Where the delay is short against the run, the transmit ring is read after the chip has
     written it. The preload therefore holds only words that the chip does not write itself in
@@ -84,63 +82,19 @@ class DirectedRun(ChipRun):
     def misplaced(self, geometry):
         return (self.offset * geometry.symbol_bytes) % 12 != 0
 
-    # Receive side, as in ChipRun with this run's lock symbol and the branch rule
+    def restart_bytes(self, geometry):
+        """A misplaced layer's deinterleaver restarts again at the byte that holds the first
+        bit of the first locked block, where the numbering moves its bytes onto other
+        branches. That block is the lock symbol's or the next.
+        """
+        if not self.misplaced(geometry):
+            return super().restart_bytes(geometry)
+        return tuple(self.first_bit_of_block(geometry, block) // 8 for block in (self.lock, self.lock + 1))
 
-    def analyse_layer(self, number):
-        geometry = self.config.geometry[number]
-        stream = self.broadcast.layers[number]
-        length = self.length
-        lock = self.lock
-        result = LayerResult()
-
-        first_valid_step = self.block_symbol(geometry, 0) * geometry.info_bits
-        valid_block = 1
-        while self.block_start(geometry, valid_block) - REPLAY_STEPS < first_valid_step:
-            valid_block += 1
-        result.valid_block = valid_block
-        first_valid_byte = ceil_div(self.first_bit_of_block(geometry, valid_block), 8)
-        if self.misplaced(geometry):
-            first_valid_byte = max(first_valid_byte, ceil_div(self.first_bit_of_block(geometry, lock + 1), 8))
-
-        starts = [self.block_start(geometry, n) for n in range(valid_block, length)]
-        if starts:
-            decoded = decode_layer_blocks(self.broadcast, number, starts)
-            for row, start in enumerate(starts):
-                sent = stream.sent_info[start - TRACEBACK_DEPTH:start - TRACEBACK_DEPTH + geometry.info_bits]
-                result.viterbi_bits += len(sent)
-                result.viterbi_errors += int(np.count_nonzero(decoded[row] != sent))
-
-        def byte_first_block(x):
-            return self.bit_block(geometry, 8 * x)
-
-        def byte_last_block(x):
-            return self.bit_block(geometry, 8 * x + 7)
-
-        def packet_done(packet):
-            return byte_last_block(PACKET_BYTES * packet + PACKET_BYTES - 1 + BYTE_INTERLEAVE_DELAY)
-
-        packet = ceil_div(self.first_bit_of_block(geometry, lock - 1) // 8 - BYTE_INTERLEAVE_DELAY, PACKET_BYTES) - 2
-        while byte_last_block(PACKET_BYTES * packet + BYTE_INTERLEAVE_DELAY) < lock:
-            packet += 1
-        early = packet
-        while byte_first_block(PACKET_BYTES * packet + BYTE_INTERLEAVE_DELAY) < lock + 1:
-            packet += 1
-        late = packet
-        last = early - 1
-        while packet_done(last + 1) <= length - 1:
-            last += 1
-        result.packets_possible = list(range(early, last + 1))
-        result.packets_certain = [p for p in range(late, last + 1) if packet_done(p) <= length - 3]
-        result.packets_valid = {p for p in result.packets_possible if PACKET_BYTES * p >= first_valid_byte}
-        result.first_packet_early = early
-        result.first_packet_late = late
-        result.last_packet = last
-        result.first_valid_byte = first_valid_byte
-        if last >= early:
-            result.writes = RingWrites()
-            self.analyse_reencoder(number, geometry, stream, result, early, late, last, first_valid_byte, packet_done)
-            result.writes = {}
-        return result
+    def analyse_reencoder(self, number, geometry, stream, result, *arguments):
+        result.writes = RingWrites()
+        super().analyse_reencoder(number, geometry, stream, result, *arguments)
+        result.writes = {}
 
     def chip_written(self):
         """Points of each layer that the chip writes in full during the run."""
@@ -349,11 +303,15 @@ def main():
         print(f"{config.name}: D {config.delay} (D_min {config.delay_min}), L {config.symbols}, "
               f"frame position {offset}, lock on symbol {run.lock}")
         for number, (geometry, result) in enumerate(zip(config.geometry, run.layers)):
+            restart_early, restart_late = run.restart_bytes(geometry)
             print(f"  layer {'ABC'[number]}: Bsym {geometry.symbol_bytes}, misplaced {run.misplaced(geometry)}, "
-                  f"packets {result.first_packet_early}..{result.last_packet}, first valid byte "
-                  f"{result.first_valid_byte} (packet {ceil_div(result.first_valid_byte, PACKET_BYTES)})")
+                  f"deinterleaver restart at byte {restart_early} or {restart_late}, packets "
+                  f"{result.first_packet_early} or {result.first_packet_late} to {result.last_packet}, "
+                  f"first valid byte {result.first_valid_byte} (packet "
+                  f"{ceil_div(result.first_valid_byte, PACKET_BYTES)})")
         print(f"  lines: input {params[9]}, output {params[13]}, preload {params[14]}, writes {params[15]}, "
-              f"checked {params[36]} data {params[37]} tmcc; failed {params[26]}..{params[27]}")
+              f"checked {params[36]} data {params[37]} tmcc; packets {params[22]}..{params[23]}, "
+              f"failed {params[26]}..{params[27]}")
         print(f"  {vectors.folder_size(folder) / 1e6:.2f} MB in {time.time() - began:.1f} s")
 
 

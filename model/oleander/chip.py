@@ -60,6 +60,7 @@ class ChipRun:
             frames_before += 1
         self.start = frames_before * FRAME_SYMBOLS
         frames = frames_before + ceil((self.length + 4) / FRAME_SYMBOLS) + 1
+        self.lock = LOCK_SYMBOL
         self.broadcast = Broadcast(config, frames)
         self.layers = [self.analyse_layer(number) for number in range(len(config.geometry))]
 
@@ -77,6 +78,16 @@ class ChipRun:
     def bit_block(self, geometry, position):
         shifted = position + TRACEBACK_DEPTH + geometry.lag_steps
         return shifted // geometry.info_bits - self.start + 95 * geometry.interleave
+
+    def restart_bytes(self, geometry):
+        """Byte with which the layer's deinterleaver last restarts, for the early and the
+        late reading of the lock.
+
+        After reset it restarts with the layer's first whole byte, which comes from block 1
+        because block 0 gives no output.
+        """
+        first = ceil_div(self.first_bit_of_block(geometry, 1), 8)
+        return first, first
 
     def analyse_layer(self, number):
         geometry = self.config.geometry[number]
@@ -111,13 +122,21 @@ class ChipRun:
         def packet_done(packet):
             return byte_last_block(PACKET_BYTES * packet + PACKET_BYTES - 1 + BYTE_INTERLEAVE_DELAY)
 
-        packet = ceil_div(self.first_bit_of_block(geometry, LOCK_SYMBOL - 1) // 8 - BYTE_INTERLEAVE_DELAY, PACKET_BYTES) - 2
-        while byte_last_block(PACKET_BYTES * packet + BYTE_INTERLEAVE_DELAY) < LOCK_SYMBOL:
+        lock = self.lock
+        packet = ceil_div(self.first_bit_of_block(geometry, lock - 1) // 8 - BYTE_INTERLEAVE_DELAY, PACKET_BYTES) - 2
+        while byte_last_block(PACKET_BYTES * packet + BYTE_INTERLEAVE_DELAY) < lock:
             packet += 1
         early = packet
-        while byte_first_block(PACKET_BYTES * packet + BYTE_INTERLEAVE_DELAY) < LOCK_SYMBOL + 1:
+        while byte_first_block(PACKET_BYTES * packet + BYTE_INTERLEAVE_DELAY) < lock + 1:
             packet += 1
         late = packet
+
+        # The RS decoder starts once the deinterleaver has taken 2,268 bytes since its
+        # restart, so the first packet decoded is the first whose bytes all entered it
+        # after the restart
+        restart_early, restart_late = self.restart_bytes(geometry)
+        early = max(early, ceil_div(restart_early, PACKET_BYTES))
+        late = max(late, ceil_div(restart_late, PACKET_BYTES))
         last = early - 1
         while packet_done(last + 1) <= length - 1:
             last += 1

@@ -2,8 +2,10 @@
 //
 // The core side writes each accepted carrier into an 8-entry Gray-pointer FIFO.
 // The car_clk side sends one carrier a cycle while the FIFO holds data, every
-// pad driven from a flip-flop. After a reset of the car_clk side, entries are
-// dropped up to the next symbol start so that output resumes on a whole symbol.
+// pad driven from a flip-flop. While the core side is in reset it takes every
+// carrier and drops it, so that the output buffer never waits on a closed port
+// across strobes given in the reset. After a reset of the car_clk side, entries
+// are dropped up to the next symbol start so that output resumes on a whole symbol.
 module carrier_out (
   input  logic       clk,
   input  logic       rst_n,
@@ -30,7 +32,9 @@ module carrier_out (
   logic running;
   logic fifo_full;
 
-  // Port closed until the first cycle after reset
+  // Carriers dropped until the first cycle after reset
+  logic fifo_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -39,7 +43,8 @@ module carrier_out (
     end
   end
 
-  assign out_ready = running & ~fifo_full;
+  assign out_ready = ~running | ~fifo_full;
+  assign fifo_write = out_valid & running & ~fifo_full;
 
   // ---------------------------------------------------------------------------
   // Crossing
@@ -55,7 +60,7 @@ module carrier_out (
   ) u_fifo (
     .write_clk(clk),
     .write_rst_n(rst_n),
-    .write_enable(out_valid & out_ready),
+    .write_enable(fifo_write),
     .write_data({out_first, out_tmcc, out_mod, out_point}),
     .write_full(fifo_full),
     .read_clk(car_clk),

@@ -232,15 +232,17 @@ module time_il
   // Strobes and the TMCC word to store
   // ---------------------------------------------------------------------------
 
-  // input_tag and the TMCC store word settle two cycles after the strobe
+  // input_tag and the TMCC store word settle two cycles after the strobe. Strobes
+  // and the pending TMCC word count from rst_n alone, so that a strobe given during a
+  // BIST run still gets its pass, and its rows and TMCC word, once the run ends.
   logic [2:0] strobe_delay;
   logic [1:0] strobe_count;
   logic       store_pending;
   logic       pass_start;
   logic       tmcc_form;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
       strobe_delay <= '0;
       strobe_count <= '0;
       store_pending <= 1'b0;
@@ -620,7 +622,7 @@ module time_il
         slot_request <= 1'b1;
         slot_rx_enable <= 1'b0;
         slot_tx_read_enable <= 1'b1;
-        slot_tx_write_enable <= store_pending & has_data;
+        slot_tx_write_enable <= store_pending;
         slot_tx_write_address <= {TMCC_BASE, tmcc_row};
         slot_tx_read_address <= {TMCC_BASE, tmcc_row + 12'd2 - {1'b0, delay}};
         slot_is_tmcc <= 1'b1;

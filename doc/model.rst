@@ -12,11 +12,12 @@ Running the model
 =================
 
 ``python3 model/selftest.py`` runs the model's own checks in about 30 s and ends with a
-``N passed, N failed`` line. ``python3 model/make_cases.py`` writes every folder under
-``tests/cases/`` in about 30 s and prints, for each run and layer, the Viterbi check,
-the packet window and the number of expected writes. ``--runs NAME ...`` limits it to
-some runs and ``--output DIR`` writes elsewhere. The output is the same on every call,
-because every run has its own fixed seed.
+``N passed, N failed`` line. ``python3 model/make_cases.py`` writes the folders of the
+bench's runs under ``tests/cases/`` in about 30 s and prints, for each run and layer, the
+Viterbi check, the packet window and the number of expected writes. ``--runs NAME ...``
+limits it to some runs and ``--output DIR`` writes elsewhere. The output is the same on
+every call, because every run has its own fixed seed. Two more generators write the
+directed cases and the case of the extra run ``test=reset_strobes`` (below).
 
 What the model computes
 =======================
@@ -297,6 +298,64 @@ Index Content
 re-encoder in each layer, from two packets before the layer's first packet to the end of
 its last one. The testbench places each byte by its frame and position and compares it
 when ``valid`` is 1, from two strobes after the lock.
+
+Reset strobes case
+==================
+
+``python3 model/make_reset_strobes.py`` writes ``tests/cases/reset_strobes`` in about 5 s,
+for the extra bench run ``test=reset_strobes`` (Top-level testbench, Extra runs). The
+case is in mode 1 at 1/32 guard with one layer of 13 segments 64QAM 7/8 at ``I`` of 0,
+``D`` of 7, and 96 symbols. Symbol 0 is at position 0 of a frame with ``w0``, so the lock
+is found on symbol 16. Exactly half of the packets carry 1 to 4 byte errors and the rest
+none, so every packet is corrected. After the lock, carrier resets and a BIST run take
+some symbol starts away from the chip, and every such symbol start must still give a
+strobe.
+
+The files have the formats above, with a first line that names this generator, and they
+are built as those of the directed cases: the chip reads transmit-ring rows that it has
+written in the run, so ``preload.mem`` holds only the words that the chip does not write,
+and ``expect_tx.mem`` lists the TMCC-ring words alone. The case differs from them in
+these points:
+
+- A data or TMCC line of ``expect_out.mem`` has its check flag set only in the output
+  symbols that the run judges: those after strobes 23 to 26 (from ``D`` symbols after the
+  lock to the first event), and those from 2D symbols after each release up to the next
+  event. There the output is the corrected broadcast, its TMCC phase included.
+- The TMCC-ring word of a dropped symbol has bit 0, and the next received symbol's bit is
+  decided against the last TMCC carriers received before it. The bit of a symbol start at
+  a release, and of the symbol after it, is masked, since either outcome is allowed. The
+  word that falls due at the strobe inside the BIST run is listed too, since that strobe's
+  pass writes it once the run ends.
+- The receive-ring writes are formed by the testbench, as in every case. A dropped
+  symbol's row holds the stale half of the frequency deinterleaver, the symbol two before
+  it.
+- Words 22 to 34 of ``params.mem`` are 0, since the run judges its counters event by event.
+
+``params.mem`` has the words 0 to 39 above and these:
+
+===== ===============================================================================
+Index Content
+===== ===============================================================================
+40    first strobe of the output symbols judged before the first event (23)
+41    time after a strobe at which carrier resets are written and released, in ns
+42    time from the BIST start's last SCLK edge to the next strobe, in ns
+43-62 five events of four words each: kind, the symbol in which the reset is written or
+      the BIST started, the symbol in which it is released or ends, and the first strobe
+      of the output symbols judged after it (0 for none). A kind of 0 ends the list.
+===== ===============================================================================
+
+====== ==================================================================================
+Kind   Event
+====== ==================================================================================
+1      carrier reset across the symbol starts after the first symbol up to the second
+2      BIST run across the symbol start after the first symbol
+3      carrier reset released just before the next symbol start, which falls in the last
+       ``car_clk`` cycle before the carrier side leaves the reset
+4      the same, with the symbol start in the first ``car_clk`` cycle after it
+====== ==================================================================================
+
+The events are 1 in symbols 26 to 27, 1 in 43 to 45, 3 in 61, 4 in 62 and 2 in 78 to 79,
+each but the third followed by 2D + 2 symbols.
 
 Where the model decides
 =======================

@@ -24,6 +24,12 @@ top = "oleander_tb"
 files = ["tb/spi_master.sv", "tb/demod_driver.sv", "tb/modulator_monitor.sv", "tb/sdram_model.sv", "tb/oleander_tb.sv"]
 plusargs = ["+test=lost_lock"]
 
+# Symbol starts through carrier resets and a BIST run, 25 ms of simulated time
+[[extra_bench]]
+top = "oleander_tb"
+files = ["tb/spi_master.sv", "tb/demod_driver.sv", "tb/modulator_monitor.sv", "tb/sdram_model.sv", "tb/oleander_tb.sv"]
+plusargs = ["+test=reset_strobes"]
+
 # Hand-off views: the LEF abstract and the Liberty model of each corner, made by
 # make views from the final database and committed
 [[rebuilt]]

@@ -56,8 +56,9 @@ module modulator_monitor #(
   logic    seen_phase [int];
   logic    expected_phase [int];
 
-  // Output symbols started, by the input strobe they follow
+  // Output symbols started, by the input strobe they follow, and the latest start
   realtime start_time [int];
+  realtime last_start;
 
   // The bench arms the monitor once rst_n has acted, since a gate-level start
   // leaves the outputs at random values until then
@@ -100,6 +101,7 @@ module modulator_monitor #(
     tmcc_expected = 1'b0;
     tmcc_seen = 1'b0;
     tmcc_known = 1'b0;
+    last_start = -1.0;
   end
 
   task automatic load(input string file_name, input int first, input int count, input int symbol_length);
@@ -245,6 +247,7 @@ module modulator_monitor #(
         tmcc_seen = 1'b0;
         tmcc_known = 1'b0;
         start_time[symbol_number] = $realtime;
+        last_start = $realtime;
       end
       if (!in_symbol) begin
         fail("car_out_valid before the first car_out_sym");

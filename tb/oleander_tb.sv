@@ -80,13 +80,22 @@ module oleander_tb;
     end
   end
 
-  // car_clk runs free of core_clk, with a phase that no core edge repeats
+  // car_clk runs free of core_clk, with a phase that no core edge repeats. A run may hold
+  // it low after a falling edge; it rises half a period after it is let go.
+  bit car_clock_held;
+
   initial begin
     car_clk = 1'b0;
+    car_clock_held = 1'b0;
     #(CAR_PHASE);
     forever begin
       #(CAR_PERIOD / 2.0);
-      car_clk = ~car_clk;
+      car_clk = 1'b1;
+      #(CAR_PERIOD / 2.0);
+      car_clk = 1'b0;
+      if (car_clock_held) begin
+        wait (!car_clock_held);
+      end
     end
   end
 
@@ -366,10 +375,13 @@ module oleander_tb;
   bit      carrier_accepting;
   int      driver_of_chip [int];
   bit      receive_skip [int];
+  int      receive_source [int];
   realtime chip_strobe_time [int];
 
   // A symbol is written to the receive ring during the next one, so its expected writes are
-  // listed at the next strobe. The last symbol of a run is never written.
+  // listed at the next strobe. The last symbol of a run is never written. A symbol whose
+  // carriers never reached the chip is written from the stale half of the frequency
+  // deinterleaver, which holds the symbol two before it.
   always @(u_demod.symbol_number) begin
     if (u_demod.symbol_number >= 0 && carrier_accepting) begin
       chip_symbol++;
@@ -378,7 +390,8 @@ module oleander_tb;
       $display("oleander_tb: strobe %0d (chip symbol %0d) at %0.1f us", u_demod.symbol_number, chip_symbol,
                u_demod.symbol_time / 1000.0);
       if (chip_symbol > 0 && !receive_skip.exists(chip_symbol - 1)) begin
-        expect_receive(chip_symbol - 1, driver_of_chip[chip_symbol - 1]);
+        expect_receive(chip_symbol - 1, receive_source.exists(chip_symbol - 1) ? receive_source[chip_symbol - 1]
+                                                                               : driver_of_chip[chip_symbol - 1]);
       end
     end
   end
@@ -972,11 +985,13 @@ module oleander_tb;
     u_spi.write_register(REG_CONTROL, value);
   endtask
 
-  // Carrier reset asserted mid-burst and held over two symbol starts, which are dropped
+  // Carrier reset asserted mid-burst and held over two symbol starts, which still give strobes
+  // without carriers, so the chip's symbol count runs on
   task automatic run_reset_carrier();
     counters_t before_reset;
     counters_t after_reset;
     int        symbols_before;
+    int        cut;
     int        resume;
     longint    rise;
     start_traffic();
@@ -985,11 +1000,14 @@ module oleander_tb;
     wait_for_symbol(1, 15000.0);
     u_spi.write_register(REG_CONTROL, CONTROL_CARRIER);
     #(200.0);
-    carrier_accepting = 1'b0;
+    cut = chip_symbol;
+    resume = cut + 3;
     u_sdram.transmit_check = 1'b0;
-    ignore_receive_symbol(chip_symbol);
-    set_check(chip_symbol, chip_symbol, u_monitor.CHECK_CUT);
-    u_monitor.forget_phase(chip_symbol);
+    for (int number = cut; number < resume; number++) begin
+      ignore_receive_symbol(number);
+    end
+    set_check(cut, cut, u_monitor.CHECK_CUT);
+    u_monitor.forget_phase(cut);
     if (u_monitor.in_symbol && !u_monitor.closed) begin
       u_monitor.check = u_monitor.CHECK_CUT;
     end
@@ -997,9 +1015,7 @@ module oleander_tb;
     read_expect(REG_CONTROL, CONTROL_CARRIER, "CONTROL during the carrier reset");
 
     // Release 400 ns before a strobe, which must then be taken
-    write_before_strobe(4, 400.0, 16'h0000);
-    carrier_accepting = 1'b1;
-    resume = chip_symbol + 1;
+    write_before_strobe(resume, 400.0, 16'h0000);
     if (u_monitor.symbols != symbols_before) begin
       fail("output symbol sent while the carrier reset was held");
     end
@@ -1012,7 +1028,14 @@ module oleander_tb;
     if (rise < 2 || rise > 3) begin
       fail($sformatf("CARRIER_ERRORS rose by %0d over a carrier reset that cut one symbol and dropped 2", rise));
     end
-    check_outputs_follow(1, chip_symbol);
+    check_outputs_follow(1, cut);
+    for (int number = cut + 1; number < resume; number++) begin
+      if (u_monitor.output_after(number)) begin
+        fail($sformatf("output symbol after strobe %0d, which came while the carrier reset was held; the output resumes at strobe %0d",
+                       number, resume));
+      end
+    end
+    check_outputs_follow(resume, chip_symbol);
     if (!u_monitor.output_after(resume)) begin
       fail($sformatf("no output symbol at the first strobe after the carrier reset (chip symbol %0d)", resume));
     end
@@ -1148,7 +1171,6 @@ module oleander_tb;
     u_spi.write_register(REG_BIST, 16'h0001);
     bist_start = u_spi.last_edge_time;
     #(200.0);
-    carrier_accepting = 1'b0;
     u_sdram.transmit_check = 1'b0;
     ignore_receive_symbol(bist_symbol - 1);
     ignore_receive_symbol(bist_symbol);
@@ -1164,7 +1186,6 @@ module oleander_tb;
         break;
       end
     end while (!status[STATUS_BIST_DONE]);
-    carrier_accepting = 1'b1;
     $display("oleander_tb: BIST done within %0.1f us", ($realtime - bist_start) / 1000.0);
     if (u_demod.symbol_number != driver_of_chip[bist_symbol]) begin
       fail("BIST did not end within the symbol it started in");
@@ -1656,6 +1677,364 @@ module oleander_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Symbol starts through carrier resets and a BIST run
+  // ---------------------------------------------------------------------------
+
+  // Mode 1, one layer of 13 segments 64QAM 7/8 at I of 0, the least delay (7) and correctable
+  // byte errors in half of the packets. After the lock come five events: a carrier reset
+  // across one symbol start, one across two, two carrier resets released just before a
+  // symbol start, so that it falls in the last car_clk cycle before the carrier side leaves
+  // the reset and then in the first one after it, and a BIST run across a symbol start.
+  // Every symbol start must give one strobe, so the receive-ring rows and TMCC-ring words
+  // follow the input's symbol number, and from 2D symbols after each release the output is
+  // the corrected broadcast.
+  localparam int WORD_FIRST_WINDOW = 40;
+  localparam int WORD_RESET_TIME = 41;
+  localparam int WORD_BIST_LEAD = 42;
+  localparam int WORD_EVENTS = 43;
+  localparam int EVENT_WORDS = 4;
+  localparam int MOST_EVENTS = 5;
+
+  localparam int EVENT_CARRIER_RESET = 1;
+  localparam int EVENT_BIST = 2;
+  localparam int EVENT_LAST_CYCLE = 3;
+  localparam int EVENT_FIRST_CYCLE = 4;
+
+  // Counter reads, once a strobe's output symbol has been sent
+  localparam realtime COUNTER_READ_TIME = 50000.0;
+
+  // car_clk is held low from before the release write until this long after its last SCLK
+  // edge, far more than the 8 core_clk cycles that the write takes to act
+  localparam realtime RELEASE_HOLD = 500.0;
+
+  int event_count;
+  int event_kind [MOST_EVENTS];
+  int event_symbol [MOST_EVENTS];
+  int event_release [MOST_EVENTS];
+  int event_window [MOST_EVENTS];
+  bit strobe_dropped [int];
+
+  task automatic wait_until_time(input realtime target);
+    if (target > $realtime) begin
+      #(target - $realtime);
+    end
+  endtask
+
+  // A write whose last SCLK edge falls a given time after a driver strobe
+  task automatic write_after_strobe(input int number, input realtime offset, input logic [6:0] address,
+                                    input logic [15:0] value);
+    wait_until_symbol_time(number, offset - 1575.0);
+    u_spi.write_register(address, value);
+  endtask
+
+  task automatic read_events();
+    event_count = 0;
+    for (int e = 0; e < MOST_EVENTS; e++) begin
+      if (params[WORD_EVENTS + EVENT_WORDS * e] != 0) begin
+        event_kind[e] = int'(params[WORD_EVENTS + EVENT_WORDS * e]);
+        event_symbol[e] = int'(params[WORD_EVENTS + EVENT_WORDS * e + 1]);
+        event_release[e] = int'(params[WORD_EVENTS + EVENT_WORDS * e + 2]);
+        event_window[e] = int'(params[WORD_EVENTS + EVENT_WORDS * e + 3]);
+        event_count = e + 1;
+      end
+    end
+    for (int e = 0; e < event_count; e++) begin
+      if (event_kind[e] < EVENT_CARRIER_RESET || event_kind[e] > EVENT_FIRST_CYCLE) begin
+        fail($sformatf("params.mem: event %0d of unknown kind %0d", e, event_kind[e]));
+      end
+    end
+    if (event_count == 0) begin
+      fail("params.mem lists no event");
+    end
+  endtask
+
+  // Receive rows: a symbol start in a carrier reset leaves the stale half, a BIST run
+  // overwrites the buffers and stops the slots, and the row of a symbol start at a release
+  // is kept until the run knows which symbol it holds
+  task automatic plan_receive_rows();
+    for (int e = 0; e < event_count; e++) begin
+      case (event_kind[e])
+        EVENT_CARRIER_RESET: begin
+          for (int number = event_symbol[e] + 1; number <= event_release[e]; number++) begin
+            strobe_dropped[number] = 1'b1;
+            receive_source[number] = number - 2;
+          end
+        end
+        EVENT_BIST: begin
+          for (int number = event_symbol[e] + 1; number <= event_release[e]; number++) begin
+            strobe_dropped[number] = 1'b1;
+          end
+          for (int number = event_symbol[e] - 1; number <= event_release[e]; number++) begin
+            ignore_receive_symbol(number);
+          end
+        end
+        default: begin
+          receive_skip[event_release[e] + 1] = 1'b1;
+          u_sdram.capture_receive_row((event_release[e] + 1) % receive_rows);
+        end
+      endcase
+    end
+  endtask
+
+  // Symbol of the input whose carriers a captured receive row holds: its own, or the one two
+  // before it when the symbol start was dropped; -1 when neither
+  function automatic int captured_source(input int number);
+    int missing;
+    int own;
+    int stale;
+    int address;
+    missing = 0;
+    own = 0;
+    stale = 0;
+    for (int j = 0; j < data_carriers; j++) begin
+      address = j * receive_rows + number % receive_rows;
+      if (!u_sdram.receive_captured.exists(address)) begin
+        missing++;
+      end else begin
+        if (u_sdram.receive_captured[address]
+            == u_demod.carriers[u_demod.symbol_start[number] + stream_index(interleave_position(j))][15:0]) begin
+          own++;
+        end
+        if (u_sdram.receive_captured[address]
+            == u_demod.carriers[u_demod.symbol_start[number - 2] + stream_index(interleave_position(j))][15:0]) begin
+          stale++;
+        end
+      end
+    end
+    $display("oleander_tb: receive row of symbol %0d: %0d carriers written, %0d of its own, %0d of symbol %0d",
+             number, data_carriers - missing, own, stale, number - 2);
+    if (missing == 0 && own == data_carriers) begin
+      return number;
+    end
+    if (missing == 0 && stale == data_carriers) begin
+      return number - 2;
+    end
+    return -1;
+  endfunction
+
+  // Called at the first strobe after a release: no output symbol may have begun since the
+  // reset started
+  task automatic check_output_resumes(input int symbols_before, input string what);
+    if (u_monitor.symbols != symbols_before) begin
+      fail($sformatf("%0d output symbols began between the start of %s and strobe %0d, the first after its end, the last %0.1f us before that strobe",
+                     u_monitor.symbols - symbols_before, what, u_demod.symbol_number,
+                     (u_demod.symbol_time - u_monitor.last_start) / 1000.0));
+    end
+  endtask
+
+  task automatic carrier_reset_event(input int e);
+    int symbols_before;
+    write_after_strobe(event_symbol[e], real'(params[WORD_RESET_TIME]), REG_CONTROL, CONTROL_CARRIER);
+    symbols_before = u_monitor.symbols;
+    read_expect(REG_CONTROL, CONTROL_CARRIER, "CONTROL during the carrier reset");
+    write_after_strobe(event_release[e], real'(params[WORD_RESET_TIME]), REG_CONTROL, 16'h0000);
+    write_check(REG_CONTROL, 16'h0000, "CONTROL in the first transfer after the carrier reset");
+    wait_for_symbol(event_release[e] + 1, 0.0);
+    check_output_resumes(symbols_before, "the carrier reset");
+  endtask
+
+  task automatic bist_event(input int e);
+    logic [15:0] status;
+    int          symbols_before;
+    realtime     bist_start;
+    write_after_strobe(event_symbol[e], real'(symbol_period) * CAR_PERIOD - real'(params[WORD_BIST_LEAD]), REG_BIST,
+                       16'h0001);
+    bist_start = u_spi.last_edge_time;
+    symbols_before = u_monitor.symbols;
+    u_spi.read_register(REG_STATUS, status);
+    if (status[STATUS_BIST_BUSY] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%04h right after the BIST start, expected busy (bit 2)", status));
+    end
+    do begin
+      #(3000.0);
+      u_spi.read_register(REG_STATUS, status);
+      if ($realtime - bist_start > 1.0e6) begin
+        fail("BIST not done within 1 ms");
+        break;
+      end
+    end while (!status[STATUS_BIST_DONE]);
+    $display("oleander_tb: BIST started %0.1f us before strobe %0d, done within %0.1f us", (u_demod.symbol_time
+             - bist_start) / 1000.0, u_demod.symbol_number, ($realtime - bist_start) / 1000.0);
+    if (u_demod.symbol_number != event_release[e]) begin
+      fail($sformatf("BIST ended in symbol %0d, expected across strobe %0d", u_demod.symbol_number, event_release[e]));
+    end
+    if (status[STATUS_BIST_BUSY] !== 1'b0) begin
+      fail($sformatf("STATUS 0x%04h after the BIST, busy still set", status));
+    end
+    read_expect(REG_BIST_FAIL, 16'h0000, "BIST_FAIL");
+    wait_for_symbol(event_release[e] + 1, 0.0);
+    check_output_resumes(symbols_before, "the BIST run");
+  endtask
+
+  // Carrier reset released while car_clk is held low. The write acts on the core side while
+  // the clock stands, so the carrier side leaves the reset on the second rising edge after
+  // the clock restarts. The driver's next symbol start is launched after the first of those
+  // edges (its last cycle in reset) or after the second (its first cycle out of it).
+  task automatic release_event(input int e);
+    int      symbols_before;
+    int      number;
+    realtime wake;
+    realtime restart;
+    realtime last_edge;
+    realtime planned;
+    write_after_strobe(event_symbol[e], real'(params[WORD_RESET_TIME]), REG_CONTROL, CONTROL_CARRIER);
+    symbols_before = u_monitor.symbols;
+    read_expect(REG_CONTROL, CONTROL_CARRIER, "CONTROL during the carrier reset");
+
+    // Driver's wait for the next strobe's edge
+    number = event_release[e];
+    wake = u_demod.start_time[number] + (real'(symbol_period) - 0.5) * CAR_PERIOD;
+    restart = event_kind[e] == EVENT_FIRST_CYCLE ? wake - CAR_PERIOD : wake;
+    last_edge = restart - RELEASE_HOLD;
+    wait_until_time(last_edge - 1575.0 - 2.0 * CAR_PERIOD);
+    car_clock_held = 1'b1;
+    wait_until_time(last_edge - 1575.0);
+    u_spi.write_register(REG_CONTROL, 16'h0000);
+    if (restart - u_spi.last_edge_time < RELEASE_HOLD - 1.0) begin
+      fail($sformatf("release write ended %0.1f ns before car_clk restarts, planned %0.1f ns",
+                     restart - u_spi.last_edge_time, RELEASE_HOLD));
+    end
+    wait_until_time(restart);
+    car_clock_held = 1'b0;
+    wait_for_symbol(number + 1, 0.0);
+    check_output_resumes(symbols_before, "the carrier reset");
+    planned = restart + (event_kind[e] == EVENT_FIRST_CYCLE ? 1.5 : 0.5) * CAR_PERIOD + 3.0;
+    $display("oleander_tb: strobe %0d launched %0.3f ns after car_clk restarted, in the %s car_clk cycle %s the carrier side leaves reset",
+             number + 1, u_demod.symbol_time - restart, event_kind[e] == EVENT_FIRST_CYCLE ? "first" : "last",
+             event_kind[e] == EVENT_FIRST_CYCLE ? "after" : "before");
+    if (u_demod.symbol_time < planned - 0.01 || u_demod.symbol_time > planned + 0.01) begin
+      fail($sformatf("strobe %0d launched at %0.3f ns, planned at %0.3f ns", number + 1, u_demod.symbol_time, planned));
+    end
+    write_check(REG_CONTROL, 16'h0000, "CONTROL in the first transfer after the carrier reset");
+  endtask
+
+  task automatic run_reset_strobes();
+    counters_t entering [MOST_EVENTS];
+    counters_t settled [MOST_EVENTS];
+    counters_t closing;
+    counters_t window_end;
+    int        compared [MOST_EVENTS + 1];
+    int        wrong [MOST_EVENTS + 1];
+    int        source;
+    int        dropped;
+    int        missing_words;
+    int        data_expected;
+    int        tmcc_expected;
+    read_events();
+    if (run_length != case_length) begin
+      fail($sformatf("test=reset_strobes runs all %0d symbols of its case", case_length));
+      finish_run();
+    end
+    start_traffic();
+    plan_receive_rows();
+
+    // Output judged before the first event
+    wait_for_symbol(int'(params[WORD_FIRST_WINDOW]), 0.0);
+    compared[0] = u_monitor.data_checked + u_monitor.tmcc_checked;
+    wrong[0] = u_monitor.mismatches;
+    for (int e = 0; e < event_count; e++) begin
+      wait_for_symbol(event_symbol[e], COUNTER_READ_TIME);
+      read_counters(entering[e], 1'b0);
+      check_lock_bit(1'b1, $sformatf("before event %0d", e));
+      if (e == 0) begin
+        check_range("FAILED before the first event", entering[e].failed, 0, 0);
+        check_range("CARRIER_ERRORS before the first event", entering[e].carrier_errors, 0, 0);
+        if (entering[e].packets == 0) begin
+          fail("PACKETS is 0 before the first event, after the TMCC lock");
+        end
+      end
+      if (e == 0 || event_window[e - 1] > 0) begin
+        $display("oleander_tb: output symbols judged before event %0d: %0d mismatches in %0d carriers", e,
+                 u_monitor.mismatches - wrong[e], u_monitor.data_checked + u_monitor.tmcc_checked - compared[e]);
+      end else begin
+        settled[e - 1] = entering[e];
+      end
+      case (event_kind[e])
+        EVENT_CARRIER_RESET: carrier_reset_event(e);
+        EVENT_BIST: bist_event(e);
+        default: release_event(e);
+      endcase
+      if (event_window[e] > 0) begin
+        wait_for_symbol(event_window[e], 0.0);
+        compared[e + 1] = u_monitor.data_checked + u_monitor.tmcc_checked;
+        wrong[e + 1] = u_monitor.mismatches;
+        #(COUNTER_READ_TIME);
+        read_counters(settled[e], 1'b0);
+        check_lock_bit(1'b1, $sformatf("2D symbols after event %0d", e));
+      end
+    end
+    wait_until_symbol_time(run_length, 0.0);
+    read_counters(closing, 1'b0);
+    check_lock_bit(1'b1, "at the end");
+    $display("oleander_tb: output symbols judged after the last event: %0d mismatches in %0d carriers",
+             u_monitor.mismatches - wrong[event_count], u_monitor.data_checked + u_monitor.tmcc_checked
+             - compared[event_count]);
+
+    // Counters over each event and from 2D symbols after it
+    for (int e = 0; e < event_count; e++) begin
+      if (event_kind[e] == EVENT_CARRIER_RESET || event_kind[e] == EVENT_BIST) begin
+        dropped = event_release[e] - event_symbol[e];
+      end else begin
+        source = captured_source(event_release[e] + 1);
+        if (source < 0) begin
+          fail($sformatf("receive row of symbol %0d holds neither its own carriers nor those of symbol %0d",
+                         event_release[e] + 1, event_release[e] - 1));
+        end
+        dropped = source == event_release[e] + 1 ? 0 : 1;
+      end
+      $display("oleander_tb: event %0d (kind %0d) in symbols %0d to %0d: %0d dropped symbol starts, CARRIER_ERRORS +%0d, FAILED +%0d",
+               e, event_kind[e], event_symbol[e], event_release[e], dropped, settled[e].carrier_errors
+               - entering[e].carrier_errors, settled[e].failed - entering[e].failed);
+      check_range($sformatf("CARRIER_ERRORS rise over event %0d", e), settled[e].carrier_errors
+                  - entering[e].carrier_errors, dropped, dropped);
+      if (event_window[e] > 0) begin
+        window_end = e + 1 < event_count ? entering[e + 1] : closing;
+        check_range($sformatf("FAILED rise from 2D symbols after event %0d", e), window_end.failed - settled[e].failed, 0,
+                    0);
+        check_range($sformatf("CARRIER_ERRORS rise from 2D symbols after event %0d", e), window_end.carrier_errors
+                    - settled[e].carrier_errors, 0, 0);
+        if (window_end.packets <= settled[e].packets) begin
+          fail($sformatf("no packet decoded from 2D symbols after event %0d", e));
+        end
+      end
+    end
+    check_range("TMCC_ERRORS", closing.tmcc_errors, 0, 0);
+
+    // One output symbol after every strobe but those in a reset or the BIST run
+    for (int number = 1; number <= chip_symbol; number++) begin
+      if (strobe_dropped.exists(number) && u_monitor.output_after(number)) begin
+        fail($sformatf("output symbol after strobe %0d, which came while the carrier logic was held; the output resumes at the first strobe after the release",
+                       number));
+      end else if (!strobe_dropped.exists(number) && !u_monitor.output_after(number)) begin
+        fail($sformatf("no output symbol after input strobe %0d", number));
+      end
+    end
+    data_expected = u_monitor.flagged(1, run_length - 1, 1'b0);
+    tmcc_expected = u_monitor.flagged(1, run_length - 1, 1'b1);
+    if (u_monitor.data_checked != data_expected || u_monitor.tmcc_checked != tmcc_expected
+        || data_expected != int'(params[36]) || tmcc_expected != int'(params[37])) begin
+      fail($sformatf("%0d data and %0d TMCC carriers compared, expected %0d and %0d (params.mem %0d and %0d)",
+                     u_monitor.data_checked, u_monitor.tmcc_checked, data_expected, tmcc_expected, params[36],
+                     params[37]));
+    end
+    check_receive_complete();
+
+    // TMCC-ring words: bit, lock and the running frame position of every symbol
+    missing_words = 0;
+    for (int symbol = 0; symbol <= run_length - 3; symbol++) begin
+      int index;
+      index = (TMCC_BASE + symbol % 4096) | (1 << 22);
+      if (u_sdram.expected_data.exists(index) && !u_sdram.transmit_written(index)) begin
+        missing_words++;
+      end
+    end
+    if (missing_words > 0 || u_sdram.expected_matches < int'(params[16])) begin
+      fail($sformatf("%0d listed TMCC-ring words not written correctly, %0d written of at least %0d", missing_words,
+                     u_sdram.expected_matches, params[16]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
 
@@ -1671,7 +2050,7 @@ module oleander_tb;
     #(0.1);
     case (test_name)
       "virus", "qpsk_half", "mixed", "uncorrectable", "tmcc_change", "guard_quarter", "qam16",
-      "interleave_mix": case_name = test_name;
+      "interleave_mix", "reset_strobes": case_name = test_name;
       default: case_name = "mixed";
     endcase
     if (test_name == "mode_two_three") begin
@@ -1689,6 +2068,7 @@ module oleander_tb;
       "interleave_mix": run_length = 20;
       "mode_two_three": run_length = FRAME_RUN_SYMBOLS;
       "lost_lock": run_length = LOST_LOCK_SYMBOLS;
+      "reset_strobes": run_length = case_length;
       "uncorrectable": run_length = 21;
       "reset_carrier": run_length = 6;
       "reset_sdram": run_length = 5;
@@ -1721,6 +2101,7 @@ module oleander_tb;
         run_mode_three();
       end
       "lost_lock": run_lost_lock();
+      "reset_strobes": run_reset_strobes();
       default: fail($sformatf("unknown run test=%s", test_name));
     endcase
     finish_run();

@@ -139,9 +139,12 @@ module sdram_model (
   bit          point_carrier_seen [int];
 
   // Receive-ring writes expected by ring address, each consumed by its write. Rows of
-  // symbols whose reception a reset broke are ignored.
+  // symbols whose reception a reset broke are ignored, and captured rows are kept for the
+  // bench to judge once it knows which symbol they must hold.
   logic [15:0] receive_data [int];
   bit          receive_ignore [int];
+  bit          receive_capture [int];
+  logic [15:0] receive_captured [int];
   int          receive_rows;
   int          receive_matches;
   int          receive_ignored;
@@ -233,10 +236,16 @@ module sdram_model (
     end
   endtask
 
+  task automatic capture_receive_row(input int row);
+    receive_capture[row] = 1'b1;
+  endtask
+
   // rst_n starts a new history of received symbols
   task automatic restart_receive();
     receive_data.delete();
     receive_ignore.delete();
+    receive_capture.delete();
+    receive_captured.delete();
   endtask
 
   function automatic bit transmit_written(input int index);
@@ -458,6 +467,13 @@ module sdram_model (
   task automatic check_receive_write(input int address, input logic [15:0] value);
     if (receive_ignore.exists(address % receive_rows)) begin
       receive_ignored++;
+      return;
+    end
+    if (receive_capture.exists(address % receive_rows)) begin
+      if (receive_captured.exists(address)) begin
+        fail($sformatf("second receive write to captured ring address 0x%06h", address));
+      end
+      receive_captured[address] = value;
       return;
     end
     if (!receive_data.exists(address)) begin

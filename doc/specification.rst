@@ -443,8 +443,10 @@ Memory BIST
 Writing the BIST start bit runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0) with all-0 and all-1 words on the A port of all 14 macros at once, and
 a final read of the two-port macros through the B port. While it runs the carrier, codec
-and SDRAM-side logic is held in reset, and it ends as that reset does. The status bits
-give busy, done and one fail bit for each macro.
+and SDRAM-side logic is held in reset, and it ends as that reset does. A strobe that comes
+during the run still advances the symbol count, and its time-interleave pass, with its
+rows and TMCC word, runs once the BIST ends. The status bits give busy, done and one fail
+bit for each macro.
 
 Memories
 ========

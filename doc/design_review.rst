@@ -100,4 +100,14 @@ W13    low      The pad supplies are not analysed: the east side Open. The board
                 has 18 output drivers of 16 mA beside one IOVSS  the east side
                 pad and no IOVDD pad, and simultaneous switching
                 on the SDRAM port is not checked
+W14    high     A symbol start inside a carrier reset or a BIST  Fixed at 332b464 and bbc7251: every car_in_sym   test=reset_strobes (an extra bench run):
+                run gave no strobe, so the frame position fell   gives one strobe, one that the carrier FIFO does carrier resets across one and two symbol
+                one symbol behind the input for each, with the   not deliver without carriers; the output drops   starts, both cycles at a release, and a BIST
+                lock kept, and the output stayed wrong for 1.5   carriers while its port is in reset, and a       across a strobe; test=reset_carrier
+                to 3 frames                                      strobe inside a BIST run gets its time-
+                                                                 interleave pass once the run ends
+W15    medium   The BIST enable register was held by case        Fixed at 332b464: the case is set on the         Sign-off timing of the func and bist modes
+                analysis in func and bist, so its half-cycle     wrappers' own BIST enable registers, so those
+                paths into the 14 SRAM wrappers were timed only  paths are timed in every mode
+                in the shift mode
 ====== ======== ================================================ ================================================ ================================================

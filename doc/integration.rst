@@ -759,6 +759,13 @@ W13  open     The I/O supplies were not analysed. The east side carries 18 of th
               IOVDD pad of its own, and the 36 SDRAM outputs beside ``sdr_clk``
               switch together on one edge. Their simultaneous switching has not
               been checked. Decouple IOVDD close to the east side.
+W14  fixed    A symbol start inside a carrier reset or a BIST run gave no strobe,
+              which left the chip's frame position behind the input. Every
+              ``car_in_sym`` gives one strobe. Mute the modulator until 2D
+              symbols after such a reset (Oleander-REGEN specification, Resets and
+              modes).
+W15  fixed    The BIST enable's paths into the SRAM wrappers were timed only in the
+              shift mode. They are timed in every mode, and nothing is needed.
 ==== ======== ====================================================================
 
 Further limits at the chip's boundary, which the review does not list:

@@ -265,16 +265,22 @@ module reset_ring_tb;
     return 1521;
   endfunction
 
-  // Word of symbol n: bit, lock, frame, position; written at row n mod 4096
+  // Word of symbol n: bit, lock, frame, position; written at row n mod 4096. The first
+  // strobe writes the word of the symbol before it (n = -1, position 203, bit 0), since no
+  // TMCC carrier came before it.
   task automatic check_tmcc_write(input int index, input logic [15:0] word);
     int n;
     int position;
+    int row;
+    bit expected_bit;
     n = next_tmcc_symbol;
     next_tmcc_symbol++;
-    if (index != n % 4096) fail($sformatf("TMCC word of symbol %0d written at ring row %0d, expected %0d", n, index, n % 4096));
-    position = n % 204;
+    row = (n + 4096) % 4096;
+    if (index != row) fail($sformatf("TMCC word of symbol %0d written at ring row %0d, expected %0d", n, index, row));
+    position = (n + 204) % 204;
+    expected_bit = (n < 0) ? 1'b0 : decided_bit(n);
     if (word[7:0] != 8'(position)) fail($sformatf("TMCC word 0x%04h of symbol %0d: position %0d, expected %0d", word, n, word[7:0], position));
-    if (word[13] != decided_bit(n)) fail($sformatf("TMCC word 0x%04h of symbol %0d: bit %b, expected %b", word, n, word[13], decided_bit(n)));
+    if (word[13] != expected_bit) fail($sformatf("TMCC word 0x%04h of symbol %0d: bit %b, expected %b", word, n, word[13], expected_bit));
     if (n >= 17 && !word[12]) fail($sformatf("TMCC word 0x%04h of symbol %0d not locked", word, n));
     if (word[12] && word[11:8] != 4'(n / 204)) fail($sformatf("TMCC word 0x%04h of symbol %0d: frame %0d, expected %0d", word, n, word[11:8], n / 204));
     ring_word[index] = word;
@@ -461,7 +467,8 @@ module reset_ring_tb;
     wait (driver_index == 10);
     #(300 * CAR_PERIOD);
     check_fifos_clear("two symbol starts into the carrier reset");
-    if (strobe_count != strobes_before) fail($sformatf("%0d strobes while the carrier reset was held", strobe_count - strobes_before));
+    if (strobe_count - strobes_before != 2)
+      fail($sformatf("%0d strobes while the carrier reset was held, expected one for each of the 2 symbol starts", strobe_count - strobes_before));
     watch_resume_in = 1;
     watch_resume_out = 1;
     u_spi.write_register(7'h01, 16'h0000);
@@ -542,7 +549,7 @@ module reset_ring_tb;
     #950;
     rst_n = 1;
     u_sdram.release_reset($realtime);
-    next_tmcc_symbol = 0;
+    next_tmcc_symbol = -1;
     read_expect(7'h00, 16'h0E1A, "ID in the first transfer after rst_n in mid-traffic");
     read_expect(7'h01, 16'h0002, "CONTROL reset value after rst_n");
     write_check(7'h06, 16'(delay_symbols), "DELAY after rst_n");
@@ -575,7 +582,7 @@ module reset_ring_tb;
     errors = 0;
     sent_symbols = 0;
     driver_index = 0;
-    next_tmcc_symbol = 0;
+    next_tmcc_symbol = -1;
     for (int k = 0; k < 102; k++) info_seed[k] = ((k * 37 + 11) % 7) < 3;
     build_tables();
     if (!$value$plusargs("test=%s", test_name)) test_name = "resets";

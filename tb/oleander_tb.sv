@@ -1822,12 +1822,19 @@ module oleander_tb;
     end
   endtask
 
+  // A reset across one symbol start ends 4 us after the strobe given in it, while the
+  // output buffer still drains that strobe's symbol into carrier_out, which must drop
+  // the rest up to the next symbol start.
+  localparam realtime DRAINING_RELEASE = 4000.0;
+
   task automatic carrier_reset_event(input int e);
-    int symbols_before;
+    int      symbols_before;
+    realtime release_offset;
     write_after_strobe(event_symbol[e], real'(params[WORD_RESET_TIME]), REG_CONTROL, CONTROL_CARRIER);
     symbols_before = u_monitor.symbols;
     read_expect(REG_CONTROL, CONTROL_CARRIER, "CONTROL during the carrier reset");
-    write_after_strobe(event_release[e], real'(params[WORD_RESET_TIME]), REG_CONTROL, 16'h0000);
+    release_offset = (event_release[e] - event_symbol[e] == 1) ? DRAINING_RELEASE : real'(params[WORD_RESET_TIME]);
+    write_after_strobe(event_release[e], release_offset, REG_CONTROL, 16'h0000);
     write_check(REG_CONTROL, 16'h0000, "CONTROL in the first transfer after the carrier reset");
     wait_for_symbol(event_release[e] + 1, 0.0);
     check_output_resumes(symbols_before, "the carrier reset");

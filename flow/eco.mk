@@ -154,10 +154,15 @@ FINAL_ROUND ?= eco_clock_trim2_shift
 $(eval $(call eco_round,eco_clean,$(FINAL_ROUND),$(ECO_FUNC_SDC),slow,clean setup,flow/eco_clean.tcl))
 $(FLOW_BUILD)/eco_clean.stamp: flow/eco_last.tcl
 
-# Sign-off views: the cleaning round's, with the supply pins of the cells
+# Sign-off round: the BIST enable tree's buffers and hold at the fast corner
+# alone (flow/eco_signoff.tcl)
+$(eval $(call eco_round,eco_signoff,eco_clean,$(ECO_FUNC_SDC),fast,hold,flow/eco_signoff.tcl))
+$(FLOW_BUILD)/eco_signoff.stamp: flow/eco_last.tcl
+
+# Sign-off views: the sign-off round's, with the supply pins of the cells
 # that the ECO marks dont_touch on their nets (flow/supplies.tcl)
-$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_clean.odb FORCE
+$(FLOW_BUILD)/final.stamp: flow/supplies.tcl flow/setup.tcl $(FLOW_BUILD)/eco_signoff.odb FORCE
 	$(call stamp,)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp
-	$(call run_stage,supplies,$(FLOW_BUILD)/eco_clean.odb)
-	cp $(FLOW_BUILD)/eco_clean.spef $(FLOW_BUILD)/final.spef
+	$(call run_stage,supplies,$(FLOW_BUILD)/eco_signoff.odb)
+	cp $(FLOW_BUILD)/eco_signoff.spef $(FLOW_BUILD)/final.spef

@@ -52,4 +52,54 @@ proc global_route {args} {
   puts "eco $::stage BIST enable tree: $buffers buffers, $resized resized"
 }
 
+# The resizer's hold repair and eco_last.tcl's delay cells leave output ports
+# alone, so an SDRAM output whose hold at the fast corner is below the margin
+# gets delay cells at its pad's c2p pin, one at a time, two at most, while
+# the port's setup slack at the fast corner stays above 4.5 ns (about 0.5 ns
+# at the slow corner, as in eco_last.tcl).
+rename repair_timing eco_signoff_repair_timing
+proc port_slack {port delay} {
+  set path [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
+  if {![llength $path]} {
+    return 1.0e9
+  }
+  return [get_property [lindex $path 0] slack]
+}
+proc repair_timing {args} {
+  eco_signoff_repair_timing {*}$args
+  if {"-hold" ni $args} {
+    return
+  }
+  set cells 0
+  foreach port [get_ports -filter "direction == output" sdr_*] {
+    set name [get_full_name $port]
+    if {[port_slack $port min] >= 0.04} {
+      continue
+    }
+    set pad ""
+    foreach iterm [[[$::block findBTerm $name] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq ""} {
+      puts "eco $::stage: FAIL: no pad found for $name"
+      exit 1
+    }
+    set c2p [$pad findITerm c2p]
+    regsub -all {[^A-Za-z0-9_]} $name _ label
+    set count 0
+    while {$count < 2 && [port_slack $port min] < 0.04 && [port_slack $port max] > 4.5} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [iterm_pin $c2p] \
+        -location [pin_centre [list $c2p]] -buffer_name eco_${::stage}_${label}_delay \
+        -net_name eco_${::stage}_${label}_delay_net
+      incr count
+      incr cells
+    }
+    puts [format "eco %s %s: %d delay cells, hold slack %.3f ns, setup slack %.3f ns" $::stage $name $count \
+            [port_slack $port min] [port_slack $port max]]
+  }
+  puts "eco $::stage output ports, delay cells $cells"
+}
+
 source $::env(FLOW_DIR)/eco_last.tcl

@@ -750,15 +750,15 @@ eco_clean              func, slow   Cells that drive nothing, with their   A rou
                                     antenna diodes, and setup without      driver without any, and no later round 3 resized)
                                     buffering                              times func setup at the slow corner
                                                                            after the last balance round
+eco_signoff            func, fast   Buffers of the BIST enable tree below  No round after eco_clock_hold times    run 23: 4 (2 in,
+                                    sg13g2_buf_8 taken to it, hold, and    hold at the fast corner alone, and the 0 out, 2
+                                    delay cells at the pad input of SDRAM  balance rounds move register clocks;   resized)
+                                    outputs below 0.04 ns of hold          the resizer leaves output ports alone
 ====================== ============ ====================================== ====================================== ================
 
-The chain has no round that edits nothing on run 21. The four rounds that edited no cell
-on run 20 (eco_trim_hold, eco_clock_trim_shift, eco_clock_trim_hold and
-eco_clock_trim2_hold, each of which left its DEF equal to its input's) came out of the
-chain after run 20, and run 21 is the first build without them. From eco_trim_shift on,
-run 21 also differs from run 20 by one change (6c14bb3): a net's slow clock pins get one
-buffer for each group within 100 um, where run 20 put one buffer at the centre of them
-all. On run 20 that buffer stood between a pin in ``u_fdi3`` and one in ``u_fdi4``, on
-either side of the two macros, and the cleaning round then had to buffer the ``u_fdi4``
-pin for its edge, which took that register over the insertion limit. On run 21 the
-cleaning round found no slow clock pin.
+The counts are run 21's, but for eco_signoff, which run 23 added. On run 23, which
+carries the changes of 332b464 and bbc7251, eco_last_hold, eco_close_electrical and
+eco_close_hold edited no cell (counts in ``runs/r23_strobes.rst``). They stay in the
+chain, since they served earlier builds. A net's slow clock pins get one buffer for
+each group within 100 um (6c14bb3), so that no buffer drives pins on either side of a
+macro.

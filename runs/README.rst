@@ -53,6 +53,10 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 20s 23:32 sign-off (GDS)    +0.044      0        +0.013      0        0       0.839      `r20_rebuild.rst`_
 21  05:52 ECO, 18 rounds    0 (41)      0        0           0        0 (6)   0.839      `r21_release.rst`_
 21s 07:14 sign-off (GDS)    +0.069      0        +0.029      0        0       0.839      `r21_release.rst`_
+22  23:37 ECO, two rounds    0 (42)      0        0           0        0 (6)   0.839      `r23_strobes.rst`_
+23a 02:58 GDS               -0.060 (43) -0.06    -0.037      0        0       0.839      `r23_strobes.rst`_
+23  03:28 ECO, 19 rounds    0 (44)      0        0           0        0 (6)   0.839      `r23_strobes.rst`_
+23s 04:25 sign-off (GDS)    +0.056      0        +0.039      0        0       0.839      `r23_strobes.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -136,6 +140,15 @@ without run 20's four idle rounds, and a buffer for each group of a net's slow c
 4d89248): SIGNOFF PASS, 31 passed, with ``--release``; every project check passes, and
 check-clocks reads 3.481 ns at the slow corner.
 
+(42) Run 22, from 332b464 (a strobe for every symbol start): global route +0.030 ns with
+no overflow, detailed routing 0 violations; stopped in eco_shift when the bench's new run
+found the two faults that bbc7251 mends. (43) Run 23 from bbc7251 before the sign-off
+round: sign-off's slack check, setup -0.060 ns at the BIST enable path into u_byd (slow)
+and output hold -0.037 ns at sdr_cas_n (fast). (44) Run 23 with the sign-off round
+eco_signoff (cc69507's files); the round's own summary. Its release sign-off run (23s,
+on 438c85e): SIGNOFF PASS, 31 passed, with ``--release``; every project check passes but
+check-clocks, which reads 3.545 ns at a scan lockup latch at the slow corner.
+
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
 .. _r02_place_cts.rst: r02_place_cts.rst
@@ -158,3 +171,4 @@ check-clocks reads 3.481 ns at the slow corner.
 .. _r19_clock_trim.rst: r19_clock_trim.rst
 .. _r20_rebuild.rst: r20_rebuild.rst
 .. _r21_release.rst: r21_release.rst
+.. _r23_strobes.rst: r23_strobes.rst

@@ -20,9 +20,12 @@ each table names its source. The power and the supply pad currents were measured
 19's final database after its sign-off, and are cited as run 19 too. Run 21, the release build (sign-off with ``--release``, ``runs/r21_release.rst``),
 is the same design laid out again by the same flow with one change to the clock-pin
 repair. The ``core_clk`` duty-cycle range, the clock insertion and the views' read-back
-below are run 21's, and so are the views in ``views/``. A figure cited as run 19's was not measured again on
-run 21 unless ``runs/r21_release.rst`` gives it; the duty-cycle range shows that such a
-figure can move between layouts.
+below are run 21's. Run 23 (``runs/r23_strobes.rst``) carries the RTL and constraint
+changes of W14 and W15 and is the layout of the views in ``views/``. Its release
+sign-off passed, but its core_clk insertion misses the 3.5 ns target at a scan lockup
+latch (3.545 ns at the slow corner), so it is not signed off. A figure cited as run 19's
+or run 21's was not measured again on run 23 unless ``runs/r23_strobes.rst`` gives it;
+the duty-cycle range shows that such a figure can move between layouts.
 
 Pads
 ====

@@ -213,5 +213,6 @@ What was not run
 
 ``make test-directed`` was run on c009546's RTL and bench (resets, tmcc_ring,
 directed_w2 and directed_w4 pass; directed_w6 fails as its listed miss), not on the
-gate-level netlist. The kit's extra DRC rules were not run. ``make duty-cycle``: see the
-integration notes for the figure and its run.
+gate-level netlist. The kit's extra DRC rules were not run. ``make duty-cycle`` on the
+release run's parasitics: every path met from 49% to 57% high at the slow corner in func
+and bist (run 21: 48% to 52%), and over the whole walk, 30% to 70%, at the fast corner.

@@ -70,9 +70,10 @@ Open:
   follows the decided bits (specification, Carrier input).
 - The virus run's one-segment layer decodes no packet within the run (its deinterleaver
   needs 36 symbols), so the RS load in the power window is that of layers B and C.
-- The core_clk duty cycle at its pad must stay between 48% and 52% high at the slow
-  corner (run 21, `make duty-cycle`), narrower than a common 45/55 oscillator gives
-  (`doc/integration.rst`).
+- The core_clk duty cycle at its pad must stay between 49% and 57% high at the slow
+  corner (run 23, `make duty-cycle` on the release run's parasitics; run 21 allowed 48%
+  to 52%), narrower at the low end than a common 45/55 oscillator gives
+  (`doc/integration.rst` gives run 21's figure).
 - `check-clocks` misses by 0.045 ns at a scan lockup latch (run 23). Thin margins on run
   23: slow setup +0.056 ns, fast hold +0.039 ns at the SDRAM port (`sdr_cas_n`, behind
   the sign-off round's delay cell).

@@ -154,8 +154,8 @@ FINAL_ROUND ?= eco_clock_trim2_shift
 $(eval $(call eco_round,eco_clean,$(FINAL_ROUND),$(ECO_FUNC_SDC),slow,clean setup,flow/eco_clean.tcl))
 $(FLOW_BUILD)/eco_clean.stamp: flow/eco_last.tcl
 
-# Sign-off round: the BIST enable tree's buffers and hold at the fast corner
-# alone (flow/eco_signoff.tcl)
+# Sign-off round: the BIST enable tree's buffers, the scan lockup latches'
+# clock branches, and hold at the fast corner alone (flow/eco_signoff.tcl)
 $(eval $(call eco_round,eco_signoff,eco_clean,$(ECO_FUNC_SDC),fast,hold,flow/eco_signoff.tcl))
 $(FLOW_BUILD)/eco_signoff.stamp: flow/eco_last.tcl
 

@@ -1,5 +1,5 @@
-# Sign-off round, after the cleaning round: the BIST enable tree, then hold at
-# the fast corner alone
+# Sign-off round, after the cleaning round: the BIST enable tree and the scan
+# lockup latches' clock branches, then hold at the fast corner alone
 #
 # The BIST enable's half-cycle paths from mem_bist into the 14 SRAM wrappers
 # are timed in the func mode. On run 23 sign-off read -0.060 ns at the slow
@@ -12,6 +12,14 @@
 # balance rounds after it move register clocks: on run 23 sign-off read
 # -0.037 ns of output hold at sdr_cas_n. This round repairs hold at the fast
 # corner alone, as eco_close_hold does, with eco_last.tcl's delay cells.
+#
+# The scan lockup latches open on core_clk's falling edge, which leaves the
+# core_clk input pad about 1.1 ns later than the rising edge at the slow
+# corner, and their branch from the clock trunk has a sg13g2_buf_4 each 500 um
+# (flow/cts_sram.tcl). On run 23 scan_lockup_4, with three of them, had
+# 3.545 ns of insertion at the slow corner against the 3.5 ns that the
+# requirements allow. Every buffer between a lockup latch and the branch's
+# root buffer, and the root buffer, is taken to sg13g2_buf_16 here.
 #
 # The buffers are resized as the incremental router opens, before the round
 # reads its parasitics: a resize after read_spef stops the hold repair with
@@ -50,6 +58,63 @@ proc global_route {args} {
     }
   }
   puts "eco $::stage BIST enable tree: $buffers buffers, $resized resized"
+  resize_lockup_branches
+}
+
+# The clock branch of each scan lockup latch, from its gate pin up to and with
+# the root buffer of the lockup branch, taken to sg13g2_buf_16
+proc resize_lockup_branches {} {
+  set latches 0
+  set resized 0
+  set done {}
+  foreach inst [$::block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]] || ![string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gate [$inst findITerm GATE_N]
+    if {$gate eq "NULL"} {
+      puts "eco $::stage: FAIL: lockup latch [$inst getName] has no GATE_N pin"
+      exit 1
+    }
+    incr latches
+    set net [$gate getNet]
+    set root_found 0
+    for {set hop 0} {$hop < 8 && !$root_found} {incr hop} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set name [$driver getName]
+      set master [[$driver getMaster] getName]
+      if {![regexp {^sg13g2_buf_\d+$} $master] || ![string match lockup_clock_* $name]} {
+        break
+      }
+      set root_found [string match lockup_clock_root_* $name]
+      if {$name ni $done} {
+        lappend done $name
+        if {$master ne "sg13g2_buf_16"} {
+          replace_cell [get_cells $name] sg13g2_buf_16
+          puts "eco $::stage lockup branch: $name $master to sg13g2_buf_16"
+          incr resized
+        }
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {!$root_found} {
+      puts "eco $::stage: FAIL: the clock of [$inst getName] reaches no lockup_clock_root buffer through lockup_clock buffers"
+      exit 1
+    }
+  }
+  if {!$latches} {
+    puts "eco $::stage: FAIL: no scan lockup latch found"
+    exit 1
+  }
+  puts "eco $::stage lockup branches: $latches latches, [llength $done] buffers, $resized resized"
 }
 
 # The resizer's hold repair and eco_last.tcl's delay cells leave output ports

@@ -750,15 +750,18 @@ eco_clean              func, slow   Cells that drive nothing, with their   A rou
                                     antenna diodes, and setup without      driver without any, and no later round 3 resized)
                                     buffering                              times func setup at the slow corner
                                                                            after the last balance round
-eco_signoff            func, fast   Buffers of the BIST enable tree below  No round after eco_clock_hold times    run 23: 4 (2 in,
-                                    sg13g2_buf_8 taken to it, hold, and    hold at the fast corner alone, and the 0 out, 2
-                                    delay cells at the pad input of SDRAM  balance rounds move register clocks;   resized)
-                                    outputs below 0.04 ns of hold          the resizer leaves output ports alone
+eco_signoff            func, fast   Buffers of the BIST enable tree below  No round after eco_clock_hold times    run 24: 13 (3
+                                    sg13g2_buf_8 taken to it, the scan     hold at the fast corner alone, and the in, 0 out, 10
+                                    lockup latches' clock branches taken   balance rounds move register clocks;   resized)
+                                    to sg13g2_buf_16, hold, and delay      the resizer leaves output ports alone;
+                                    cells at the pad input of SDRAM        no round balances the lockup latches,
+                                    outputs below 0.04 ns of hold          which open on the falling edge
 ====================== ============ ====================================== ====================================== ================
 
-The counts are run 21's, but for eco_signoff, which run 23 added. On run 23, which
-carries the changes of 332b464 and bbc7251, eco_last_hold, eco_close_electrical and
-eco_close_hold edited no cell (counts in ``runs/r23_strobes.rst``). They stay in the
-chain, since they served earlier builds. A net's slow clock pins get one buffer for
+The counts are run 21's, but for eco_signoff, which run 23 added and whose count is run
+24's. On run 23, which carries the changes of 332b464 and bbc7251, eco_last_hold,
+eco_close_electrical and eco_close_hold edited no cell (counts in
+``runs/r23_strobes.rst``). They stay in the chain, since they served earlier builds. Run
+24 is run 23's build with the sign-off round of 21f11c4. A net's slow clock pins get one buffer for
 each group within 100 um (6c14bb3), so that no buffer drives pins on either side of a
 macro.

@@ -61,6 +61,7 @@ def main():
         if name == args.final:
             break
     rounds.append(("eco_clean", args.final))
+    rounds.append(("eco_signoff", "eco_clean"))
 
     rows = []
     for name, start in rounds:

@@ -20,11 +20,12 @@ each table names its source. The power and the supply pad currents were measured
 19's final database after its sign-off, and are cited as run 19 too. Run 21, the release build (sign-off with ``--release``, ``runs/r21_release.rst``),
 is the same design laid out again by the same flow with one change to the clock-pin
 repair. The ``core_clk`` duty-cycle range, the clock insertion and the views' read-back
-below are run 21's. Run 23 (``runs/r23_strobes.rst``) carries the RTL and constraint
-changes of W14 and W15 and is the layout of the views in ``views/``. Its release
-sign-off passed, but its core_clk insertion misses the 3.5 ns target at a scan lockup
-latch (3.545 ns at the slow corner), so it is not signed off. A figure cited as run 19's
-or run 21's was not measured again on run 23 unless ``runs/r23_strobes.rst`` gives it;
+below are run 24's. Run 23 (``runs/r23_strobes.rst``) carries the RTL and constraint
+changes of W14 and W15. Run 24 (``runs/r24_lockup.rst``) is run 23's build with the
+scan lockup latches' clock branches resized in the sign-off ECO round; it is the layout
+of the views in ``views/``, and its release sign-off passed with every project check. A
+figure cited as run 19's or run 21's was not measured again on run 24 unless
+``runs/r24_lockup.rst`` or ``runs/r23_strobes.rst`` gives it;
 the duty-cycle range shows that such a figure can move between layouts.
 
 Pads
@@ -347,47 +348,48 @@ the modulator comes out of the carrier output budget below. ``car_clk`` and
 ``spi_sclk`` are asynchronous to ``core_clk``, and ``spi_sclk`` needs to run only while
 ``spi_cs_n`` is low.
 
-For reference, the clock script (``make check-clocks``) on the parasitics of run 21's
-release sign-off run measured the ``core_clk`` register clock pins at 2.869 to 3.481 ns
-after the pad's edge at the slow corner (skew 0.612 ns), 1.959 to 2.563 ns typical
-(0.604 ns) and 1.379 to 1.996 ns fast (0.616 ns).
+For reference, the clock script (``make check-clocks``) on the parasitics of run 24's
+release sign-off run measured the ``core_clk`` register clock pins at 2.963 to 3.481 ns
+after the pad's edge at the slow corner (skew 0.518 ns), 1.963 to 2.524 ns typical
+(0.561 ns) and 1.361 to 1.966 ns fast (0.605 ns). A sink that works on the falling
+edge counts from the pad's falling edge, which leaves the pad about 1.1 ns later than
+the rising one at the slow corner.
 
 Duty cycle and jitter of core_clk
 ---------------------------------
 
-We timed the func and bist modes of run 21's final database with the parasitics of its
+We timed the func and bist modes of run 24's final database with the parasitics of its
 release sign-off run while moving the high time of ``core_clk`` away from 50% in steps of
 1% (``make duty-cycle``). Each step keeps the clock's 0.25 ns setup uncertainty, and the
-sweep stops where a path fails, at 30% and 70% at most. Every path is met from 48% to
-52% high at the slow corner and from 30% to 70% at the fast corner, so the chip's range
-is 48% to 52% high at its pin. The worst setup slack at the slow corner, the same in
+sweep stops where a path fails, at 30% and 70% at most. Every path is met from 49% to
+57% high at the slow corner and from 30% to 70% at the fast corner, so the chip's range
+is 49% to 57% high at its pin. The worst setup slack at the slow corner, the same in
 both modes:
 
 ====== =========== =======================================================
 High   Slack (ns)  Worst path
 ====== =========== =======================================================
-45%    -0.202      rising edge into the BIST address register of FDI0's wrapper
-47%    -0.036      rising edge into the BIST address register of FDI0's wrapper
-48%    +0.048      rising edge into the BIST address register of FDI0's wrapper
-50%    +0.069      as signed off
-52%    +0.069      as signed off
-53%    -0.012      falling-edge launch into ``A_BIST_DIN[0]`` of FDI4
-55%    -0.179      falling-edge launch into ``A_BIST_DIN[0]`` of FDI4
+45%    -0.325      rising-edge launch into ``macro_data[54]`` of FDI4's wrapper
+48%    -0.075      rising-edge launch into ``macro_data[54]`` of FDI4's wrapper
+49%    +0.008      rising-edge launch into ``macro_data[54]`` of FDI4's wrapper
+50%    +0.056      as signed off
+56%    +0.056      as signed off
+57%    +0.023      falling-edge launch into ``A_BIST_DIN[0]`` of FDI4
+58%    -0.061      falling-edge launch into ``A_BIST_DIN[0]`` of FDI4
 ====== =========== =======================================================
 
-Each 1% of duty moves a half-cycle path by 83 ps. Hold does not move (+0.055 ns slow,
-+0.029 ns fast at every step), because the worst hold paths are same-edge paths. A
+Each 1% of duty moves a half-cycle path by 83 ps. Hold does not move (+0.153 ns slow,
++0.037 ns fast at every step), because the worst hold paths are same-edge paths. A
 common oscillator specified for 45% to 55% duty is outside the range at the slow corner,
-where a high time of 45% misses setup by 0.202 ns and one of 55% by 0.179 ns. The
-``core_clk`` source must be chosen or trimmed for a high time of 48% to 52% at the chip's
-pin. Run 19's layout allowed 48% to 55%: on run 21 the falling-edge path into FDI4's
-BIST data input has about 0.25 ns less to spare at 50% (about 0.24 ns, against about
-0.48 ns on run 19, from the slack where the sweep stops and 83 ps a step).
+where a high time of 45% misses setup by 0.325 ns. The ``core_clk`` source must be
+chosen or trimmed for a high time of 49% to 57% at the chip's pin. Run 21's layout
+allowed 48% to 52%, and run 19's 48% to 55%: the half-cycle paths into the SRAM
+wrappers move with each layout.
 
 The 0.25 ns setup uncertainty holds a period jitter of 0.25 ns peak, so no period may be
 more than 0.25 ns short. For random jitter exceeded once in 10^12 cycles (7 standard
 deviations) that is 36 ps rms. Because the sweep keeps the 0.25 ns on every setup check,
-a source may have that jitter and a high time anywhere from 48% to 52% at once. The hold
+a source may have that jitter and a high time anywhere from 49% to 57% at once. The hold
 uncertainty of 0.05 ns holds no jitter, since a same-edge hold check sees none. The
 shift mode and the typical corner were not swept, and minimum pulse width was judged at
 50% only (run 19).
@@ -571,21 +573,22 @@ The chip is full scan in six chains. ``test_mode`` at 1 puts all clock domains o
 ``core_clk``, bypasses the reset synchronizers so that ``rst_n`` reaches every
 flip-flop, and switches the scan inputs and outputs onto carrier pins. ``scan_en`` at
 1 shifts and at 0 captures. Shift and capture both run at up to 20 MHz on ``core_clk``
-(the shift mode, signed off in run 19), so capture is not at speed. The chains of
-run 19's final netlist (``make check-scan``, each chain flushed in simulation) are:
+(the shift mode, signed off in run 19 and in every sign-off since), so capture is not
+at speed. The chains of run 24's final netlist (``make check-scan``, each chain flushed
+in simulation) are:
 
 ===== ===================== ========================= ======== ======================
 Chain Scan input            Scan output               Length   Lockup latch, tail
 ===== ===================== ========================= ======== ======================
-0     ``car_in_data[0]``    ``car_out_point[0]``      1,757
-1     ``car_in_data[1]``    ``car_out_point[1]``      1,757
-2     ``car_in_data[2]``    ``car_out_point[2]``      1,757
-3     ``car_in_data[3]``    ``car_out_point[3]``      1,757    one, SDRAM registers
-4     ``car_in_data[4]``    ``car_out_point[4]``      1,757    one, carrier registers
-5     ``car_in_data[5]``    ``car_out_point[5]``      1,754    one, SPI registers
+0     ``car_in_data[0]``    ``car_out_point[0]``      1,758
+1     ``car_in_data[1]``    ``car_out_point[1]``      1,758
+2     ``car_in_data[2]``    ``car_out_point[2]``      1,758
+3     ``car_in_data[3]``    ``car_out_point[3]``      1,758    one, SDRAM registers
+4     ``car_in_data[4]``    ``car_out_point[4]``      1,758    one, carrier registers
+5     ``car_in_data[5]``    ``car_out_point[5]``      1,756    one, SPI registers
 ===== ===================== ========================= ======== ======================
 
-That is 10,539 scan flip-flops, with none left out. In shift mode the ports are timed
+That is 10,546 scan flip-flops, with none left out. In shift mode the ports are timed
 against the ``core_clk`` edge at its pin with a 50 ns period. The scan inputs may change
 from that edge up to 13.8 ns after it, ``scan_en`` and ``rst_n`` up to 10 ns after it,
 and the scan outputs are valid 12.3 ns before the next edge. ``rst_n`` is held high
@@ -666,15 +669,15 @@ Read-back
 ``make views-check`` reads the views back and fails on any mismatch, and ``make
 signoff`` runs it after the sign-off run. Each mode's SDC with each corner's SPEF and the
 netlist, in a plain timer session without the database, must give sign-off's worst
-slack within 3 ps. On run 21's views, after its release sign-off run, every figure equals
+slack within 3 ps. On run 24's views, after its release sign-off run, every figure equals
 sign-off's (185 checks passed):
 
 ===== ========================== ==========================
 Mode  Setup, slow / typ / fast   Hold, slow / typ / fast
 ===== ========================== ==========================
-func  +0.069 / +1.320 / +1.989   +0.055 / +0.073 / +0.029
-shift +0.223 / +6.112 / +9.175   +0.055 / +0.073 / +0.041
-bist  +0.069 / +1.320 / +1.989   +0.055 / +0.073 / +0.029
+func  +0.056 / +1.586 / +2.194   +0.153 / +0.083 / +0.037
+shift +1.541 / +6.872 / +9.655   +0.147 / +0.083 / +0.041
+bist  +0.056 / +1.586 / +2.194   +0.153 / +0.083 / +0.037
 ===== ========================== ==========================
 
 All figures are in ns. The LEF reads into a fresh database over the kit's technology
@@ -683,7 +686,7 @@ IOVDD and IOVSS). In the Liberty models, each of the 54 arcs a corner that the f
 constraints budget (setup and hold of the carrier inputs, ``spi_cs_n`` and
 ``spi_mosi``, and the output delay of the carrier outputs and ``spi_miso``) agrees with
 the netlist's slack at that port within 1 ps and holds its budget, 162 arcs in all,
-against a tolerance of 10 ps (run 21, and run 19 before it).
+against a tolerance of 10 ps (run 24, and runs 19 and 21 before it).
 
 Limits of the Liberty model
 ---------------------------
@@ -694,7 +697,7 @@ The Liberty model covers less than sign-off does:
   that the chip makes and forwards, and the model relates arcs only to clocks at input
   ports, so the ``sdr_*`` outputs and the ``sdr_dq`` inputs get none. The SDRAM port
   must be timed with the netlist, the SPEF and the func SDC, as the read-back does
-  (output hold +0.029 ns on ``sdr_we_n`` at the fast corner, run 21).
+  (output hold +0.037 ns on ``sdr_cas_n`` at the fast corner, run 24).
 - It has no minimum clock-to-output tables, so output hold is not in it.
 - It is timed without the sign-off derates and without clock uncertainty, so its
   margins are larger than sign-off's. The user must add the clocks' uncertainty.
@@ -773,8 +776,8 @@ W15  fixed    The BIST enable's paths into the SRAM wrappers were timed only in 
 
 Further limits at the chip's boundary, which the review does not list:
 
-- ``core_clk`` must have a high time of 48% to 52% at the slow corner (run 21), a narrower
-  range than a common 45/55 oscillator gives (see `Duty cycle and jitter of
+- ``core_clk`` must have a high time of 49% to 57% at the slow corner (run 24), a range
+  that a common 45/55 oscillator does not fit at its low end (see `Duty cycle and jitter of
   core_clk`_).
 - The Liberty model has no arcs for the SDRAM port and no output hold (see `Limits of
   the Liberty model`_).
@@ -798,9 +801,10 @@ currents and the hot spots come from the record Run 19: power integrity, and
 the current density from ``make check-current`` on run 19's sign-off, with the cell at
 its worst segment looked up in run 19's final database. The views, their
 read-back and the duty-cycle sweep of run 19 come from the record Run 19: hand-off views
-and the core clock's duty cycle; those of run 21, and its clock insertion, from ``make
-signoff`` and ``make duty-cycle`` on run 21 (Run 21: the release build). The views' make
+and the core clock's duty cycle; those of run 24, and its clock insertion, from the
+release sign-off run, ``make views-check``, ``make duty-cycle`` and ``make check-clocks``
+on run 24 (Run 24: the scan lockup latches' clock branches). The views' make
 rules were read in ``mk/views.mk``. Pad
 edges and the light-load estimate come from the kit's pad Liberty and were not timed.
-Beyond ``make duty-cycle`` on run 21, nothing was simulated, timed or built for these
-notes.
+Beyond ``make duty-cycle`` on runs 21 and 24, nothing was simulated, timed or built for
+these notes.

@@ -57,6 +57,8 @@ Run Time  Stage reached     WNS (ns)    TNS (ns) Hold (ns)   Overflow DRC     Ar
 23a 02:58 GDS               -0.060 (43) -0.06    -0.037      0        0       0.839      `r23_strobes.rst`_
 23  03:28 ECO, 19 rounds    0 (44)      0        0           0        0 (6)   0.839      `r23_strobes.rst`_
 23s 04:25 sign-off (GDS)    +0.056      0        +0.039      0        0       0.839      `r23_strobes.rst`_
+24  05:28 ECO, sign-off      0 (45)      0        0           0        0 (6)   0.839      `r24_lockup.rst`_
+24s 06:26 sign-off (GDS)    +0.056      0        +0.037      0        0       0.839      `r24_lockup.rst`_
 === ===== ================= =========== ======== =========== ======== ======= ========== ======================
 
 Notes: (1) the placer's own routability estimate, not the global router's. (2) Not real: with both corners in one session the fast check took the slow latency of
@@ -148,6 +150,10 @@ and output hold -0.037 ns at sdr_cas_n (fast). (44) Run 23 with the sign-off rou
 eco_signoff (cc69507's files); the round's own summary. Its release sign-off run (23s,
 on 438c85e): SIGNOFF PASS, 31 passed, with ``--release``; every project check passes but
 check-clocks, which reads 3.545 ns at a scan lockup latch at the slow corner.
+(45) Run 24, run 23's build folder with the sign-off round of 21f11c4 (the scan lockup
+latches' clock branches taken to sg13g2_buf_16) run again; the round's own summary. Its
+release sign-off run (24s, on e60a244): SIGNOFF PASS, 31 passed, with ``--release``;
+every project check passes, and check-clocks reads 3.481 ns at the slow corner.
 
 .. _r00_cells.rst: r00_cells.rst
 .. _r01_place.rst: r01_place.rst
@@ -172,3 +178,4 @@ check-clocks, which reads 3.545 ns at a scan lockup latch at the slow corner.
 .. _r20_rebuild.rst: r20_rebuild.rst
 .. _r21_release.rst: r21_release.rst
 .. _r23_strobes.rst: r23_strobes.rst
+.. _r24_lockup.rst: r24_lockup.rst

@@ -170,7 +170,7 @@ Run on the release run's parasitics and ``ir`` folder, one at a time rather than
 Check             Result on run 23
 ================= ======================================================================
 check-fourstate   pass
-check-scan        pass, 6 chains of 1,754 to 1,757, every chain flushed
+check-scan        pass, 6 chains of 1,756 to 1,758, every chain flushed
 check-clocks      **fail**: core_clk insertion 3.545 ns at the slow corner, over the
                   3.5 ns limit, at the scan lockup latch ``scan_lockup_4`` (its
                   falling-edge GATE_N); registers 2.983 to 3.545 ns, skew 0.562 ns

@@ -9,9 +9,9 @@ time-interleave delay lines and the TMCC delay ring, and a host sets the chip up
 The chip is one flat level, `oleander_regen`, in IHP SG13G2: 92 pads, 14 SRAM macros,
 a 120 MHz core clock, a 2,344 um core on a 3,149 um die (9.92 mm2).
 
-![run 23, placed cells by unit](runs/r23_units.png)
+![run 24, placed cells by unit](runs/r24_units.png)
 
-Run 23's final database (`make flow-units-image`): cells coloured by unit, the SRAM
+Run 24's final database (`make flow-units-image`): cells coloured by unit, the SRAM
 strips in the west and east columns, the TopMetal straps and the pad ring.
 
 The design is in `doc/specification.rst` (function, memories, floorplan, pads, power grid,
@@ -22,19 +22,19 @@ designer). Run records are in `runs/`, the testbench in `tb/README.rst`.
 
 ## Status
 
-**Run 23 is the current chip: its release sign-off ends in `SIGNOFF PASS oleander_regen: 31 passed`, with `--release`, but one project check misses its target, so the chip is not signed off.** It is built by `make flow-gds` from bbc7251 in a
-fresh checkout with an empty build folder (`runs/r23_strobes.rst`). Against release 1.0
-(run 21, at 6d9bc41) it carries three changes: every `car_in_sym` gives one symbol
+**Run 24 is the current chip and it is signed off: its release sign-off ends in `SIGNOFF PASS oleander_regen: 31 passed`, with `--release`, and every project check passes.** It is run 23's build (`make flow-gds` from bbc7251 in a fresh checkout with an
+empty build folder, `runs/r23_strobes.rst`) with the sign-off ECO round of 21f11c4 run
+again in that folder: the round now also takes the scan lockup latches' clock branches
+to `sg13g2_buf_16`, since on run 23 one latch had 3.545 ns of core_clk insertion at the
+slow corner against 3.5 ns (`runs/r24_lockup.rst`). Against release 1.0 (run 21, at
+6d9bc41) it carries three changes: every `car_in_sym` gives one symbol
 strobe, so that the chip's symbol number and TMCC frame position follow the input
 through a carrier reset or a BIST run (W14); the BIST enable's paths into the SRAM
 wrappers are timed in the func and bist modes (W15); and sign-off takes the power, IR
 drop and pad currents over the virus run's power window, from symbol 19, once the RS
-decoder works on every packet after the lock, to the end of the input. The release sign-off started on 438c85e and read the record
-`runs/signoff.csv` of 7cf1d7f. Of the project's checks after it, `check-clocks` fails:
-the core_clk insertion is 3.545 ns at a scan lockup latch (`scan_lockup_4`) at the slow
-corner, against 3.5 ns, and it stands in `signoff/pending`. Every other project check
-passes. Release 1.0 (run 21, at 6d9bc41) is the last build whose every check passed, on
-the RTL before these changes.
+decoder works on every packet after the lock, to the end of the input. The release
+sign-off started on e60a244 and read the record `runs/signoff.csv` of 2287e70. The
+project's checks were run after it on its parasitics and `ir` folder.
 
 The release sign-off runs every mode (func, shift, bist) at the slow, typical and fast
 corners, the kit's main DRC rules, LVS, and the hand-off views against the committed
@@ -71,17 +71,17 @@ Open:
 - The virus run's one-segment layer decodes no packet within the run (its deinterleaver
   needs 36 symbols), so the RS load in the power window is that of layers B and C.
 - The core_clk duty cycle at its pad must stay between 49% and 57% high at the slow
-  corner (run 23, `make duty-cycle` on the release run's parasitics; run 21 allowed 48%
+  corner (run 24, `make duty-cycle` on the release run's parasitics; run 21 allowed 48%
   to 52%), narrower at the low end than a common 45/55 oscillator gives
-  (`doc/integration.rst` gives run 21's figure).
-- `check-clocks` misses by 0.045 ns at a scan lockup latch (run 23). Thin margins on run
-  23: slow setup +0.056 ns, fast hold +0.039 ns at the SDRAM port (`sdr_cas_n`, behind
-  the sign-off round's delay cell).
+  (`doc/integration.rst`, Duty cycle and jitter of core_clk).
+- Thin margins on run 24: slow setup +0.056 ns, fast hold +0.037 ns at the SDRAM port
+  (`sdr_cas_n`, behind the sign-off round's delay cell), and core_clk insertion 3.481 ns
+  against 3.5 ns at the slow corner.
 - The eco_setup round still buffers a net's slow clock pins with one buffer at their
   centre (`flow/eco.tcl`); only the trim rounds group them by place.
 - The power-grid derivation in the specification and the power-integrity record
-  (`runs/r19_power_integrity.rst`) give run 19's figures; run 23's power, pad currents and drop are in
-  `runs/r23_strobes.rst`.
+  (`runs/r19_power_integrity.rst`) give run 19's figures; run 24's power, pad currents and drop are in
+  `runs/r24_lockup.rst`.
 - The Liberty model of the chip has no arcs for the SDRAM port, which is timed against
   the forwarded `sdr_clk`.
 - The bench's run time follows the machine's load against its 40 s.
@@ -92,24 +92,24 @@ Open:
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.333 ns (120 MHz) | met in every mode and corner | run 23, release sign-off (438c85e) |
-| Setup WNS, sign-off | at least 0 | func and bist +0.056 ns slow, +1.585 typical, +2.194 fast; shift +1.541, +6.872, +9.656 | run 23, release sign-off |
-| Hold WNS, sign-off | at least 0 | +0.144 ns slow, +0.077 typical, +0.039 fast (the SDRAM port's output hold at `sdr_cas_n`; registers +0.041) | run 23, release sign-off |
-| core_clk insertion and skew, registers | 3.5 ns, 0.7 ns | **missed**: slow 2.983 to 3.545 ns (a scan lockup latch), skew 0.562; typical 1.956 to 2.524, skew 0.568; fast 1.361 to 1.966, skew 0.605 | run 23, `make check-clocks` on the release run's parasitics |
-| Static IR drop per rail | 1.6% at virus power (24 mV at 1.25 times) | VDD 0.366% (4.39 mV), VSS 0.319% (3.83 mV) at 126.59 mW over the power window; 5.49 and 4.79 mV at 1.25 times | run 23, release sign-off |
-| Supply current density | kit's DC limits | worst 48.4% of the limit at 1.25 times virus current (Metal1); Metal3 to TopMetal2 and the pad connections at most 13.2% | run 23, `make check-current` |
-| DRC, antennas, LVS | clean | 0 markers (main rules), 0 antennas, 27 of 27 | run 23, release sign-off |
-| Global route overflow | 0 | 0 (WNS +0.024 ns at global route) | run 23 |
-| Utilization | 56% | 56.4% | run 23, release sign-off |
-| Die area (`die_area_um2`) | at most 9,916,201 um2 | 9,916,201 um2 (3,149 um square) | run 23, release sign-off, goals |
-| Standard cells (logic_cells) | about 31,000 planned | 46,912 | run 23, release sign-off |
-| Decoded rate, power virus (`decoded_mbps`) | at least 54 Mbit/s | 56.87 Mbit/s | run 23, release sign-off, bench |
-| Coverage, lines and branches | 90% each | 98.38% and 96.31% (the twelve runs; a release leaves the extra runs out) | run 23, release sign-off |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 (16 of 20 with the extra runs, `make check` on 629be6d) | run 23, release sign-off |
-| Gate-level runs | every run | 24 of 24 | run 23, release sign-off |
-| Cells that drive nothing | none but accepted dummy loads | 987, all the tree builder's dummy loads | run 23, `make check-floorplan` |
-| Scan | six chains | 6 chains of 1,754 to 1,757, every chain flushed | run 23, `make check-scan` |
-| Hand-off views | read back | 185 checks passed | run 23, `make views-check` |
+| Core clock | 8.333 ns (120 MHz) | met in every mode and corner | run 24, release sign-off (e60a244) |
+| Setup WNS, sign-off | at least 0 | func and bist +0.056 ns slow, +1.586 typical, +2.194 fast; shift +1.541, +6.872, +9.655 | run 24, release sign-off |
+| Hold WNS, sign-off | at least 0 | +0.147 ns slow, +0.083 typical, +0.037 fast (the SDRAM port's output hold at `sdr_cas_n`; registers +0.041) | run 24, release sign-off |
+| core_clk insertion and skew, registers | 3.5 ns, 0.7 ns | slow 2.963 to 3.481 ns, skew 0.518; typical 1.963 to 2.524, skew 0.561; fast 1.361 to 1.966, skew 0.605 | run 24, `make check-clocks` on the release run's parasitics |
+| Static IR drop per rail | 1.6% at virus power (24 mV at 1.25 times) | VDD 0.366% (4.40 mV), VSS 0.320% (3.83 mV) at 126.71 mW over the power window; 5.50 and 4.79 mV at 1.25 times | run 24, release sign-off |
+| Supply current density | kit's DC limits | worst 48.5% of the limit at 1.25 times virus current (Metal1); Metal3 to TopMetal2 at most 13.2%, the pad connections at most 2.4% | run 24, `make check-current` |
+| DRC, antennas, LVS | clean | 0 markers (main rules), 0 antennas, 27 of 27 | run 24, release sign-off |
+| Global route overflow | 0 | 0 (WNS +0.024 ns at global route) | run 23, whose stages run 24 shares up to the cleaning round |
+| Utilization | 56% | 56.4% | run 24, release sign-off |
+| Die area (`die_area_um2`) | at most 9,916,201 um2 | 9,916,201 um2 (3,149 um square) | run 24, release sign-off, goals |
+| Standard cells (logic_cells) | about 31,000 planned | 46,912 | run 24, release sign-off |
+| Decoded rate, power virus (`decoded_mbps`) | at least 54 Mbit/s | 56.87 Mbit/s | run 24, release sign-off, bench |
+| Coverage, lines and branches | 90% each | 98.38% and 96.31% (the twelve runs; a release leaves the extra runs out) | run 24, release sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 (16 of 20 with the extra runs, `make check` on 629be6d) | run 24, release sign-off |
+| Gate-level runs | every run | 24 of 24 | run 24, release sign-off |
+| Cells that drive nothing | none but accepted dummy loads | 987, all the tree builder's dummy loads | run 24, `make check-floorplan` |
+| Scan | six chains | 6 chains of 1,756 to 1,758, every chain flushed | run 24, `make check-scan` |
+| Hand-off views | read back | 185 checks passed | run 24, `make views-check` |
 
 ## Test command
 

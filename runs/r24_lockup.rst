@@ -125,6 +125,29 @@ duty-cycle        every path met from 49% to 57% high at the slow corner in func
                   bist, and over the whole walk, 30% to 70%, at the fast corner
 ================= ======================================================================
 
+Power by group
+==============
+
+``make power-virus`` (two gate-level runs of ``test=virus``, to the window's start and to
+its end, 1,819.023 us of window) and ``make power`` on run 24's final database, from
+``build/power/power_summary.txt``::
+
+    group          internal mW  switching mW  leakage mW  total mW  share
+    SRAM macros    3.073        0.000         0.0043      3.077     2.4%
+    clock tree     33.147       16.574        0.0052      49.726    39.1%
+    registers      24.774       0.598         0.0074      25.378    20.0%
+    other logic    1.200        2.785         0.0064      3.991     3.1%
+    pads           14.257       30.730        0.0001      44.988    35.4%
+    total          76.450       50.685        0.0233      127.158   100.0%
+    core (total less pads) 82.171 mW, 68.48 mA at 1.2 V
+
+Our total is 0.35% above sign-off's 126.71 mW; 93.9% of the cells' signal pins take
+their activity from the SAIF. Against run 23 only the clock tree's figure moved, by
++0.117 mW (49.609 mW there); the sign-off round's resized buffers are all on clock nets
+but the two of the BIST enable tree. The core supply pads carry 68.12 mA a rail,
+the west pads the most (VDD 23.54 mA, VSS 28.62 mA), the north and south ones 2.7 to
+3.8 mA each (W12).
+
 Pictures
 ========
 

@@ -105,7 +105,8 @@ W14    high     A symbol start inside a carrier reset or a BIST  Fixed at 332b46
                 one symbol behind the input for each, with the   not deliver without carriers; the output drops   starts, both cycles at a release, and a BIST
                 lock kept, and the output stayed wrong for 1.5   carriers while its port is in reset, and a       across a strobe; test=reset_carrier
                 to 3 frames                                      strobe inside a BIST run gets its time-
-                                                                 interleave pass once the run ends
+                                                                 interleave pass from the run's end to the next
+                                                                 strobe
 W15    medium   The BIST enable register was held by case        Fixed at 332b464: the case is set on the         Sign-off timing of the func and bist modes
                 analysis in func and bist, so its half-cycle     wrappers' own BIST enable registers, so those
                 paths into the 14 SRAM wrappers were timed only  paths are timed in every mode

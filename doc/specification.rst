@@ -445,8 +445,8 @@ down r1 w0; up r0) with all-0 and all-1 words on the A port of all 14 macros at 
 a final read of the two-port macros through the B port. While it runs the carrier, codec
 and SDRAM-side logic is held in reset, and it ends as that reset does. A strobe that comes
 during the run still advances the symbol count, and its time-interleave pass, with its
-rows and TMCC word, runs once the BIST ends. The status bits give busy, done and one fail
-bit for each macro.
+rows and TMCC word, runs from the end of the BIST until the next strobe starts the next
+pass. The status bits give busy, done and one fail bit for each macro.
 
 Memories
 ========

@@ -234,7 +234,7 @@ module time_il
 
   // input_tag and the TMCC store word settle two cycles after the strobe. Strobes
   // and the pending TMCC word count from rst_n alone, so that a strobe given during a
-  // BIST run still gets its pass, and its rows and TMCC word, once the run ends.
+  // BIST run gets its rows, TMCC word and a pass from the run's end to the next strobe.
   logic [2:0] strobe_delay;
   logic [1:0] strobe_count;
   logic       store_pending;

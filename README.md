@@ -34,7 +34,10 @@ wrappers are timed in the func and bist modes (W15); and sign-off takes the powe
 drop and pad currents over the virus run's power window, from symbol 19, once the RS
 decoder works on every packet after the lock, to the end of the input. The release
 sign-off started on e60a244 and read the record `runs/signoff.csv` of 2287e70. The
-project's checks were run after it on its parasitics and `ir` folder.
+project's checks were run after it on its parasitics and `ir` folder. Main's RTL
+differs from run 24's in one comment of `rtl/time_il.sv` (72624bd); `make flow-synth`
+of 72624bd gave a netlist equal byte for byte to run 24's synthesis, but the synthesis
+stamp differs, so `make flow-gds` in run 24's build folder would run every stage again.
 
 The release sign-off runs every mode (func, shift, bist) at the slow, typical and fast
 corners, the kit's main DRC rules, LVS, and the hand-off views against the committed

@@ -45,8 +45,9 @@ Each layer is built from broadcast symbol 0, a frame start, far enough ahead of 
 run that every value the run touches has a full history. The broadcast carries the
 packets with their injected byte errors. The regenerated stream is the decoder's result
 for every packet (corrected, or unchanged when uncorrectable) passed through the same
-chain, and it fills the transmit-ring preload. The noise (at most 6 levels on each axis)
-never changes a hard decision, and the model's Viterbi decoder, run on every block of
+chain, and it fills the transmit-ring preload. The noise (at most 6 levels on each axis
+in the cases of the bench's twelve runs, 7 in the reset strobes case) never changes a hard
+decision, and the model's Viterbi decoder, run on every block of
 every run, decodes without error.
 
 After reset the chip's own history is short, so only part of what it writes during a
@@ -307,7 +308,11 @@ for the extra bench run ``test=reset_strobes`` (Top-level testbench, Extra runs)
 case is in mode 1 at 1/32 guard with one layer of 13 segments 64QAM 7/8 at ``I`` of 0,
 ``D`` of 7, and 96 symbols. Symbol 0 is at position 0 of a frame with ``w0``, so the lock
 is found on symbol 16. Exactly half of the packets carry 1 to 4 byte errors and the rest
-none, so every packet is corrected. After the lock, carrier resets and a BIST run take
+none, so every packet is corrected. The noise is up to 7 levels on each axis, the most that
+keeps every hard decision of 64QAM, so some samples lie one level inside a lane's decision
+boundary. There the demapper's offsets decide the hard decision (for the third lane of an
+axis, a likelihood of -1 gives a soft value of 4 at every CSI), and at rate 7/8 the decoded
+packets depend on them. After the lock, carrier resets and a BIST run take
 some symbol starts away from the chip, and every such symbol start must still give a
 strobe.
 

@@ -23,6 +23,7 @@ QAM64 = 3
 RATE_7_8 = 4
 NAME = "reset_strobes"
 SEED = 41
+NOISE = 7
 
 # Output symbols are fully predictable from 25 on, so the first event leaves 23 to 26 to be
 # judged before it
@@ -261,9 +262,12 @@ def main():
     plan = events(delay)
 
     # The chip's frame 0 carries w0: after a lock on w1 the output TMCC phase of that frame is
-    # inverted (weakness W6), which would hide what the events do to it
+    # inverted (weakness W6), which would hide what the events do to it. Noise of up to 7
+    # levels, the most that keeps every hard decision of 64QAM, brings samples to one level
+    # inside each lane's decision boundary, where the demapper's offsets decide the hard
+    # decision; at rate 7/8 the decoded packets then depend on those soft values.
     config = RunConfig(NAME, layers, delay, symbols=plan[-1].window + 3, seed=SEED, byte_errors=(0, 0),
-                       frame_parity=0)
+                       frame_parity=0, noise=NOISE)
     run = ResetStrobeRun(config, plan)
     for result in run.layers:
         if result.viterbi_errors:

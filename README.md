@@ -68,6 +68,12 @@ Open:
 - `test=reset_strobes`, the run that checks symbol starts through carrier resets and a
   BIST run, takes 17 to 21 s, so it is an extra bench run: CI runs it (with coverage and
   mutants), and a release sign-off does not.
+- Only `test=reset_strobes` has noise of 7 levels, which brings samples to one level
+  inside the demapper's decision boundaries; the twelve runs keep 2 levels away. A
+  demapper fault that shows only there, such as the third lane's offset at 15 instead of
+  16 (`rtl/soft_demap.sv`, line 53), is therefore caught in CI but not by a release: the
+  twelve runs pass on it and `test=reset_strobes` fails (1,151 output mismatches, at
+  9f2b6ad; `tb/README.rst`, What the bench does not check).
 - A symbol start that the carrier input drops has its TMCC bit decided as 0. Where it
   falls in B20 to B121, the parity that the chip computes again for that output frame
   follows the decided bits (specification, Carrier input).
